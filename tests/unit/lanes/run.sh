@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+cd "$root"
+out=build/unit_lanes
+mkdir -p "$out"
+
+lane_files=(
+  tests/unit/lanes/kit_cells.sv
+  macros/fakeregfile_64x64.sv
+  rtl/sync_bit.sv
+  rtl/reset_sync.sv
+  rtl/clock_gate.sv
+  rtl/clock_forward.sv
+  rtl/regfile_2clk.sv
+  rtl/rx_lane_write.sv
+  rtl/rx_lane_read.sv
+  rtl/rx_lane.sv
+  rtl/tx_lane.sv
+)
+
+verilator --binary --timing --timescale 1ps/1fs -j 2 --Mdir "$out/rx_lane" -Wno-fatal -Wno-lint -Wno-style \
+  --top-module rx_lane_tb "${lane_files[@]}" tests/unit/lanes/rx_lane_tb.sv > "$out/rx_lane_build.log" 2>&1 \
+  || { cat "$out/rx_lane_build.log"; exit 1; }
+
+status=0
+for run in "+ppm=100 +seed=1" "+ppm=-100 +seed=2" "+ppm=100 +seed=3" "+ppm=-100 +seed=4"; do
+  log="$out/rx_lane_${run//[^a-z0-9=-]/_}.log"
+  timeout 300 "$out/rx_lane/Vrx_lane_tb" $run > "$log" 2>&1 || true
+  result=$(grep -E "^TEST (PASS|FAIL)" "$log" | tail -n 1 || true)
+  echo "rx_lane $run: $result"
+  [[ "$result" == "TEST PASS" ]] || { status=1; grep -m 10 ERROR "$log" || true; }
+  grep -E "^(FIGURE|full rate|drop test)" "$log" || true
+done
+
+exit $status
