@@ -11,7 +11,9 @@ unit=tests/unit
 declare -A sources
 sources[allocator]="$rtl/dmu_pkg.sv $rtl/bank_allocator.sv $unit/allocator_tb.sv"
 
-all_tests="allocator"
+sources[reorder]="$rtl/dmu_pkg.sv macros/fakeregfile_64x64.sv $rtl/regfile_2clk.sv $rtl/reorder_buffer.sv $unit/reorder_tb.sv"
+
+all_tests="allocator reorder"
 tests="${*:-$all_tests}"
 
 if ! command -v verilator >/dev/null; then

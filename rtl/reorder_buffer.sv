@@ -1,0 +1,143 @@
+module reorder_buffer
+  import dmu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // slot allocation
+  input  logic                  alloc,
+  input  logic                  alloc_marker,
+  output logic [SLOT_WIDTH-1:0] alloc_slot,
+  output logic                  full,
+  output logic                  empty,
+  output logic                  marker_pending,
+  input  logic                  hold_marker,
+
+  // replies from the crossbar register
+  input  logic                  reply_valid,
+  input  logic [SLOT_WIDTH-1:0] reply_slot,
+  input  logic [3:0]            reply_status,
+  input  logic [DATA_WIDTH-1:0] reply_data,
+
+  // in-order release
+  input  logic                  release_enable,
+  output logic                  read_pending,
+  output logic                  out_valid,
+  output logic [SLOT_WIDTH-1:0] out_slot,
+  output logic [3:0]            out_status,
+  output logic [DATA_WIDTH-1:0] out_data
+);
+
+  logic [SLOT_WIDTH:0]   head;
+  logic [SLOT_WIDTH:0]   tail;
+  logic [SLOT_COUNT-1:0] valid;
+  logic [3:0]            status [SLOT_COUNT];
+  logic [SLOT_WIDTH-1:0] marker_slot;
+
+  logic [SLOT_WIDTH-1:0] head_slot;
+  logic [SLOT_WIDTH-1:0] tail_slot;
+  assign head_slot = head[SLOT_WIDTH-1:0];
+  assign tail_slot = tail[SLOT_WIDTH-1:0];
+
+  assign alloc_slot = tail_slot;
+  assign full       = (head[SLOT_WIDTH] != tail[SLOT_WIDTH]) && (head_slot == tail_slot);
+  assign empty      = (head == tail) && !read_pending;
+
+  // release loop
+  logic head_valid;
+  logic head_held;
+  logic issue;
+  logic bypass;
+
+  assign head_valid = valid[head_slot];
+  assign head_held  = hold_marker && marker_pending && (marker_slot == head_slot);
+  assign issue      = release_enable && head_valid && !head_held;
+
+  // The head's reply goes straight to the output register when nothing older is still on its way
+  // there, which saves the write and the synchronous read of the slot.
+  assign bypass = release_enable && reply_valid && (reply_slot == head_slot) && !head_valid && !read_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (issue || bypass) head <= head + 1'b1;
+      if (alloc || alloc_marker) tail <= tail + 1'b1;
+    end
+  end
+
+  // slot flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      if (reply_valid && !bypass) valid[reply_slot] <= 1'b1;
+      if (alloc_marker) valid[tail_slot] <= 1'b1;
+      if (issue) valid[head_slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_valid) status[reply_slot] <= reply_status;
+    if (alloc_marker) status[tail_slot] <= STATUS_RESET_MARKER;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_pending <= 1'b0;
+      marker_slot    <= '0;
+    end else if (alloc_marker) begin
+      marker_pending <= 1'b1;
+      marker_slot    <= tail_slot;
+    end else if (issue && marker_slot == head_slot) begin
+      marker_pending <= 1'b0;
+    end
+  end
+
+  // read data only, status replies keep their code in the flags
+  logic [DATA_WIDTH-1:0] read_data;
+
+  regfile_2clk u_slots (
+    .write_clk     (clk),
+    .write_enable  (reply_valid && reply_status == STATUS_READ_DATA),
+    .write_address (reply_slot),
+    .write_data    (reply_data),
+    .read_clk      (clk),
+    .read_enable   (issue),
+    .read_address  (head_slot),
+    .read_data     (read_data)
+  );
+
+  logic [SLOT_WIDTH-1:0] pending_slot;
+  logic [3:0]            pending_status;
+
+  always_ff @(posedge clk) begin
+    if (rst) read_pending <= 1'b0;
+    else     read_pending <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      pending_slot   <= head_slot;
+      pending_status <= status[head_slot];
+    end
+  end
+
+  // output register inputs
+  logic [DATA_WIDTH-1:0] payload;
+
+  assign out_valid  = read_pending || bypass;
+  assign out_slot   = read_pending ? pending_slot : reply_slot;
+  assign out_status = read_pending ? pending_status : reply_status;
+  assign payload    = read_pending ? read_data : reply_data;
+
+  always_comb begin
+    out_data = '0;
+    if (out_valid) begin
+      if (out_status == STATUS_READ_DATA) out_data = payload;
+      else                                out_data[3:0] = out_status;
+    end
+  end
+
+endmodule
