@@ -1,0 +1,83 @@
+yosys -import
+
+set out_dir $::env(SYNTH_DIR)
+set depth $::env(QUEUE_DEPTH)
+file mkdir $out_dir
+
+# slow corner views
+# Every flavor is read, so the mapper can pick LVT, RVT or SLVT for each gate.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend cell_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
+
+# Flops without a scan twin (DFFHQx4, DFFLQ, DFFASRHQN) would be left out of
+# the chains, and latches have no place in this design. The xp sizes and the
+# HB delay cells stay with repair, as in the platform's own list.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# kit cells and macros as black boxes
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -lib $lib
+}
+
+# elaborate
+# read_slang elaborates as it reads, so the top parameter is given here and
+# not by a later chparam.
+set rtl_files [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
+read_slang --threads 4 --top dmu -G QUEUE_DEPTH=$depth {*}$rtl_files
+setattr -unset init
+hierarchy -check -top dmu
+
+# generic synthesis
+synth -top dmu -flatten -noabc
+opt_clean -purge
+
+# registers keep the names of their RTL nets
+splitnets
+yosys rename -wire t:*DFF*
+
+# flops
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
+opt
+setundef -zero
+
+# gates
+set abc_constraints $out_dir/abc.constr
+set constraint_file [open $abc_constraints w]
+puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraint_file "set_load 3.898"
+close $constraint_file
+
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -D 943 -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# ties
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+splitnets -ports
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean
+
+# reports
+foreach lib $macro_libs {
+  lappend liberty_args -liberty $lib
+}
+tee -o $out_dir/check.rpt check -assert -mapped
+tee -o $out_dir/cells.rpt stat {*}$liberty_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/dmu.v
