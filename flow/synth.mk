@@ -1,0 +1,37 @@
+QUEUE_DEPTH ?= 4
+SYNTH_DIR ?= build/synth
+SYNTH_DEPTHS ?= 2 3 4 5 6
+
+# The netlist is remade when the content of its sources or the depth changes,
+# not their dates: the key file is rewritten only when the key differs.
+SYNTH_SOURCES := flow/synth.tcl design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_KEY := $(shell cat $(SYNTH_SOURCES) | sha256sum | cut -c1-32) QUEUE_DEPTH=$(QUEUE_DEPTH)
+
+.PHONY: synth synth-sweep synth-check-test synth-key-refresh
+
+synth: $(SYNTH_DIR)/slvt_share.rpt
+
+synth-key-refresh:
+
+$(SYNTH_DIR)/inputs.key: synth-key-refresh
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_KEY)' | cmp -s - $@ || echo '$(SYNTH_KEY)' > $@
+
+$(SYNTH_DIR)/dmu.v: $(SYNTH_DIR)/inputs.key
+	QUEUE_DEPTH=$(QUEUE_DEPTH) SYNTH_DIR=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+$(SYNTH_DIR)/slvt_share.rpt: $(SYNTH_DIR)/dmu.v scripts/slvt_share.py
+	python3 scripts/slvt_share.py $< > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# cell counts over the allowed queue depths
+synth-sweep:
+	for depth in $(SYNTH_DEPTHS); do \
+	  $(MAKE) --no-print-directory synth QUEUE_DEPTH=$$depth SYNTH_DIR=build/synth_depth$$depth || exit 1; \
+	done
+
+# The share check must reject a netlist over the limit and one that it can't parse.
+synth-check-test:
+	python3 scripts/slvt_share.py tests/cases/slvt_over.v; test $$? -eq 1
+	python3 scripts/slvt_share.py tests/cases/slvt_unreadable.v; test $$? -eq 2
