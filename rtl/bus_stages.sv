@@ -6,10 +6,13 @@ module bus_stages (
 
   // no reset, because the bus must keep flowing through every reset of the unit
   logic [255:0] stage1;
+  logic [255:0] stage2;
 
   always_ff @(posedge core_clk) begin
-    stage1  <= bus_in;
-    bus_out <= stage1;
+    stage1 <= bus_in;
+    stage2 <= stage1;
   end
+
+  assign bus_out = stage2;
 
 endmodule

@@ -20,6 +20,14 @@ lane_files=(
   rtl/tx_lane.sv
 )
 
+verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt "${lane_files[@]}" --top-module rx_lane
+verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt "${lane_files[@]}" --top-module tx_lane
+verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt tests/unit/lanes/kit_cells.sv macros/fakeram_256x64.sv \
+  rtl/sram_bank.sv --top-module sram_bank
+verilator --lint-only --quiet -Wall rtl/register_block.sv
+verilator --lint-only --quiet -Wall rtl/bus_stages.sv
+echo "lint: clean"
+
 verilator --binary --timing --timescale 1ps/1fs -j 2 --Mdir "$out/rx_lane" -Wno-fatal -Wno-lint -Wno-style \
   --top-module rx_lane_tb "${lane_files[@]}" tests/unit/lanes/rx_lane_tb.sv > "$out/rx_lane_build.log" 2>&1 \
   || { cat "$out/rx_lane_build.log"; exit 1; }
@@ -33,5 +41,14 @@ for run in "+ppm=100 +seed=1" "+ppm=-100 +seed=2" "+ppm=100 +seed=3" "+ppm=-100 
   [[ "$result" == "TEST PASS" ]] || { status=1; grep -m 10 ERROR "$log" || true; }
   grep -E "^(FIGURE|full rate|drop test)" "$log" || true
 done
+
+verilator --binary --timing -j 2 --Mdir "$out/register_block" -Wno-fatal -Wno-lint -Wno-style \
+  --top-module register_block_tb rtl/register_block.sv tests/unit/lanes/register_block_tb.sv \
+  > "$out/register_block_build.log" 2>&1 || { cat "$out/register_block_build.log"; exit 1; }
+log="$out/register_block.log"
+timeout 300 "$out/register_block/Vregister_block_tb" > "$log" 2>&1 || true
+result=$(grep -E "^TEST (PASS|FAIL)" "$log" | tail -n 1 || true)
+echo "register_block: $result"
+[[ "$result" == "TEST PASS" ]] || { status=1; grep -m 10 ERROR "$log" || true; }
 
 exit $status
