@@ -1,0 +1,1539 @@
+module dmu_tb;
+  import dmu_model_pkg::*;
+
+  // beat kinds on a receive lane
+  localparam int BEAT_HEADER = 0;
+  localparam int BEAT_DATA = 1;
+  localparam int BEAT_STRAY = 2;
+
+  // address choices
+  localparam int PICK_SHARD = 0;
+  localparam int PICK_BANK_ZERO = 1;
+  localparam int PICK_POOL = 2;
+
+  typedef struct {
+    bit [63:0] data;
+    bit ctl;
+    int kind;
+    int wait_cycles;
+    request_t request;
+  } beat_t;
+
+  typedef struct {
+    bit active;
+    int read_pct;
+    int error_pct;
+    int gap_pct;
+    int data_delay;
+    int pick;
+  } traffic_t;
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  real period;
+  real lane_period[2];
+  int errors;
+  bit checking;
+
+  dmu_model model;
+
+  // pins
+  logic rx_lclk[2];
+  logic rx_lrst_n[2];
+  logic [63:0] rx_data[2];
+  logic rx_valid[2];
+  logic rx_ctl[2];
+  logic tx_fclk[2];
+  logic [63:0] tx_data[2];
+  logic tx_valid[2];
+  logic tx_ctl[2];
+  logic tx_pause[2];
+  logic core_clk;
+  logic core_rst_n;
+  logic lp_req_valid;
+  logic lp_req_ready;
+  logic [107:0] lp_req_data;
+  logic lp_rsp_valid;
+  logic lp_rsp_ready;
+  logic [71:0] lp_rsp_data;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [255:0] bus_in;
+  logic [255:0] bus_out;
+  logic scan_en;
+  logic [9:0] scan_in;
+  logic [9:0] scan_out;
+
+  dmu dut (
+    .rx_lclk0(rx_lclk[0]),
+    .rx_lrst0_n(rx_lrst_n[0]),
+    .rx0_data(rx_data[0]),
+    .rx0_valid(rx_valid[0]),
+    .rx0_ctl(rx_ctl[0]),
+    .rx_lclk1(rx_lclk[1]),
+    .rx_lrst1_n(rx_lrst_n[1]),
+    .rx1_data(rx_data[1]),
+    .rx1_valid(rx_valid[1]),
+    .rx1_ctl(rx_ctl[1]),
+    .tx_fclk0(tx_fclk[0]),
+    .tx0_data(tx_data[0]),
+    .tx0_valid(tx_valid[0]),
+    .tx0_ctl(tx_ctl[0]),
+    .tx0_pause(tx_pause[0]),
+    .tx_fclk1(tx_fclk[1]),
+    .tx1_data(tx_data[1]),
+    .tx1_valid(tx_valid[1]),
+    .tx1_ctl(tx_ctl[1]),
+    .tx1_pause(tx_pause[1]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lp_req_valid(lp_req_valid),
+    .lp_req_ready(lp_req_ready),
+    .lp_req_data(lp_req_data),
+    .lp_rsp_valid(lp_rsp_valid),
+    .lp_rsp_ready(lp_rsp_ready),
+    .lp_rsp_data(lp_rsp_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .bus_in(bus_in),
+    .bus_out(bus_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors == 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic bit [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  // clocks
+
+  longint core_cycle;
+  event core_strobe;
+  real lane_next_rise[2];
+
+  // The strobe samples every core-side output 10 ps before the rising edge
+  // that takes the inputs, so that clock-tree delta cycles in a netlist cannot
+  // race the bench.
+  initial begin : core_clock
+    real edge_time;
+    core_clk = 0;
+    core_cycle = 0;
+    wait (period > 0.0);
+    edge_time = period;
+    forever begin
+      #(edge_time - 0.010 - $realtime);
+      core_cycle++;
+      -> core_strobe;
+      #(edge_time - $realtime) core_clk = 1;
+      #(edge_time + period / 2.0 - $realtime) core_clk = 0;
+      edge_time += period;
+    end
+  end
+
+  for (genvar L = 0; L < 2; L++) begin : lane_clock
+    initial begin
+      real edge_time;
+      rx_lclk[L] = 0;
+      wait (lane_period[L] > 0.0);
+      edge_time = lane_next_rise[L];
+      forever begin
+        #(edge_time - $realtime) rx_lclk[L] = 1;
+        lane_next_rise[L] = edge_time + lane_period[L];
+        #(edge_time + lane_period[L] / 2.0 - $realtime) rx_lclk[L] = 0;
+        edge_time += lane_period[L];
+      end
+    end
+  end
+
+  // scoreboard state
+
+  request_t local_open[$];
+  bit [5:0] local_tag_queue[$];
+  request_t lane_open[2][$];
+  request_t local_offer;
+  request_t local_queue[$];
+  beat_t lane_beats[2][$];
+  beat_t lane_driven[2];
+  traffic_t traffic[SOURCES];
+  bit [39:0] pool[$];
+
+  longint next_seq[SOURCES];
+  int local_tag;
+  bit local_offer_taken;
+  int rsp_ready_pct;
+  longint replies[SOURCES];
+  longint markers[2];
+  int max_local_latency;
+  real max_lane_latency[2];
+  int local_bound;
+  bit local_exact;
+  real lane_pin_bound;
+
+  // flow control and resets per lane
+  bit pause_seen[2];
+  bit pause_known[2];
+  real pause_high_edge[2];
+  real resume_edge[2];
+  int beats_after_pause[2];
+  real tx_rise_time[2];
+  bit sender_blocked[2];
+  bit sender_ignores_pause[2];
+  bit junk[2];
+  int overflow_kept[2];
+  bit marker_expected[2];
+  bit marker_from_core[2];
+  bit marker_must_lead[2];
+  bit pause_must_be_high[2];
+  real pause_high_from[2];
+  real core_release_time;
+  bit lane_disabled[2];
+  real lane_disabled_from[2];
+  bit no_lane_replies[2];
+
+  // core side
+  bit core_reset_active;
+  longint release_cycle;
+  real core_reset_from;
+  longint local_closed_after;
+  bit local_closed;
+  longint first_accept_cycle;
+  longint rsp_first_valid;
+  bit rsp_first_valid_set;
+  bit rsp_waiting;
+  bit [71:0] rsp_held;
+  bit [255:0] bus_seen[4];
+  longint bus_from_cycle;
+  bit reg_busy;
+  bit reg_ack_last;
+
+  function automatic real oldest_open();
+    real oldest;
+    oldest = $realtime;
+    if (local_open.size() > 0 && local_open[0].issue < oldest)
+      oldest = local_open[0].issue;
+    for (int l = 0; l < 2; l++)
+      if (lane_open[l].size() > 0 && lane_open[l][0].issue < oldest)
+        oldest = lane_open[l][0].issue;
+    return oldest;
+  endfunction
+
+  // address and request generation
+
+  function automatic bit [39:0] pick_address(int pick);
+    int n;
+    int unsigned x;
+    int unsigned h;
+    int unsigned id_mask;
+    if (pick == PICK_POOL && pool.size() > 0)
+      return pool[$urandom_range(pool.size() - 1)];
+    n = model.index_width();
+    id_mask = (1 << model.shard_bits) - 1;
+    forever begin
+      x = $urandom & ((1 << n) - 1);
+      h = shard_hash(x, n, model.hash_seed);
+      if ((h >> 10) != (model.shard_id & id_mask))
+        continue;
+      if (pick == PICK_BANK_ZERO && h[1:0] != 0)
+        continue;
+      return model.window_address(x);
+    end
+  endfunction
+
+  function automatic bit [39:0] window_miss_address();
+    bit [39:0] address;
+    int n;
+    int flipped;
+    n = model.index_width();
+    address = pick_address(PICK_SHARD);
+    flipped = $urandom_range(39, n);
+    address[flipped] = !address[flipped];
+    return address;
+  endfunction
+
+  function automatic bit [39:0] shard_miss_address();
+    int n;
+    int unsigned x;
+    int unsigned h;
+    int unsigned id_mask;
+    n = model.index_width();
+    id_mask = (1 << model.shard_bits) - 1;
+    forever begin
+      x = $urandom & ((1 << n) - 1);
+      h = shard_hash(x, n, model.hash_seed);
+      if ((h >> 10) != (model.shard_id & id_mask))
+        return model.window_address(x);
+    end
+  endfunction
+
+  function automatic request_t make_request(int source, bit [3:0] opcode, bit [39:0] address, bit [19:0] reserved);
+    request_t r;
+    r.source = source;
+    r.seq = 0;
+    r.opcode = opcode;
+    r.is_write = opcode == OP_WRITE;
+    r.address = address;
+    r.data = random64();
+    r.code = model.request_code(opcode, address, reserved, r.word);
+    r.issue = 0.0;
+    r.accept_cycle = 0;
+    r.check_latency = 1;
+    return r;
+  endfunction
+
+  function automatic request_t random_request(int source, output bit [19:0] reserved);
+    traffic_t t;
+    bit [3:0] opcode;
+    bit [39:0] address;
+    t = traffic[source];
+    opcode = chance(t.read_pct) ? OP_READ : OP_WRITE;
+    address = pick_address(t.pick);
+    reserved = 0;
+    if (chance(t.error_pct))
+      case ($urandom_range(3))
+        0: address = window_miss_address();
+        1: if (model.shard_bits != 0) address = shard_miss_address();
+        2: reserved = 20'(1 << $urandom_range(19));
+        default: opcode = 4'($urandom_range(15));
+      endcase
+    if (source == LOCAL)
+      reserved = 0;
+    return make_request(source, opcode, address, reserved);
+  endfunction
+
+  function automatic void push_lane_request(int lane, request_t r, bit [19:0] reserved, int data_wait,
+                                            bit with_data = 1);
+    beat_t header;
+    beat_t data;
+    header.data = lane_header(r.opcode, r.address, reserved);
+    header.ctl = 1;
+    header.kind = BEAT_HEADER;
+    header.wait_cycles = 0;
+    header.request = r;
+    lane_beats[lane].push_back(header);
+    if (r.opcode == OP_WRITE && with_data) begin
+      data.data = r.data;
+      data.ctl = 0;
+      data.kind = BEAT_DATA;
+      data.wait_cycles = data_wait;
+      data.request = r;
+      lane_beats[lane].push_back(data);
+    end
+  endfunction
+
+  function automatic void push_lane(int lane, request_t r);
+    push_lane_request(lane, r, 0, 0);
+  endfunction
+
+  function automatic void push_stray_beat(int lane);
+    beat_t stray;
+    stray.data = random64();
+    stray.ctl = 0;
+    stray.kind = BEAT_STRAY;
+    stray.wait_cycles = 0;
+    stray.request = make_request(lane, OP_READ, 0, 0);
+    lane_beats[lane].push_back(stray);
+  endfunction
+
+  function automatic void lane_refill(int lane);
+    request_t r;
+    bit [19:0] reserved;
+    int data_wait;
+    int first;
+    if (!traffic[lane].active)
+      return;
+    r = random_request(lane, reserved);
+    data_wait = traffic[lane].data_delay > 0 ? $urandom_range(traffic[lane].data_delay) : 0;
+    first = lane_beats[lane].size();
+    push_lane_request(lane, r, reserved, data_wait);
+    if (chance(traffic[lane].gap_pct))
+      lane_beats[lane][first].wait_cycles = $urandom_range(1, 6);
+  endfunction
+
+  // receive lane senders
+
+  function automatic bit sender_may_send(int lane, real capture);
+    if (sender_ignores_pause[lane])
+      return 1;
+    if (!pause_known[lane])
+      return 0;
+    if (pause_seen[lane])
+      return capture <= pause_high_edge[lane] || beats_after_pause[lane] < 2;
+    return capture > resume_edge[lane];
+  endfunction
+
+  for (genvar L = 0; L < 2; L++) begin : lane_side
+
+    always @(negedge rx_lclk[L]) begin
+      real capture;
+      beat_t beat;
+      capture = lane_next_rise[L];
+      rx_valid[L] = 0;
+      rx_ctl[L] = $urandom_range(1);
+      rx_data[L] = random64();
+      lane_driven[L].kind = -1;
+      if (junk[L]) begin
+        rx_valid[L] = 1;
+      end else if (!sender_blocked[L]) begin
+        if (lane_beats[L].size() == 0)
+          lane_refill(L);
+        if (lane_beats[L].size() > 0 && lane_beats[L][0].wait_cycles > 0)
+          lane_beats[L][0].wait_cycles--;
+        else if (lane_beats[L].size() > 0 && sender_may_send(L, capture)) begin
+          beat = lane_beats[L].pop_front();
+          rx_valid[L] = 1;
+          rx_ctl[L] = beat.ctl;
+          rx_data[L] = beat.data;
+          lane_driven[L] = beat;
+        end
+      end
+    end
+
+    always @(posedge rx_lclk[L]) begin
+      request_t r;
+      if (rx_valid[L] && lane_driven[L].kind >= 0) begin
+        if (pause_seen[L] && $realtime > pause_high_edge[L])
+          beats_after_pause[L]++;
+        if (sender_ignores_pause[L] && overflow_kept[L] >= 64) begin
+          model.count_drop(L);
+        end else begin
+          if (sender_ignores_pause[L])
+            overflow_kept[L]++;
+          case (lane_driven[L].kind)
+            BEAT_HEADER: begin
+              r = lane_driven[L].request;
+              r.seq = next_seq[L]++;
+              r.issue = $realtime;
+              lane_open[L].push_back(r);
+            end
+            BEAT_DATA: begin
+              if (lane_open[L].size() == 0)
+                fail($sformatf("lane %0d bench sent a data beat with no open write", L));
+              else begin
+                lane_open[L][$].issue = $realtime;
+                if (lane_open[L][$].code == CODE_WRITE_ACK)
+                  model.write_issued(lane_open[L][$].word, L, lane_open[L][$].seq, $realtime, lane_open[L][$].data);
+              end
+            end
+            default: model.count_stray_beat(L);
+          endcase
+        end
+      end
+    end
+
+    // transmit lane monitor
+
+    always @(posedge tx_fclk[L])
+      tx_rise_time[L] = $realtime;
+
+    always @(negedge tx_fclk[L]) begin
+      real launch;
+      bit is_marker;
+      launch = tx_rise_time[L];
+      is_marker = tx_valid[L] === 1'b1 && tx_ctl[L] === 1'b1 && tx_data[L][3:0] == CODE_RESET_MARKER;
+
+      if (checking) begin
+        if ($isunknown({tx_valid[L], tx_ctl[L], tx_pause[L]}) || (tx_valid[L] && $isunknown(tx_data[L])))
+          fail($sformatf("tx%0d control or data unknown", L));
+        if (!tx_valid[L] && (tx_data[L] != 0 || tx_ctl[L]))
+          fail($sformatf("tx%0d data or ctl not 0 while valid is low", L));
+        if (pause_must_be_high[L] && launch >= pause_high_from[L] && !tx_pause[L] && !is_marker)
+          fail($sformatf("tx%0d_pause low during a reset or before its marker", L));
+        if (lane_disabled[L] && launch >= lane_disabled_from[L] && !tx_pause[L])
+          fail($sformatf("tx%0d_pause low while LANE%0d_EN is 0", L, L));
+        if (core_reset_active && launch >= core_reset_from && tx_valid[L])
+          fail($sformatf("tx%0d_valid high in core reset", L));
+      end
+
+      // pause as the sender sees it
+      if (tx_pause[L] === 1'b1 && !(pause_known[L] && pause_seen[L])) begin
+        pause_high_edge[L] = launch + period;
+        beats_after_pause[L] = 0;
+      end
+      if (tx_pause[L] === 1'b0 && !(pause_known[L] && !pause_seen[L]))
+        resume_edge[L] = launch + period;
+      pause_seen[L] = tx_pause[L] === 1'b1;
+      pause_known[L] = !$isunknown(tx_pause[L]);
+      if (sender_blocked[L] && !marker_expected[L] && rx_lrst_n[L] && core_rst_n && pause_known[L] && !pause_seen[L])
+        sender_blocked[L] = 0;
+
+      if (checking && tx_valid[L] === 1'b1)
+        lane_reply(L, launch);
+    end
+
+  end
+
+  function automatic void retire_lane(int lane);
+    foreach (lane_open[lane][i])
+      if (lane_open[lane][i].code == CODE_WRITE_ACK && !marker_from_core[lane])
+        model.write_discarded(lane_open[lane][i].word, lane, lane_open[lane][i].seq);
+    if (marker_from_core[lane])
+      model.writes_lost(lane, core_release_time);
+    lane_open[lane].delete();
+  endfunction
+
+  function automatic void lane_reply(int lane, real launch);
+    request_t r;
+    bit [3:0] code;
+    string expected;
+    real latency;
+
+    if (tx_ctl[lane]) begin
+      code = tx_data[lane][3:0];
+      if (tx_data[lane][63:4] != 0)
+        fail($sformatf("tx%0d status word %h has bits above [3:0] set", lane, tx_data[lane]));
+      if (code == CODE_RESET_MARKER) begin
+        if (!marker_expected[lane])
+          fail($sformatf("tx%0d sent a reset marker with no reset", lane));
+        markers[lane]++;
+        retire_lane(lane);
+        marker_expected[lane] = 0;
+        marker_must_lead[lane] = 0;
+        pause_must_be_high[lane] = 0;
+        return;
+      end
+    end
+
+    if (marker_must_lead[lane] && launch >= core_reset_from) begin
+      fail($sformatf("tx%0d reply before the reset marker of a core reset", lane));
+      return;
+    end
+    if (no_lane_replies[lane])
+      fail($sformatf("tx%0d reply while LANE%0d_EN is 0 and every earlier request has completed", lane, lane));
+    if (lane_open[lane].size() == 0) begin
+      fail($sformatf("tx%0d reply %h ctl %0d without a request", lane, tx_data[lane], tx_ctl[lane]));
+      return;
+    end
+
+    r = lane_open[lane].pop_front();
+    replies[lane]++;
+    model.count_reply(lane, r.code);
+    if (tx_ctl[lane]) begin
+      if (r.code == CODE_READ_DATA || code != r.code)
+        fail($sformatf("tx%0d status %h for request %0d (opcode %0d address %h), expected code %h", lane, code, r.seq,
+                       r.opcode, r.address, r.code));
+    end else if (r.code != CODE_READ_DATA) begin
+      fail($sformatf("tx%0d read data for request %0d (opcode %0d address %h), expected code %h", lane, r.seq, r.opcode,
+                     r.address, r.code));
+    end else if (!model.read_matches(r.word, lane, r.seq, r.issue, $realtime, tx_data[lane], expected)) begin
+      fail($sformatf("tx%0d read of %h (word %0d) returned %h, expected one of%s", lane, r.address, r.word,
+                     tx_data[lane], expected));
+    end
+    if (r.code == CODE_WRITE_ACK)
+      model.write_done(r.word, lane, r.seq, $realtime, oldest_open());
+
+    latency = (launch - r.issue) / period;
+    if (r.check_latency && latency > max_lane_latency[lane])
+      max_lane_latency[lane] = latency;
+    if (r.check_latency && lane_pin_bound > 0.0 && latency > lane_pin_bound + 0.05)
+      fail($sformatf("tx%0d reply %0.2f cycles after the pins took request %0d, bound %0.0f", lane, latency, r.seq,
+                     lane_pin_bound));
+  endfunction
+
+  // core side monitor
+
+  function automatic void local_accept();
+    request_t r;
+    r = local_offer;
+    r.seq = next_seq[LOCAL]++;
+    r.accept_cycle = core_cycle;
+    r.issue = $realtime + 0.010;
+    r.data = lp_req_data[63:0];
+    if (r.code == CODE_WRITE_ACK)
+      model.write_issued(r.word, LOCAL, r.seq, r.issue, r.data);
+    local_open.push_back(r);
+    local_tag_queue.push_back(local_tag[5:0]);
+    local_tag++;
+    if (local_open.size() > 64)
+      fail("local port took a request with 64 requests already without a reply");
+    if (first_accept_cycle < 0)
+      first_accept_cycle = core_cycle;
+  endfunction
+
+  function automatic void local_reply();
+    request_t r;
+    bit [5:0] tag;
+    bit [1:0] status;
+    bit [63:0] data;
+    string expected;
+    int latency;
+
+    r = local_open.pop_front();
+    tag = local_tag_queue.pop_front();
+    replies[LOCAL]++;
+    model.count_reply(LOCAL, r.code);
+    if (lp_rsp_data[71:66] != tag)
+      fail($sformatf("local reply tag %0d, expected %0d", lp_rsp_data[71:66], tag));
+    status = lp_rsp_data[65:64];
+    data = lp_rsp_data[63:0];
+    if (status != local_status(r.code))
+      fail($sformatf("local status %0d for request %0d (opcode %0d address %h), expected %0d", status, r.seq, r.opcode,
+                     r.address, local_status(r.code)));
+    else if (r.code == CODE_READ_DATA) begin
+      if (!model.read_matches(r.word, LOCAL, r.seq, r.issue, $realtime, data, expected))
+        fail($sformatf("local read of %h (word %0d) returned %h, expected one of%s", r.address, r.word, data, expected));
+    end else if (data != 64'(r.code))
+      fail($sformatf("local reply data %h with status %0d, expected status word %h", data, status, r.code));
+    if (r.code == CODE_WRITE_ACK)
+      model.write_done(r.word, LOCAL, r.seq, $realtime, oldest_open());
+
+    latency = int'(rsp_first_valid - r.accept_cycle);
+    if (latency > max_local_latency)
+      max_local_latency = latency;
+    if (local_bound > 0 && latency > local_bound)
+      fail($sformatf("local reply latency %0d for request %0d, bound %0d", latency, r.seq, local_bound));
+    if (local_exact && latency != 6)
+      fail($sformatf("uncontended local reply latency %0d for request %0d, expected 6", latency, r.seq));
+  endfunction
+
+  always @(core_strobe) begin
+    bit accept;
+    bit in_reset;
+
+    // design-signal bus
+    if (core_cycle >= bus_from_cycle + 2 && bus_out !== bus_seen[(core_cycle - 2) % 4])
+      fail($sformatf("bus_out differs from bus_in of two cycles before"));
+    bus_seen[core_cycle % 4] = bus_in;
+
+    in_reset = core_reset_active && $realtime >= core_reset_from;
+    if (checking) begin
+      if ($isunknown({lp_req_ready, lp_rsp_valid, reg_ack}))
+        fail("local or register port control output unknown");
+      if (lp_rsp_valid === 1'b1 && $isunknown(lp_rsp_data))
+        fail("lp_rsp_data unknown while valid");
+      if (in_reset && (lp_req_ready || lp_rsp_valid || reg_ack))
+        fail("local or register port active in core reset");
+      if (!reg_ack && reg_rdata != 0)
+        fail("reg_rdata not 0 while reg_ack is low");
+      if (reg_ack && reg_ack_last)
+        fail("reg_ack high for more than one cycle");
+      if (reg_ack && !reg_busy)
+        fail("reg_ack with no access");
+    end
+    reg_ack_last = reg_ack === 1'b1;
+
+    if (checking && !in_reset) begin
+      accept = lp_req_valid && lp_req_ready === 1'b1;
+      if (accept && local_closed && core_cycle > local_closed_after)
+        fail("local port took a request after LOCAL_EN was cleared");
+      if (rsp_waiting && (lp_rsp_valid !== 1'b1 || lp_rsp_data !== rsp_held))
+        fail("local reply changed or withdrawn while lp_rsp_ready was low");
+      rsp_waiting = 0;
+      if (lp_rsp_valid === 1'b1) begin
+        if (local_open.size() == 0)
+          fail($sformatf("local reply %h without a request", lp_rsp_data));
+        else begin
+          if (!rsp_first_valid_set) begin
+            rsp_first_valid = core_cycle;
+            rsp_first_valid_set = 1;
+          end
+          if (lp_rsp_ready) begin
+            local_reply();
+            rsp_first_valid_set = 0;
+          end else begin
+            rsp_waiting = 1;
+            rsp_held = lp_rsp_data;
+          end
+        end
+      end
+      if (accept) begin
+        local_accept();
+        local_offer_taken = 1;
+      end
+    end
+  end
+
+  // core side drivers
+
+  always @(negedge core_clk) begin
+    bit [19:0] unused_reserved;
+    if (local_offer_taken || !lp_req_valid) begin
+      local_offer_taken = 0;
+      lp_req_valid = 0;
+      if (local_queue.size() > 0) begin
+        local_offer = local_queue.pop_front();
+        lp_req_valid = 1;
+      end else if (traffic[LOCAL].active && !chance(traffic[LOCAL].gap_pct)) begin
+        local_offer = random_request(LOCAL, unused_reserved);
+        lp_req_valid = 1;
+      end
+      lp_req_data = {local_offer.opcode, local_offer.address, local_offer.data};
+      if (!lp_req_valid)
+        lp_req_data = {random64(), random64()};
+    end
+    lp_rsp_ready = chance(rsp_ready_pct);
+    for (int i = 0; i < 8; i++)
+      bus_in[i*32+:32] = $urandom;
+  end
+
+  // register port
+
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output longint effect_cycle, input bit exact = 1);
+    longint take_cycle;
+    @(negedge core_clk);
+    reg_busy = 1;
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    @(core_strobe);
+    take_cycle = core_cycle;
+    while (reg_ack !== 1'b1) begin
+      if (core_cycle > take_cycle + 20) begin
+        fail($sformatf("no reg_ack for access to %h", address));
+        break;
+      end
+      @(core_strobe);
+    end
+    if (exact && core_cycle != take_cycle + 2)
+      fail($sformatf("reg_ack %0d cycles after the access was taken, expected the second cycle", core_cycle - take_cycle));
+    rdata = reg_rdata;
+    effect_cycle = core_cycle - 1;
+    @(negedge core_clk);
+    reg_req = 0;
+    reg_write = $urandom_range(1);
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
+    @(core_strobe);
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_write_idle(bit [11:0] address, bit [31:0] data, bit idle);
+    bit [31:0] unused;
+    longint effect;
+    reg_access(1, address, data, unused, effect);
+    model.register_write(address, data, idle);
+  endtask
+
+  task automatic reg_write_now(bit [11:0] address, bit [31:0] data);
+    reg_write_idle(address, data, 0);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    longint effect;
+    reg_access(0, address, 0, data, effect);
+  endtask
+
+  task automatic reg_check(bit [11:0] address, bit [31:0] live_value = 0, bit [31:0] live_mask = 0);
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] mask;
+    reg_read(address, data);
+    model.register_read(address, value, mask);
+    value = (value & ~live_mask) | (live_value & live_mask);
+    mask = mask | live_mask;
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic control_write(bit [2:0] value);
+    bit [31:0] unused;
+    longint effect;
+    reg_access(1, REG_CONTROL, 32'(value), unused, effect);
+    model.register_write(REG_CONTROL, 32'(value), 0);
+    local_closed = !value[2];
+    local_closed_after = effect;
+    for (int l = 0; l < 2; l++) begin
+      lane_disabled[l] = !value[l];
+      lane_disabled_from[l] = $realtime + 8 * period;
+    end
+  endtask
+
+  // run steps
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  function automatic bit all_done();
+    if (local_queue.size() > 0 || lp_req_valid || local_open.size() > 0)
+      return 0;
+    for (int l = 0; l < 2; l++)
+      if (lane_beats[l].size() > 0 || lane_open[l].size() > 0 || marker_expected[l])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 4000);
+    int waited;
+    for (int s = 0; s < SOURCES; s++)
+      traffic[s].active = 0;
+    waited = 0;
+    while (!all_done()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("requests without a reply after %0d cycles: lane0 %0d lane1 %0d local %0d", limit,
+                       lane_open[0].size(), lane_open[1].size(), local_open.size()));
+        lane_open[0].delete();
+        lane_open[1].delete();
+        local_open.delete();
+        lane_beats[0].delete();
+        lane_beats[1].delete();
+        break;
+      end
+    end
+    wait_cycles(30);
+  endtask
+
+  task automatic wait_idle();
+    bit [31:0] status;
+    for (int i = 0; i < 50; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        return;
+    end
+    fail("STATUS.IDLE stays 0 with no request inside");
+  endtask
+
+  task automatic configure_map(bit [29:0] base, bit [2:0] bits, bit [5:0] id, bit [31:0] hash_seed);
+    drain();
+    control_write(0);
+    wait_idle();
+    reg_write_idle(REG_SHARD_BASE, 32'(base), 1);
+    reg_write_idle(REG_SHARD_CONFIG, {18'd0, id, 5'd0, bits}, 1);
+    reg_write_idle(REG_HASH_SEED, hash_seed, 1);
+    reg_check(REG_SHARD_BASE);
+    reg_check(REG_SHARD_CONFIG);
+    reg_check(REG_HASH_SEED);
+    reg_check(REG_STATUS, 0, 0);
+    control_write(7);
+    wait_cycles(40);
+  endtask
+
+  task automatic check_counters();
+    reg_check(REG_LANE0_DROPS);
+    reg_check(REG_LANE1_DROPS);
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_check(REG_ADDRESS_ERRORS + 12'(4 * s));
+      reg_check(REG_HEADER_ERRORS + 12'(4 * s));
+    end
+    reg_check(REG_FRAMING_ERRORS);
+    reg_check(REG_FRAMING_ERRORS + 4);
+  endtask
+
+  task automatic clear_counters();
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_write_now(REG_ADDRESS_ERRORS + 12'(4 * s), $urandom);
+      reg_write_now(REG_HEADER_ERRORS + 12'(4 * s), $urandom);
+    end
+    reg_write_now(REG_FRAMING_ERRORS, $urandom);
+    reg_write_now(REG_FRAMING_ERRORS + 4, $urandom);
+  endtask
+
+  function automatic void set_traffic(int source, bit active, int read_pct, int error_pct, int gap_pct, int data_delay,
+                                      int pick);
+    traffic[source].active = active;
+    traffic[source].read_pct = read_pct;
+    traffic[source].error_pct = error_pct;
+    traffic[source].gap_pct = gap_pct;
+    traffic[source].data_delay = data_delay;
+    traffic[source].pick = pick;
+  endfunction
+
+  function automatic void make_pool(int size);
+    pool.delete();
+    for (int i = 0; i < size; i++)
+      pool.push_back(pick_address(PICK_SHARD));
+  endfunction
+
+  function automatic longint total_replies();
+    return replies[LANE0] + replies[LANE1] + replies[LOCAL];
+  endfunction
+
+  // resets
+
+  task automatic start();
+    for (int l = 0; l < 2; l++) begin
+      rx_lrst_n[l] = 0;
+      rx_valid[l] = 0;
+      rx_ctl[l] = 0;
+      rx_data[l] = 0;
+      sender_blocked[l] = 1;
+      marker_expected[l] = 1;
+      marker_from_core[l] = 1;
+      marker_must_lead[l] = 1;
+      pause_must_be_high[l] = 1;
+      pause_high_from[l] = 6 * period;
+    end
+    core_rst_n = 0;
+    core_reset_active = 1;
+    core_reset_from = 6 * period;
+    wait_cycles(6);
+    checking = 1;
+    wait_cycles(8);
+    #(period * 0.3);
+    rx_lrst_n[0] = 1;
+    #(period * 0.2);
+    core_rst_n = 1;
+    core_release_time = $realtime;
+    core_reset_active = 0;
+    #(period * 0.4);
+    rx_lrst_n[1] = 1;
+    wait (!sender_blocked[0] && !sender_blocked[1]);
+    wait_cycles(4);
+  endtask
+
+  task automatic lane_reset(int lane, int cycles);
+    rx_lrst_n[lane] = 0;
+    sender_blocked[lane] = 1;
+    lane_beats[lane].delete();
+    marker_expected[lane] = 1;
+    marker_from_core[lane] = 0;
+    pause_must_be_high[lane] = 1;
+    pause_high_from[lane] = $realtime + 4 * period;
+    wait_cycles(2);
+    junk[lane] = 1;
+    wait_cycles(cycles - 4);
+    junk[lane] = 0;
+    wait_cycles(2);
+    #(period * $urandom_range(10, 90) / 100.0);
+    rx_lrst_n[lane] = 1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_rst_n = 0;
+    core_reset_active = 1;
+    core_reset_from = $realtime + 4 * period;
+    for (int l = 0; l < 2; l++) begin
+      sender_blocked[l] = 1;
+      lane_beats[l].delete();
+      marker_expected[l] = 1;
+      marker_from_core[l] = 1;
+      marker_must_lead[l] = 1;
+      pause_must_be_high[l] = 1;
+      pause_high_from[l] = $realtime + 4 * period;
+    end
+    wait_cycles(2);
+    junk[0] = 1;
+    junk[1] = 1;
+    wait_cycles(cycles - 4);
+    junk[0] = 0;
+    junk[1] = 0;
+    wait_cycles(2);
+    #(period * $urandom_range(10, 40) / 100.0);
+    core_rst_n = 1;
+    core_release_time = $realtime;
+    release_cycle = core_cycle + 1;
+    first_accept_cycle = -1;
+    core_reset_active = 0;
+    model.writes_lost(LOCAL, $realtime);
+    local_open.delete();
+    local_tag_queue.delete();
+    local_tag = 0;
+    rsp_first_valid_set = 0;
+    rsp_waiting = 0;
+    model.reset_registers();
+    local_closed = 0;
+    lane_disabled[0] = 0;
+    lane_disabled[1] = 0;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint first_count;
+    real first_time;
+    int measured;
+    configure_map(30'($urandom), 0, 0, $urandom);
+    set_traffic(LANE0, 1, 100, 0, 0, 0, PICK_SHARD);
+    set_traffic(LANE1, 1, 100, 0, 0, 0, PICK_SHARD);
+    set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_SHARD);
+    rsp_ready_pct = 100;
+    wait_cycles(1000);
+    first_count = total_replies();
+    first_time = $realtime;
+    measured = 6000;
+    wait_cycles(measured);
+    $display("FIGURE accesses_per_kcycle %0d",
+             $rtoi((total_replies() - first_count) * 1000.0 * period / ($realtime - first_time)));
+    $display("lane pin latency max: lane0 %0.2f lane1 %0.2f, local max %0d", max_lane_latency[0], max_lane_latency[1],
+             max_local_latency);
+    drain();
+  endtask
+
+  task automatic run_one_bank();
+    configure_map(30'($urandom), 0, 0, $urandom);
+    set_traffic(LANE0, 1, 100, 0, 0, 0, PICK_BANK_ZERO);
+    set_traffic(LANE1, 1, 100, 0, 0, 0, PICK_BANK_ZERO);
+    set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_BANK_ZERO);
+    rsp_ready_pct = 100;
+    lane_pin_bound = 48 + 4;
+    wait_cycles(5000);
+    drain();
+    $display("FIGURE one_bank_reply_cycles %0d", max_local_latency);
+    $display("lane pin latency max: lane0 %0.2f lane1 %0.2f", max_lane_latency[0], max_lane_latency[1]);
+  endtask
+
+  task automatic run_idle();
+    request_t r;
+    configure_map(30'($urandom), 0, 0, $urandom);
+    rsp_ready_pct = 100;
+    local_bound = 9;
+    local_exact = 1;
+    lane_pin_bound = 6 + 4;
+    max_local_latency = 0;
+    for (int i = 0; i < 40; i++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        r = make_request(s, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0);
+        if (s == LOCAL)
+          local_queue.push_back(r);
+        else
+          push_lane(s, r);
+        drain(200);
+        wait_cycles($urandom_range(0, 5));
+      end
+    end
+    $display("FIGURE idle_reply_cycles %0d", max_local_latency);
+    $display("lane pin latency max: lane0 %0.2f lane1 %0.2f", max_lane_latency[0], max_lane_latency[1]);
+  endtask
+
+  task automatic run_mixed(int cycles);
+    configure_map(30'($urandom), 2, 6'($urandom), $urandom);
+    make_pool(48);
+    set_traffic(LANE0, 1, 50, 5, 10, 3, PICK_POOL);
+    set_traffic(LANE1, 1, 50, 5, 10, 3, PICK_POOL);
+    set_traffic(LOCAL, 1, 50, 5, 10, 0, PICK_POOL);
+    rsp_ready_pct = 80;
+    wait_cycles(cycles);
+    drain();
+  endtask
+
+  task automatic run_shard_fill();
+    bit [39:0] addresses[$];
+    bit [2:0] bits_choice[2];
+    int n;
+    int unsigned h;
+    bit seen[WORDS];
+    request_t r;
+    int source;
+    bits_choice[0] = 0;
+    bits_choice[1] = 4;
+    for (int pass = 0; pass < 2; pass++) begin
+      configure_map(30'($urandom), bits_choice[pass], pass == 0 ? 6'd0 : 6'($urandom_range(1, 63) | 1), $urandom);
+      addresses.delete();
+      foreach (seen[w])
+        seen[w] = 0;
+      n = model.index_width();
+      for (int unsigned x = 0; x < (1 << n); x++) begin
+        h = shard_hash(x, n, model.hash_seed);
+        if ((h >> 10) == (model.shard_id & ((1 << model.shard_bits) - 1))) begin
+          addresses.push_back(model.window_address(x));
+          if (seen[h & 10'h3FF])
+            fail("bench hash maps two addresses of the shard to one word");
+          seen[h & 10'h3FF] = 1;
+        end
+      end
+      if (addresses.size() != WORDS)
+        fail($sformatf("shard holds %0d addresses, expected %0d", addresses.size(), WORDS));
+
+      // write every word
+      addresses.shuffle();
+      foreach (addresses[i]) begin
+        r = make_request(i % SOURCES, OP_WRITE, addresses[i], 0);
+        if (r.code != CODE_WRITE_ACK)
+          fail("shard address not accepted by the model");
+        if (i % SOURCES == LOCAL)
+          local_queue.push_back(r);
+        else
+          push_lane(i % SOURCES, r);
+      end
+      drain(8000);
+
+      // read back, with misses mixed in
+      addresses.shuffle();
+      foreach (addresses[i]) begin
+        source = $urandom_range(SOURCES - 1);
+        r = make_request(source, OP_READ, addresses[i], 0);
+        if (source == LOCAL)
+          local_queue.push_back(r);
+        else
+          push_lane(source, r);
+        if (i % 16 == 0) begin
+          r = make_request(source, chance(50) ? OP_READ : OP_WRITE,
+                           (model.shard_bits != 0 && chance(50)) ? shard_miss_address() : window_miss_address(), 0);
+          if (r.code == CODE_READ_DATA || r.code == CODE_WRITE_ACK)
+            fail("miss address accepted by the model");
+          if (source == LOCAL)
+            local_queue.push_back(r);
+          else
+            push_lane(source, r);
+        end
+      end
+      drain(8000);
+    end
+    check_counters();
+  endtask
+
+  task automatic run_errors();
+    request_t r;
+    request_t framed;
+    bit [39:0] address;
+    bit [19:0] reserved;
+    configure_map(30'($urandom), 2, 6'd6, $urandom);
+    rsp_ready_pct = 90;
+
+    // every error kind, mixed with good requests
+    for (int i = 0; i < 150; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        address = pick_address(PICK_SHARD);
+        case ($urandom_range(9))
+          0: push_lane(lane, make_request(lane, OP_READ, window_miss_address(), 0));
+          1: push_lane(lane, make_request(lane, OP_READ, shard_miss_address(), 0));
+          2: push_lane(lane, make_request(lane, OP_WRITE, window_miss_address(), 0));
+          3: push_lane(lane, make_request(lane, OP_WRITE, shard_miss_address(), 0));
+          4: begin
+            reserved = 20'(1 << $urandom_range(19));
+            push_lane_request(lane, make_request(lane, OP_READ, address, reserved), reserved, 0);
+          end
+          5: begin
+            r = make_request(lane, OP_WRITE, address, 20'h80000);
+            push_lane_request(lane, r, 20'h80000, $urandom_range(2));
+            push_lane(lane, make_request(lane, OP_READ, address, 0));
+          end
+          6: begin
+            r = make_request(lane, 4'($urandom_range(3, 15)), address, 0);
+            push_lane(lane, r);
+          end
+          7: push_stray_beat(lane);
+          8: begin
+            framed = make_request(lane, OP_WRITE, address, 0);
+            framed.code = CODE_FRAMING;
+            push_lane_request(lane, framed, 0, 0, 0);
+            push_lane(lane, make_request(lane, OP_READ, address, 0));
+          end
+          default: push_lane(lane, make_request(lane, chance(50) ? OP_READ : OP_WRITE, address, 0));
+        endcase
+      end
+      case ($urandom_range(4))
+        0: local_queue.push_back(make_request(LOCAL, OP_READ, window_miss_address(), 0));
+        1: local_queue.push_back(make_request(LOCAL, OP_WRITE, shard_miss_address(), 0));
+        2: local_queue.push_back(make_request(LOCAL, chance(50) ? 4'd0 : 4'($urandom_range(3, 15)),
+                                              pick_address(PICK_SHARD), 0));
+        default: local_queue.push_back(make_request(LOCAL, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0));
+      endcase
+    end
+    drain(8000);
+    check_counters();
+    clear_counters();
+    check_counters();
+
+    // precedence of errors that apply together
+    for (int lane = 0; lane < 2; lane++) begin
+      r = make_request(lane, 4'd7, window_miss_address(), 0);
+      push_lane(lane, r);
+      r = make_request(lane, OP_READ, shard_miss_address(), 20'h1);
+      push_lane_request(lane, r, 20'h1, 0);
+      framed = make_request(lane, OP_WRITE, window_miss_address(), 20'h4);
+      framed.code = CODE_FRAMING;
+      push_lane_request(lane, framed, 20'h4, 0, 0);
+      push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
+    end
+    local_queue.push_back(make_request(LOCAL, 4'd9, window_miss_address(), 0));
+    drain();
+    clear_counters();
+    check_counters();
+
+    // overflow with a sender that ignores pause
+    for (int lane = 0; lane < 2; lane++) begin
+      control_write(lane == 0 ? 3'b110 : 3'b101);
+      wait_cycles(20);
+      sender_ignores_pause[lane] = 1;
+      overflow_kept[lane] = 0;
+      no_lane_replies[lane] = 1;
+      for (int i = 0; i < 64 + 5 + 3 * lane; i++)
+        push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
+      wait (lane_beats[lane].size() == 0);
+      wait_cycles(30);
+      sender_ignores_pause[lane] = 0;
+      reg_check(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS);
+      reg_check(REG_STATUS, lane == 0 ? 32'h5 : 32'h9, 32'hD);
+      wait_cycles(200);
+      no_lane_replies[lane] = 0;
+      control_write(7);
+      drain();
+    end
+    check_counters();
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [31:0] unused;
+    longint effect;
+    bit [11:0] unlisted[$];
+
+    // reset values, unlisted addresses and ignored address bits
+    reg_check(REG_ID);
+    reg_check(REG_CONTROL);
+    reg_check(REG_STATUS, 32'h1, 32'hD);
+    reg_check(REG_SHARD_BASE);
+    reg_check(REG_SHARD_CONFIG);
+    reg_check(REG_HASH_SEED);
+    check_counters();
+    unlisted = '{12'h00C, 12'h01C, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h058, 12'h060, 12'h100, 12'h800, 12'hFFC};
+    foreach (unlisted[i]) begin
+      reg_check(unlisted[i]);
+      reg_write_now(unlisted[i], 32'hFFFF_FFFF);
+      reg_check(unlisted[i]);
+    end
+    reg_check(REG_ID | 12'h3);
+    reg_check(REG_CONTROL | 12'h1);
+
+    // read-only registers ignore writes
+    reg_write_now(REG_ID, 32'h0);
+    reg_write_now(REG_LANE0_DROPS, 32'hFFFF);
+    reg_write_now(REG_LANE1_DROPS, 32'hFFFF);
+    reg_write_now(REG_STATUS, 32'hFFFF_FFFD);
+    reg_check(REG_ID);
+    check_counters();
+    reg_check(REG_STATUS, 32'h1, 32'hD);
+
+    // control and its unused bits
+    control_write(3'b101);
+    reg_access(1, REG_CONTROL | 12'h2, 32'hFFFF_FFF8 | 32'h3, unused, effect);
+    model.register_write(REG_CONTROL, 32'h3, 0);
+    local_closed = 1;
+    local_closed_after = effect;
+    lane_disabled[0] = 0;
+    lane_disabled[1] = 0;
+    reg_check(REG_CONTROL);
+    control_write(7);
+
+    // guarded writes while enabled
+    reg_write_now(REG_HASH_SEED, 32'h1234_5678);
+    reg_check(REG_HASH_SEED);
+    reg_check(REG_STATUS, 32'h1, 32'hD);
+    reg_write_now(REG_STATUS, 32'hFFFF_FFFD);
+    reg_check(REG_STATUS, 32'h1, 32'hD);
+    reg_write_now(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS, 32'h1, 32'hD);
+
+    // guarded writes while disabled and idle
+    control_write(0);
+    wait_cycles(20);
+    reg_check(REG_STATUS, 32'hD, 32'hD);
+    reg_write_idle(REG_SHARD_CONFIG, 32'h0000_3F07, 1);
+    reg_check(REG_SHARD_CONFIG);
+    reg_check(REG_STATUS, 32'hD, 32'hD);
+    reg_write_now(REG_STATUS, 32'h2);
+    reg_write_idle(REG_SHARD_BASE, 32'hFFFF_FFFF, 1);
+    reg_write_idle(REG_SHARD_CONFIG, 32'hFFFF_FFFE, 1);
+    reg_write_idle(REG_HASH_SEED, 32'hFFFF_FFFF, 1);
+    reg_check(REG_SHARD_BASE);
+    reg_check(REG_SHARD_CONFIG);
+    reg_check(REG_HASH_SEED);
+    reg_check(REG_STATUS, 32'hD, 32'hD);
+    reg_write_idle(REG_SHARD_BASE, $urandom, 1);
+    reg_write_idle(REG_SHARD_CONFIG, 32'h0000_0100, 1);
+    reg_write_idle(REG_HASH_SEED, $urandom, 1);
+    control_write(7);
+    wait_cycles(40);
+
+    // seed write with traffic flowing
+    set_traffic(LANE0, 1, 50, 0, 20, 2, PICK_SHARD);
+    set_traffic(LANE1, 1, 50, 0, 20, 2, PICK_SHARD);
+    set_traffic(LOCAL, 1, 50, 0, 20, 0, PICK_SHARD);
+    rsp_ready_pct = 70;
+    wait_cycles(300);
+    reg_write_now(REG_HASH_SEED, 32'hA5A5_0F0F);
+    reg_check(REG_HASH_SEED);
+    reg_check(REG_STATUS);
+    reg_write_now(REG_STATUS, 32'h2);
+    drain();
+
+    // seed write with requests inside and every source disabled
+    rsp_ready_pct = 0;
+    wait_cycles(2);
+    for (int i = 0; i < 12; i++)
+      local_queue.push_back(make_request(LOCAL, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0));
+    wait (local_queue.size() == 0 && !lp_req_valid);
+    control_write(0);
+    wait_cycles(10);
+    reg_check(REG_STATUS, 32'hC, 32'hD);
+    reg_write_idle(REG_HASH_SEED, 32'h0F0F_A5A5, 0);
+    reg_check(REG_HASH_SEED);
+    reg_check(REG_STATUS, 32'hC, 32'hD);
+    reg_write_now(REG_STATUS, 32'h2);
+    rsp_ready_pct = 100;
+    drain();
+    wait_idle();
+    reg_write_idle(REG_HASH_SEED, 32'h0F0F_A5A5, 1);
+    reg_check(REG_HASH_SEED);
+    reg_check(REG_STATUS, 32'hD, 32'hD);
+    control_write(7);
+    wait_cycles(40);
+
+    // counters and their clears
+    for (int lane = 0; lane < 2; lane++) begin
+      push_lane(lane, make_request(lane, OP_READ, window_miss_address(), 0));
+      push_lane(lane, make_request(lane, 4'd5, pick_address(PICK_SHARD), 0));
+      push_stray_beat(lane);
+      push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
+    end
+    local_queue.push_back(make_request(LOCAL, OP_WRITE, window_miss_address(), 0));
+    local_queue.push_back(make_request(LOCAL, 4'd0, pick_address(PICK_SHARD), 0));
+    drain();
+    check_counters();
+    clear_counters();
+    check_counters();
+
+    // clearing LOCAL_EN while requests are being taken
+    set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_SHARD);
+    wait_cycles(50);
+    control_write(3'b011);
+    wait_cycles(100);
+    if (local_open.size() != 0)
+      fail("local requests taken before LOCAL_EN was cleared did not complete");
+    traffic[LOCAL].active = 0;
+    control_write(7);
+    drain();
+
+    // clearing a lane enable with the lane saturated
+    for (int lane = 0; lane < 2; lane++) begin
+      set_traffic(lane, 1, 100, 0, 0, 0, PICK_SHARD);
+      wait_cycles(100);
+      control_write(lane == 0 ? 3'b110 : 3'b101);
+      wait_cycles(100);
+      no_lane_replies[lane] = 1;
+      reg_check(REG_STATUS, lane == 0 ? 32'h5 : 32'h9, 32'hD);
+      wait_cycles(200);
+      no_lane_replies[lane] = 0;
+      control_write(7);
+      drain();
+    end
+    check_counters();
+  endtask
+
+  task automatic run_reset_lane(int lane);
+    longint other_before;
+    longint local_before;
+
+    // drops before the reset
+    control_write(lane == 0 ? 3'b110 : 3'b101);
+    wait_cycles(20);
+    sender_ignores_pause[lane] = 1;
+    overflow_kept[lane] = 0;
+    for (int i = 0; i < 66; i++)
+      push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
+    wait (lane_beats[lane].size() == 0);
+    wait_cycles(30);
+    sender_ignores_pause[lane] = 0;
+    reg_check(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS);
+    control_write(7);
+    drain();
+
+    // reset in mid-traffic
+    make_pool(48);
+    set_traffic(LANE0, 1, 60, 0, 5, 2, PICK_POOL);
+    set_traffic(LANE1, 1, 60, 0, 5, 2, PICK_POOL);
+    set_traffic(LOCAL, 1, 50, 0, 5, 0, PICK_POOL);
+    rsp_ready_pct = 90;
+    wait_cycles(1500 + $urandom_range(50));
+    other_before = replies[1 - lane];
+    local_before = replies[LOCAL];
+    #(period * $urandom_range(5, 95) / 100.0);
+    lane_reset(lane, 12);
+    model.clear_drops(lane);
+    if (replies[1 - lane] == other_before || replies[LOCAL] == local_before)
+      fail("the other sources stalled during a lane reset");
+    wait_cycles(1500);
+    drain();
+    if (markers[1 - lane] != 1)
+      fail($sformatf("lane %0d sent %0d markers", 1 - lane, markers[1 - lane]));
+    check_counters();
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] data;
+    longint effect;
+
+    // registers away from their reset values
+    local_queue.push_back(make_request(LOCAL, OP_READ, window_miss_address(), 0));
+    push_lane(LANE0, make_request(LANE0, 4'd3, pick_address(PICK_SHARD), 0));
+    drain();
+    reg_write_now(REG_HASH_SEED, 32'h1);
+    reg_write_now(REG_CONTROL | 12'h0, 32'h7);
+    reg_check(REG_STATUS, 32'h1, 32'hD);
+    check_counters();
+
+    // reset in mid-traffic
+    make_pool(48);
+    set_traffic(LANE0, 1, 60, 0, 5, 2, PICK_POOL);
+    set_traffic(LANE1, 1, 60, 0, 5, 2, PICK_POOL);
+    set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_POOL);
+    rsp_ready_pct = 90;
+    wait_cycles(1500 + $urandom_range(50));
+    #(period * $urandom_range(5, 95) / 100.0);
+
+    // The register access is raised before core_rst_n rises, so that it is
+    // taken at the first edge that the port allows.
+    fork
+      core_reset(12);
+      begin
+        wait_cycles(9);
+        reg_access(0, REG_CONTROL, 0, data, effect, 0);
+      end
+    join
+    if (effect > release_cycle + 4)
+      fail($sformatf("register port acknowledged its first access %0d cycles after core_rst_n rose",
+                     effect + 1 - release_cycle + 1));
+    if (data != 32'h7)
+      fail($sformatf("CONTROL reads %h after core reset", data));
+    if (first_accept_cycle < 0 || first_accept_cycle > release_cycle + 3)
+      fail("local port took no request within 4 cycles of core_rst_n rising");
+    reg_check(REG_STATUS);
+    reg_check(REG_HASH_SEED);
+    check_counters();
+
+    wait_cycles(1500);
+    drain();
+    check_counters();
+  endtask
+
+
+  // watchdog
+  initial begin : watchdog
+    #300_000;
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  initial begin : main
+    real period_ns;
+    real ppm;
+    model = new();
+    errors = 0;
+    checking = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    void'($urandom(seed));
+
+    // static state
+    core_rst_n = 0;
+    lp_req_valid = 0;
+    lp_req_data = 0;
+    lp_rsp_ready = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    bus_in = 0;
+    scan_en = 0;
+    scan_in = 0;
+    local_tag = 0;
+    local_offer_taken = 0;
+    local_offer = make_request(LOCAL, OP_READ, 0, 0);
+    rsp_ready_pct = 100;
+    max_local_latency = 0;
+    local_bound = 0;
+    local_exact = 0;
+    lane_pin_bound = 0.0;
+    core_reset_active = 0;
+    core_reset_from = 0.0;
+    core_release_time = 0.0;
+    local_closed = 0;
+    local_closed_after = 0;
+    first_accept_cycle = 0;
+    rsp_first_valid = 0;
+    rsp_first_valid_set = 0;
+    rsp_waiting = 0;
+    rsp_held = 0;
+    bus_from_cycle = 1;
+    reg_busy = 0;
+    reg_ack_last = 0;
+    for (int s = 0; s < SOURCES; s++) begin
+      next_seq[s] = 0;
+      replies[s] = 0;
+      set_traffic(s, 0, 50, 0, 0, 0, PICK_SHARD);
+    end
+    for (int l = 0; l < 2; l++) begin
+      markers[l] = 0;
+      max_lane_latency[l] = 0.0;
+      pause_seen[l] = 0;
+      pause_known[l] = 0;
+      pause_high_edge[l] = 0.0;
+      resume_edge[l] = 0.0;
+      beats_after_pause[l] = 0;
+      tx_rise_time[l] = 0.0;
+      sender_ignores_pause[l] = 0;
+      junk[l] = 0;
+      overflow_kept[l] = 0;
+      lane_disabled[l] = 0;
+      lane_disabled_from[l] = 0.0;
+      no_lane_replies[l] = 0;
+      lane_driven[l].kind = -1;
+      lane_next_rise[l] = period_ns * $urandom_range(50, 950) / 1000.0;
+    end
+    foreach (bus_seen[i])
+      bus_seen[i] = 0;
+
+    // lane clocks 100 ppm fast or slow
+    ppm = 0.0;
+    if (test_name == "ppm_fast")
+      ppm = 100.0;
+    if (test_name == "ppm_slow")
+      ppm = -100.0;
+    for (int l = 0; l < 2; l++)
+      lane_period[l] = period_ns / (1.0 + ppm * 1.0e-6);
+    period = period_ns;
+    start();
+
+    case (test_name)
+      "workload": run_workload();
+      "one_bank": run_one_bank();
+      "idle": run_idle();
+      "errors": run_errors();
+      "registers": run_registers();
+      "shard_fill": run_shard_fill();
+      "reset_core": run_reset_core();
+      "reset_lane0": run_reset_lane(0);
+      "reset_lane1": run_reset_lane(1);
+      "ppm_fast", "ppm_slow": begin
+        run_mixed(12000);
+        check_counters();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    for (int l = 0; l < 2; l++)
+      if (markers[l] == 0)
+        fail($sformatf("tx%0d never sent its reset marker", l));
+    $display("replies: lane0 %0d lane1 %0d local %0d, cycles %0d", replies[LANE0], replies[LANE1], replies[LOCAL],
+             core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
