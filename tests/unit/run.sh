@@ -13,7 +13,9 @@ sources[allocator]="$rtl/dmu_pkg.sv $rtl/bank_allocator.sv $unit/allocator_tb.sv
 
 sources[reorder]="$rtl/dmu_pkg.sv macros/fakeregfile_64x64.sv $rtl/regfile_2clk.sv $rtl/reorder_buffer.sv $unit/reorder_tb.sv"
 
-all_tests="allocator reorder"
+sources[hash]="$rtl/dmu_pkg.sv $rtl/shard_hash.sv $unit/hash_tb.sv"
+
+all_tests="allocator reorder hash"
 tests="${*:-$all_tests}"
 
 if ! command -v verilator >/dev/null; then

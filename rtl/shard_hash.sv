@@ -1,0 +1,44 @@
+module shard_hash
+  import dmu_pkg::*;
+(
+  input  logic [ADDRESS_WIDTH-1:0] address,
+  input  logic [29:0]              shard_base,
+  input  logic [2:0]               shard_bits,
+  input  logic [5:0]               shard_id,
+  input  logic [31:0]              hash_seed,
+  output logic [1:0]               bank,
+  output logic [ROW_WIDTH-1:0]     row,
+  output logic                     window_miss,
+  output logic                     shard_miss
+);
+
+  // field masks for S shard bits
+  logic [5:0]            shard_mask;
+  logic [HASH_WIDTH-1:0] index_mask;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      shard_mask[bit_index] = 3'(bit_index) < shard_bits;
+  end
+
+  assign index_mask = {shard_mask, 10'h3ff};
+
+  // window
+  assign window_miss = ((address[ADDRESS_WIDTH-1:10] ^ shard_base) & ~{24'h0, shard_mask}) != '0;
+
+  // seeded bijection on the index
+  logic [HASH_WIDTH-1:0] step1;
+  logic [HASH_WIDTH-1:0] step2;
+  logic [HASH_WIDTH-1:0] step3;
+  logic [HASH_WIDTH-1:0] hash;
+
+  assign step1 = (address[HASH_WIDTH-1:0] ^ hash_seed[15:0]) & index_mask;
+  assign step2 = (step1 + hash_seed[31:16]) & index_mask;
+  assign step3 = (step2 ^ (step2 << 6)) & index_mask;
+  assign hash  = step3 ^ (step3 >> 5);
+
+  assign bank       = hash[1:0];
+  assign row        = hash[9:2];
+  assign shard_miss = ((hash[HASH_WIDTH-1:10] ^ shard_id) & shard_mask) != '0;
+
+endmodule
