@@ -87,6 +87,15 @@ module register_block (
     return perform_write && access_address == address;
   endfunction
 
+  // status inputs are sampled first to keep the core's idle and pause logic off the access paths
+  logic       idle_sampled;
+  logic [1:0] pause_sampled;
+
+  always_ff @(posedge core_clk) begin
+    idle_sampled  <= idle;
+    pause_sampled <= pause;
+  end
+
   // control and status
   logic [2:0] control;
   logic       config_ignored;
@@ -96,7 +105,7 @@ module register_block (
 
   assign guarded_write = writes(REG_SHARD_BASE) || writes(REG_SHARD_CONFIG)
                       || writes(REG_HASH_SEED);
-  assign guard_open = control == 3'b000 && idle;
+  assign guard_open = control == 3'b000 && idle_sampled;
   assign bad_shard_bits = access_address == REG_SHARD_CONFIG && access_data[2:0] == 3'd7;
 
   always_ff @(posedge core_clk) begin
@@ -156,7 +165,7 @@ module register_block (
     case (access_address)
       REG_ID:           read_value = ID_VALUE;
       REG_CONTROL:      read_value[2:0] = control;
-      REG_STATUS:       read_value[3:0] = {pause, config_ignored, idle};
+      REG_STATUS:       read_value[3:0] = {pause_sampled, config_ignored, idle_sampled};
       REG_SHARD_BASE:   read_value[29:0] = shard_base;
       REG_SHARD_CONFIG: read_value[13:0] = {shard_id, 5'b0, shard_bits};
       REG_HASH_SEED:    read_value = hash_seed;
