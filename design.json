@@ -42,7 +42,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=workload", "+test=one_bank", "+test=idle", "+test=errors", "+test=registers",
+                 "+test=shard_fill", "+test=ppm_fast", "+test=ppm_slow", "+test=reset_core",
+                 "+test=reset_lane0", "+test=reset_lane1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dmu_model.sv",
