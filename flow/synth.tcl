@@ -41,12 +41,14 @@ setattr -unset init
 hierarchy -check -top dmu
 
 # generic synthesis
-synth -top dmu -flatten -noabc
-opt_clean -purge
-
-# registers keep the names of their RTL nets
-splitnets
+# Flops are named while the hierarchy stands, after the net of their own
+# module, and only then flattened. Named after flattening, a register can take
+# the name of any alias of its net, such as a synchronizer's input.
+synth -top dmu -noabc
 yosys rename -wire t:*DFF*
+flatten
+opt -full
+opt_clean -purge
 
 # flops
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
@@ -69,7 +71,8 @@ opt_clean -purge
 
 # ties
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
+splitnets
+opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean
 
