@@ -7,7 +7,7 @@ SYNTH_DEPTHS ?= 2 3 4 5 6
 SYNTH_SOURCES := flow/synth.tcl design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_KEY := $(shell cat $(SYNTH_SOURCES) | sha256sum | cut -c1-32) QUEUE_DEPTH=$(QUEUE_DEPTH)
 
-.PHONY: synth synth-sweep synth-check-test synth-key-refresh
+.PHONY: synth synth-timing synth-sweep synth-check-test synth-key-refresh
 
 synth: $(SYNTH_DIR)/slvt_share.rpt
 
@@ -24,6 +24,11 @@ $(SYNTH_DIR)/slvt_share.rpt: $(SYNTH_DIR)/dmu.v scripts/slvt_share.py
 	python3 scripts/slvt_share.py $< > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
+
+# longest paths at the slow corner, before placement
+synth-timing: $(SYNTH_DIR)/dmu.v
+	SYNTH_DIR=$(SYNTH_DIR) sta -threads 4 -no_splash -exit flow/synth_timing.tcl > $(SYNTH_DIR)/timing.log
+	cat $(SYNTH_DIR)/timing_summary.rpt
 
 # cell counts over the allowed queue depths
 synth-sweep:
