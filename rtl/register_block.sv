@@ -38,11 +38,11 @@ module register_block (
   localparam logic [11:0] REG_LANE0_DROPS  = 12'h020;
   localparam logic [11:0] REG_LANE1_DROPS  = 12'h024;
 
-  // address errors of lane 0, lane 1 and local, header errors likewise, framing errors of both lanes
-  localparam logic [11:0] REG_COUNTER [8] = '{
-    12'h030, 12'h034, 12'h038,
-    12'h040, 12'h044, 12'h048,
-    12'h050, 12'h054
+  // from index 0: address errors of lane 0, lane 1 and local, header errors likewise, framing errors of both lanes
+  localparam logic [95:0] REG_COUNTER = {
+    12'h054, 12'h050,
+    12'h048, 12'h044, 12'h040,
+    12'h038, 12'h034, 12'h030
   };
 
   // access sequence: taken, performed with the ack, then wait for reg_req to drop
@@ -83,9 +83,17 @@ module register_block (
   assign perform = state == ACCESS_TAKEN;
   assign perform_write = perform && access_write;
 
-  function automatic logic writes(input logic [11:0] address);
-    return perform_write && access_address == address;
-  endfunction
+  logic write_control;
+  logic write_status;
+  logic write_shard_base;
+  logic write_shard_config;
+  logic write_hash_seed;
+
+  assign write_control = perform_write && access_address == REG_CONTROL;
+  assign write_status = perform_write && access_address == REG_STATUS;
+  assign write_shard_base = perform_write && access_address == REG_SHARD_BASE;
+  assign write_shard_config = perform_write && access_address == REG_SHARD_CONFIG;
+  assign write_hash_seed = perform_write && access_address == REG_HASH_SEED;
 
   // status inputs are sampled first to keep the core's idle and pause logic off the access paths
   logic       idle_sampled;
@@ -103,19 +111,18 @@ module register_block (
   logic       guard_open;
   logic       bad_shard_bits;
 
-  assign guarded_write = writes(REG_SHARD_BASE) || writes(REG_SHARD_CONFIG)
-                      || writes(REG_HASH_SEED);
+  assign guarded_write = write_shard_base || write_shard_config || write_hash_seed;
   assign guard_open = control == 3'b000 && idle_sampled;
-  assign bad_shard_bits = access_address == REG_SHARD_CONFIG && access_data[2:0] == 3'd7;
+  assign bad_shard_bits = write_shard_config && access_data[2:0] == 3'd7;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       control        <= 3'b111;
       config_ignored <= 1'b0;
     end else begin
-      if (writes(REG_CONTROL)) control <= access_data[2:0];
+      if (write_control) control <= access_data[2:0];
       if (guarded_write && (!guard_open || bad_shard_bits)) config_ignored <= 1'b1;
-      else if (writes(REG_STATUS) && access_data[1]) config_ignored <= 1'b0;
+      else if (write_status && access_data[1]) config_ignored <= 1'b0;
     end
   end
 
@@ -129,13 +136,13 @@ module register_block (
       shard_bits <= '0;
       shard_id   <= '0;
       hash_seed  <= '0;
-    end else if (guarded_write && guard_open && !bad_shard_bits) begin
-      if (access_address == REG_SHARD_BASE) shard_base <= access_data[29:0];
-      if (access_address == REG_SHARD_CONFIG) begin
+    end else if (guard_open && !bad_shard_bits) begin
+      if (write_shard_base) shard_base <= access_data[29:0];
+      if (write_shard_config) begin
         shard_bits <= access_data[2:0];
         shard_id   <= access_data[13:8];
       end
-      if (access_address == REG_HASH_SEED) hash_seed <= access_data;
+      if (write_hash_seed) hash_seed <= access_data;
     end
   end
 
@@ -147,7 +154,7 @@ module register_block (
   assign counter_event = {framing_error, header_error, address_error};
 
   for (genvar i = 0; i < 8; i++) begin : g_counter_clear
-    assign counter_clear[i] = writes(REG_COUNTER[i]);
+    assign counter_clear[i] = perform_write && access_address == REG_COUNTER[12 * i +: 12];
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_counter
@@ -174,7 +181,7 @@ module register_block (
       default:          read_value = '0;
     endcase
     for (int i = 0; i < 8; i++)
-      if (access_address == REG_COUNTER[i]) read_value[15:0] = counter[i];
+      if (access_address == REG_COUNTER[12 * i +: 12]) read_value[15:0] = counter[i];
   end
 
   always_ff @(posedge core_clk) begin

@@ -110,30 +110,26 @@ module register_block_tb;
     if (last_read !== value) fail($sformatf("read %h gave %h, expected %h", address, last_read, value));
   endtask
 
-  task automatic pulse(ref logic [2:0] events, input int index, input int count);
+  // counter 0 to 7 in register order
+  task automatic set_event(input int counter, input logic value);
+    if (counter < 3) address_error[counter] = value;
+    else if (counter < 6) header_error[counter - 3] = value;
+    else framing_error[counter - 6] = value;
+  endtask
+
+  task automatic pulse(input int counter, input int count);
     repeat (count) begin
       @(posedge clk);
       #0.1;
-      events[index] = 1'b1;
+      set_event(counter, 1'b1);
       @(posedge clk);
       #0.1;
-      events[index] = 1'b0;
+      set_event(counter, 1'b0);
     end
   endtask
 
-  task automatic pulse_framing(input int index, input int count);
-    repeat (count) begin
-      @(posedge clk);
-      #0.1;
-      framing_error[index] = 1'b1;
-      @(posedge clk);
-      #0.1;
-      framing_error[index] = 1'b0;
-    end
-  endtask
-
-  localparam logic [11:0] COUNTER_ADDRESS [8] = '{
-    12'h030, 12'h034, 12'h038, 12'h040, 12'h044, 12'h048, 12'h050, 12'h054
+  localparam logic [95:0] COUNTER_ADDRESS = {
+    12'h054, 12'h050, 12'h048, 12'h044, 12'h040, 12'h038, 12'h034, 12'h030
   };
 
   initial begin
@@ -150,7 +146,7 @@ module register_block_tb;
     expect_register(12'h018, 32'h0);
     expect_register(12'h020, 32'h0);
     expect_register(12'h024, 32'h0);
-    for (int i = 0; i < 8; i++) expect_register(COUNTER_ADDRESS[i], 32'h0);
+    for (int i = 0; i < 8; i++) expect_register(COUNTER_ADDRESS[12 * i +: 12], 32'h0);
     if (lane_enable != 2'b11 || !local_enable) fail("enables not set after reset");
 
     // byte offset ignored, unlisted addresses read 0 and ignore writes
@@ -239,15 +235,8 @@ module register_block_tb;
     pause = 2'b00;
 
     // counters count their own events
-    pulse(address_error, 0, 3);
-    pulse(address_error, 1, 4);
-    pulse(address_error, 2, 5);
-    pulse(header_error, 0, 6);
-    pulse(header_error, 1, 7);
-    pulse(header_error, 2, 8);
-    pulse_framing(0, 9);
-    pulse_framing(1, 10);
-    for (int i = 0; i < 8; i++) expect_register(COUNTER_ADDRESS[i], 32'(3 + i));
+    for (int i = 0; i < 8; i++) pulse(i, 3 + i);
+    for (int i = 0; i < 8; i++) expect_register(COUNTER_ADDRESS[12 * i +: 12], 32'(3 + i));
 
     // simultaneous events on every source
     @(posedge clk);
@@ -260,17 +249,17 @@ module register_block_tb;
     address_error = '0;
     header_error = '0;
     framing_error = '0;
-    for (int i = 0; i < 8; i++) expect_register(COUNTER_ADDRESS[i], 32'(4 + i));
+    for (int i = 0; i < 8; i++) expect_register(COUNTER_ADDRESS[12 * i +: 12], 32'(4 + i));
 
     // any write clears
     for (int i = 0; i < 8; i++) begin
-      write_register(COUNTER_ADDRESS[i], 32'h0);
-      expect_register(COUNTER_ADDRESS[i], 32'h0);
-      if (i < 7) expect_register(COUNTER_ADDRESS[i + 1], 32'(4 + i + 1));
+      write_register(COUNTER_ADDRESS[12 * i +: 12], 32'h0);
+      expect_register(COUNTER_ADDRESS[12 * i +: 12], 32'h0);
+      if (i < 7) expect_register(COUNTER_ADDRESS[12 * (i + 1) +: 12], 32'(4 + i + 1));
     end
 
     // the clear wins over an event at the same edge; an event one edge later counts
-    pulse(header_error, 1, 2);
+    pulse(4, 2);
     fork
       write_register(12'h044, 32'h1);
       begin

@@ -51,4 +51,21 @@ result=$(grep -E "^TEST (PASS|FAIL)" "$log" | tail -n 1 || true)
 echo "register_block: $result"
 [[ "$result" == "TEST PASS" ]] || { status=1; grep -m 10 ERROR "$log" || true; }
 
+# four-state runs
+iverilog -g2012 -o "$out/rx_lane.vvp" -s rx_lane_tb "${lane_files[@]}" tests/unit/lanes/rx_lane_tb.sv
+iverilog -g2012 -o "$out/register_block.vvp" -s register_block_tb rtl/register_block.sv \
+  tests/unit/lanes/register_block_tb.sv
+for run in "+ppm=100 +seed=5" "+ppm=-100 +seed=6"; do
+  log="$out/rx_lane_icarus_${run//[^a-z0-9=-]/_}.log"
+  timeout 600 vvp -n "$out/rx_lane.vvp" $run > "$log" 2>&1 || true
+  result=$(grep -E "^TEST (PASS|FAIL)" "$log" | tail -n 1 || true)
+  echo "rx_lane icarus $run: $result"
+  [[ "$result" == "TEST PASS" ]] || { status=1; grep -m 10 ERROR "$log" || true; }
+done
+log="$out/register_block_icarus.log"
+timeout 600 vvp -n "$out/register_block.vvp" > "$log" 2>&1 || true
+result=$(grep -E "^TEST (PASS|FAIL)" "$log" | tail -n 1 || true)
+echo "register_block icarus: $result"
+[[ "$result" == "TEST PASS" ]] || { status=1; grep -m 10 ERROR "$log" || true; }
+
 exit $status

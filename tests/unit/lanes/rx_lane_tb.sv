@@ -17,11 +17,11 @@ module rx_lane_tb;
   initial begin
     if (!$value$plusargs("ppm=%f", ppm)) ppm = 100.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    $display("rx_lane_tb: ppm %0.1f, seed %0d", ppm, seed);
     void'($urandom(seed));
     lane_period = CORE_PERIOD * (1.0 + ppm * 1.0e-6);
     phase = real'($urandom_range(999)) / 1000.0 * lane_period;
-    $display("rx_lane_tb: ppm %0.1f, lane period %0.4f ps, phase %0.1f ps, seed %0d",
-             ppm, lane_period, phase, seed);
+    $display("lane period %0.4f ps, phase %0.1f ps", lane_period, phase);
   end
 
   always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
@@ -127,6 +127,7 @@ module rx_lane_tb;
   bit   paused = 1'b1;
   int   allowance = 0;
   bit   reset_window = 1'b1;
+  bit   spec_window = 1'b1;
   bit   drop_phase = 1'b0;
 
   always @(posedge tx_fclk) begin
@@ -163,7 +164,6 @@ module rx_lane_tb;
   // reset window: from a reset pin falling to 16 core cycles after lane_reset falls
   realtime window_end = 0;
   logic    lane_reset_seen = 1'b1;
-  bit      spec_window = 1'b1;
 
   always @(posedge core_clk) begin
     if (lane_reset_seen && !lane_reset) window_end = $realtime + 16.0 * CORE_PERIOD;
