@@ -109,9 +109,9 @@ module rx_lane_read #(
     end
   end
 
-  // The regfile output is presented directly and a skid register takes the older beat when a new
-  // read overwrites an unconsumed one. Issuing depends only on registered state, so beat_ready never
-  // reaches the regfile pins.
+  // beats come straight from the regfile output, and an unconsumed beat moves to the skid register
+  // when a new read overwrites it. reads depend on registered state alone to keep beat_ready off the
+  // regfile pins.
   logic        held_valid;
   logic        held_ctl;
   logic        skid_valid;

@@ -218,6 +218,18 @@ module rx_lane_tb;
     end
   end
 
+  // buffer occupancy as the write side sees it, with a sender that obeys pause
+  int max_occupancy = 0;
+  bit measure_occupancy = 1'b0;
+
+  always @(posedge rx_lclk) begin
+    logic [6:0] read_binary;
+    int occupancy;
+    for (int i = 0; i < 7; i++) read_binary[i] = ^(dut.u_write.read_pointer_sync >> i);
+    occupancy = int'(7'(dut.u_write.write_pointer - read_binary));
+    if (measure_occupancy && !reset_window && occupancy > max_occupancy) max_occupancy = occupancy;
+  end
+
   // front end
   int ready_percent = 100;
 
@@ -353,6 +365,7 @@ module rx_lane_tb;
     rx_lrst_n = 1'b1;
     wait_pause_low();
     $display("first release: pause low at core cycle %0d", cycle);
+    measure_occupancy = 1'b1;
 
     // full rate, consumer always ready
     send_percent = 100;
@@ -394,6 +407,7 @@ module rx_lane_tb;
     wait_core(2000);
 
     // sender ignoring pause against a stalled consumer
+    measure_occupancy = 1'b0;
     send_percent = 0;
     ready_percent = 100;
     wait_core(200);
@@ -435,6 +449,7 @@ module rx_lane_tb;
       if (!delivered[seq] && !lossable[seq] && !must_discard[seq]) fail($sformatf("beat %0d never delivered", seq));
 
     $display("FIGURE crossing_latency_cycles %0.2f", worst_latency);
+    $display("FIGURE max_buffer_occupancy %0d", max_occupancy);
     $display("beats sent %0d, delivered %0d, markers %0d, core cycles %0d",
              next_seq, delivered_count, markers_launched, cycle);
     if (errors == 0) $display("TEST PASS");
