@@ -20,12 +20,12 @@ derivations in Design Specification.
      - covered by
    * - DR1
      - One-pass round-robin allocation of three sources to four banks loses
-       matches. With every bank's pointer on source 0 and source 0 holding
+       matches. With each bank's pointer on source 0 and source 0 holding
        work for all four banks, only one grant is made. A cycle model of
        evenly hashed saturated traffic gave 2.17 to 2.63 accesses per cycle
        at QUEUE_DEPTH 4, below 2.7.
      - serious
-     - A maximal matching in every cycle, now by the rotating sequential
+     - A maximal matching each cycle, now by the rotating sequential
        rule of DR13.
      - testbench run workload (accesses_per_kcycle ≥ 2700) at QUEUE_DEPTH 4
        and at the chosen depth
@@ -39,7 +39,7 @@ derivations in Design Specification.
      - A shard map with one window (base, S, shard number) and a seeded
        bijection on the 10 + S index bits, split into shard, bank and row.
        Bits above the window must equal the base.
-     - shard_hash unit test over every index, hash check in the protocol
+     - shard_hash unit test over all indices, hash check in the protocol
        models, testbench run shard_fill
    * - DR3
      - Measured from the lane pins, the 48-cycle one-bank bound fails. The
@@ -73,10 +73,10 @@ derivations in Design Specification.
        throughout, a request on the first cycle that pause allows)
    * - DR6
      - After a reset that discards lane requests, the requester cannot tell
-       which were lost, and every later reply is matched to the wrong
+       which were lost, and each later reply is matched to the wrong
        request.
      - serious
-     - One reset marker follows the replies of every request that had left
+     - One reset marker follows the replies of all requests that had left
        the buffer (lane reset), or is the first beat (core reset). Requests
        with no reply before the marker are lost.
      - testbench runs reset_lane0, reset_lane1 and reset_core, message model
@@ -92,7 +92,7 @@ derivations in Design Specification.
        flight steers them to different rows, and the read returns a word
        that the write never touched.
      - minor
-     - The shard map and the seed can be written only while every source is
+     - The shard map and the seed can be written only while all sources are
        disabled and the unit is idle. Other writes are ignored and set
        CONFIG_IGNORED, and contents are undefined after a change.
      - testbench run registers
@@ -109,8 +109,8 @@ derivations in Design Specification.
      - A core tree with 80 ps of skew can still put the transmit flops 48 ps
        after the mean of the port registers, outside sign-off's 30 ps band.
      - minor
-     - Every core_clk port register arrives within ±25 ps of one target at
-       every corner, balanced by the flow (see DR19).
+     - All core_clk port registers arrive within ±25 ps of one target at
+       each corner, balanced by the flow (see DR19).
      - sign-off clocks check, core clock report
    * - DR11
      - An RVT core tree from the east edge to the west corners was estimated
@@ -134,7 +134,7 @@ derivations in Design Specification.
        bounded at about 62 cycles under one-bank load.
      - serious
      - The sources take banks one after another in an order that rotates
-       every cycle, each taking its first free requested bank from its own
+       every cycle, each taking its first free requested bank from its
        pointer. The matching is maximal, and a shared bank goes to each
        source once in three cycles.
      - bank_allocator unit test, testbench run one_bank, pipeline model
@@ -152,7 +152,7 @@ derivations in Design Specification.
    * - DR15
      - If pause falls as soon as both sides are out of reset while the
        marker still waits behind older replies, the sender starts new
-       requests. At the marker the requester retires every request without
+       requests. At the marker the requester retires each request without
        a reply, the new ones included, and their replies are then taken for
        other requests.
      - serious
@@ -175,7 +175,7 @@ derivations in Design Specification.
        read then has about 60 older requests at its pointer edge and waits
        about 200 cycles.
      - serious
-     - Pause at 4 beats, counted over every beat that the core sees and the
+     - Pause at 4 beats, counted over all beats that the core sees and the
        front end has not taken, with only the hash register between the
        count and the queue. The bound is 44, and 47 at the 4-cycle crossing
        allowance. Counting the register file alone would give 50.

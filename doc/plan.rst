@@ -84,9 +84,10 @@ Structure
      - 1
      - two 256-bit register stages without reset
 
-The sources are numbered 0 (lane 0), 1 (lane 1) and 2 (local port). Every
-core_clk flop takes a synchronous active-high reset from reset_sync, because
-no ASAP7 scan flop has an asynchronous reset. SRAMs, clock gates,
+The sources are numbered 0 (lane 0), 1 (lane 1) and 2 (local port). Control
+flops take a synchronous active-high reset from the reset_sync of its
+clock domain, because no ASAP7 scan flop has an asynchronous reset. The bus
+stages and wide payload registers have no reset. SRAMs, clock gates,
 synchronizers and reset synchronizers are used only through their wrappers
 (sram_bank, regfile_2clk, clock_gate, sync_bit, reset_sync). The macro models
 are the project's own, since the platform's register-file model has other
@@ -157,19 +158,20 @@ One-bank load
 ~~~~~~~~~~~~~
 
 When all three sources load one bank, the allocator grants that bank to each
-source exactly once in three cycles. A request with A older requests of its
-own source still waiting for a grant at its pointer edge is granted by cycle
+source once in three cycles. A request with A older requests of the same
+source still waiting for a grant at its pointer edge is granted by cycle
 3A + 2 and launched three cycles after its grant, so its latency L is at most
 3A + 5.
 
 A local request waits in the request register from its accepting edge, with
-at most the hash register and a full queue (QUEUE_DEPTH = 4) ahead of it. With
-A = 5 and its edge one cycle later in the table, L ≤ 21. This is the figure
-that the testbench reports as one_bank_reply_cycles.
+at most the hash register and a full queue (QUEUE_DEPTH = 4) ahead of it, so
+A = 5. Its accepting edge is edge 1 of the table, which moves its first chance
+of a grant one cycle later, and L ≤ 3A + 6 = 21. This is the figure that the
+testbench reports as one_bank_reply_cycles.
 
 A lane request also has ahead of it the beats that the core sees in the
 elastic buffer, and their number is set by flow control. The pause count
-(PAUSE_LEVEL = 4) covers every beat that the core sees and that the front end
+(PAUSE_LEVEL = 4) covers all beats that the core sees and that the front end
 has not yet taken, including beats held in the read side's output and skid
 registers. Between that count and a full bank queue, only the hash register
 holds a request.
@@ -177,8 +179,8 @@ holds a request.
 Let c0 be the edge at which the count reaches 4. The pause flop loads at
 c0 + 1, and the first tx_fclkN edge at which txN_pause is high is taken as
 c0 + 2, which is the later of the two readings of the sender's rule in
-Interface, Flow control. Let X be the crossing latency and d the delay of the
-tx_fclkN edge at its pin after the core_clk edge that makes it. The beats
+Interface, Flow control. Let X be the crossing latency and d the delay from a
+core_clk edge at its port to the matching tx_fclkN edge at its pin. The beats
 behind the fourth reached the pins within X + 2 + d cycles of it, one per
 lane cycle, and the sender may add two more. J = floor(X + 2 + d) + 2 beats
 follow the fourth, the last of them J cycles after c0, and in that time the
@@ -232,7 +234,8 @@ cycles:
   2, 3 or 4, although 2 to 6 is allowed for sizing.
 * Beats held in the read side's output and skid registers count toward pause.
   If only the register file were counted, two more requests would wait
-  outside the count and the bound would be 50 at the allowance.
+  outside the count and the bound would be 47 expected and 50 at the
+  allowance.
 * The sender's rule is read with the later edge. Reading it as the edge that
   launches pause lowers J, and the bound, by one beat (3 cycles).
 
@@ -243,16 +246,16 @@ most 47.
 Allocator
 ---------
 
-In every cycle the three sources take banks one after another, in an order
+In each cycle the three sources take banks one after another, in an order
 that rotates by one source each cycle. In its turn a source takes the first
-bank that is still free and that it has a request for, searching from its own
+bank that is still free and that it has a request for, searching from its
 bank pointer, which moves past the bank that it was last granted. A source
 left without a grant found no free bank among its requests at its turn, and
 banks are only taken later in the cycle, so no source and bank that could be
-paired remain unmatched. The result is a maximal matching in every cycle.
+paired remain unmatched. The result is a maximal matching each cycle.
 When all three sources load one bank, the first source in the order takes it,
-and each source is first once in three cycles, which gives each exactly one
-grant in three. The logic is three 4-bit priority picks in series, each
+and each source is first once in three cycles, which gives each one grant
+in three. The logic is three 4-bit priority picks in series, each
 masked by the banks already taken. The three rotations are built side by side
 and the current one is selected last, which keeps the order register off the
 chain.
@@ -260,7 +263,7 @@ chain.
 The plan first named a 3 by 4 wavefront allocator with a rotating priority
 diagonal. A wavefront array must be square, so it runs as 4 by 4 with an
 empty fourth row, and its priority diagonal rotates over four diagonals.
-Every column holds one cell of each diagonal. In the cycle in which the
+Each column holds one cell of each diagonal. In the cycle in which the
 priority diagonal crosses a column at the empty row, the column's token
 passes on to the next row. That source wins a contended bank in two cycles
 out of four and the other two sources in one each. A lane with a quarter
@@ -283,12 +286,12 @@ words:
 * In h = y XOR (y >> 5), bits [n−1:n−5] of h equal those of y, and each lower
   bit is recovered in turn from the top as y[i] = h[i] XOR y[i+5].
 
-A composition of bijections is a bijection, so h is one for every seed and
-every S. The window addresses whose shard bits h[n−1:10] equal SHARD_ID are
-the preimage of exactly 2^10 values of h, and h[9:0] maps them one to one onto
+A composition of bijections is a bijection, so h is one for all seeds and
+all values of S. The window addresses whose shard bits h[n−1:10] equal SHARD_ID are
+the preimage of 2^10 values of h, and h[9:0] maps them one to one onto
 the four banks of 256 rows. Each shard therefore holds exactly 1,024 words,
 and no two addresses share a word. A unit test of shard_hash checks this over
-every index for S from 0 to 6 and eight seeds, and the protocol models check
+all indices for S from 0 to 6 and eight seeds, and the protocol models check
 it at reduced widths (Protocol Models).
 
 Lane crossing and flow control
@@ -324,19 +327,19 @@ The pause conditions are listed in Interface, Flow control. The round trip
 from the edge at which the count reaches 4 to the last beat that the sender
 may still deliver is J cycles, 7 expected and 8 at the allowance. The
 threshold of 4 lies well below it on purpose. It is set by the one-bank bound,
-where every counted beat costs three cycles, and not by throughput. After
-pause falls, a front end that takes a beat every cycle can run out of beats
+where each counted beat costs three cycles, and not by throughput. After
+pause falls, a front end that takes a beat per cycle can run out of beats
 for about three cycles before new ones arrive. Pause rises only when the
 front end has been held up by a full bank queue, and those queued requests
 keep the lane's grants going over the gap. The workload run measures the
 throughput with this behaviour.
 
 A sender that obeys pause delivers at most J beats after the count reaches 4,
-so even with the front end taking nothing, the buffer never holds more than
+so even with the front end taking nothing, the buffer holds at most
 4 + 8 = 12 beats, against 64 entries. No such sender can overflow the buffer,
 and 52 entries remain in hand. The write side's full check uses the
-synchronized read pointer, which can only lag, so it overstates the occupancy
-and never understates it. A beat is dropped and counted in LANEn_DROPS only
+synchronized read pointer, which can only lag, so its error is on the safe
+side. A beat is dropped and counted in LANEn_DROPS only
 when a sender ignores pause.
 
 Synchronizer MTBF
@@ -375,10 +378,10 @@ carries eight units with two lanes each and a write and a read pointer per
 lane, which gives 32 busy words and about 7·10^5 years for the chip. The drop
 counters, the accept handshake and the reset synchronizers change rarely and
 add nothing measurable. The margin lies in the exponent. At τ = 17 ps the
-chip figure falls to about 1,500 years, and at 20 ps to under two years. A third
-stage (STAGES = 3) would add 943 ps of resolution time, but it would also add
-a cycle to the crossing and break its 4-cycle bound in Interface, so the
-constants must be confirmed at the slow corner before sign-off.
+chip figure falls to about 1,500 years, and at 20 ps to under two years. A
+third stage (STAGES = 3) would add 943 ps of resolution time, but it would
+also add a cycle to the crossing and break its 4-cycle bound in Interface, so
+the constants must be confirmed at the slow corner before sign-off.
 
 Size
 ----
@@ -535,7 +538,7 @@ The strips between the west and east macros and the core edge, and the gaps
 between stacked macros and between the two bank rows, carry partial placement
 blockages at 50% density, which keep routes to the macro pins and ports open.
 The macros keep a ring free for taps and for the hold buffers that the
-fakeram inputs need (about 50 ps at every corner).
+fakeram inputs need (about 50 ps at each corner).
 
 The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over the
 core and an M7 top grid with the block's supply pins on M7. Over the macros
@@ -543,7 +546,7 @@ the M5 straps cross and reach the macros' M4 supply stripes. Vias between M6
 and M7 use a cut pitch that meets the V6 spacing rule. The static IR drop is
 held to 3% per rail at the M7 pins, with 2.5 mW for each fakeram_256x64 and
 1.5 mW for each fakeregfile_64x64 (17.5 mW of macros, estimates) and the cell
-power from the workload run's activity. The chip's own grid adds its drop
+power from the workload run's activity. The chip's grid adds its drop
 above the block's pins.
 
 Clocking
@@ -570,7 +573,7 @@ transmit flops) arrives within ±25 ps of one common target at every corner.
 Sign-off holds the registers on port paths to 30 ps of their mean, which is
 much tighter than the 80 ps skew budget of the tree. The east groups sit near
 the root and the transmit flops at the far end, so the flow delays the east
-groups to the target. Note that ±25 ps of a target keeps every register within
+groups to the target. Note that ±25 ps of a target keeps each register within
 30 ps of the mean only while the mean lies within 5 ps of the target, so the
 clock report checks the distance from the mean itself.
 
@@ -592,7 +595,7 @@ uncertainty (Quick Reference, section Core Formulas):
   corner with I_L = 150 ps and t_h ≈ 10 ps, and less at the fast corner.
 
 Hold is fixed by delay cells placed beside each capture flop (Timing
-Analysis, section Hold Violation Fixing), with the same chain on every bit,
+Analysis, section Hold Violation Fixing), with the same chain on each bit,
 so that the data-to-clock arrival spread across a lane's capture flops stays
 within 50 ps. Of that, 25 ps goes to the tree's skew and 25 ps to the
 mismatch of the data paths. Setup keeps about 500 ps after the delay cells.
@@ -601,21 +604,21 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 Each tx_fclkN is a branch taken from the core tree beside its lane's transmit
-flops, through clock_forward and its own buffers to the pin. Clock and data
+flops, through clock_forward and separate buffers to the pin. Clock and data
 share the tree up to that point and then leave by different paths. The offset
 of a transmit bit at the pins is
 
    (I_F + t_cq + t_out) − (I_B + t_branch),
 
 where I_F is the clock arrival at the flop and I_B at the branch point. The
-branch is taken at the flops' own leaf level, so I_F − I_B is only the local
+branch is taken at the leaf level of the flops, so I_F − I_B is only the local
 skew, and the offset is set by the branch delay t_branch against the flop's
 clock-to-output and output path. The branch is sized so that t_branch matches
 t_cq + t_out (about 100 ps) at the slow corner. Both sides are built from LVT
 cells and scale alike, and the offset must stay within ±60 ps at the slow and
 the fast corner. The shared part of the tree cancels in the offset, and timing
 removes its pessimism (Timing Analysis, section Common Path Pessimism). Each
-corner is judged on its own, because a pass at one corner shows nothing about
+corner is judged separately, because a pass at one corner shows nothing about
 another (How to Read an STA Report: Checking Setup, Hold and Slack, section
 The Result Depends on the Netlist, Constraints and Corners).
 
@@ -624,8 +627,8 @@ Modes and constraints
 
 There are two modes. In func, scan_en is held at 0 by case analysis. In
 shift, scan_en is held at 1, and core_clk, rx_lclk0 and rx_lclk1 run at 10 ns
-(100 MHz), with every port budgeted at 40% of the period. The flow leaves
-scan_en free, so that shift paths get hold repair. Every clock gate is an ICG
+(100 MHz), with all ports budgeted at 40% of the period. The flow leaves
+scan_en free, so that shift paths get hold repair. Each clock gate is an ICG
 whose test enable is scan_en.
 
 .. list-table::
@@ -645,7 +648,7 @@ whose test enable is scan_en.
      - core flops, balanced by length
 
 Chains never mix clock domains, so they need no lockup latches. ASAP7 scan
-flops have only QN, so every chain inverts. Chains are stitched by location
+flops have only QN, so each chain inverts. Chains are stitched by location
 after global placement, and no chain ends on the first stage of a
 synchronizer.
 
@@ -672,7 +675,7 @@ The constraints hold these exceptions, each with its reason in the file.
        path, between core_clk and each rx_lclkN in both directions
      - Gray pointers, Gray drop counters, accept request and acknowledgement,
        buffer words and ctl bits read by the core
-     - the clocks are asynchronous. Every bit enters a two-flop synchronizer
+     - the clocks are asynchronous. Each bit enters a two-flop synchronizer
        or is read only after the synchronized pointer shows it. The bound
        keeps the bits of one Gray word within a period, and hold has no
        meaning between asynchronous clocks.
@@ -688,7 +691,7 @@ Timing through the macros is therefore an estimate.
 Resets
 ------
 
-Each of core_rst_n, rx_lrst0_n and rx_lrst1_n resets its own domain, under the
+Each of core_rst_n, rx_lrst0_n and rx_lrst1_n resets one domain, under the
 rules in Interface, Resets. The tables count core_clk edges unless lane edges
 are named. A range covers the phase of a synchronizer.
 
@@ -703,12 +706,12 @@ Core reset
    * - 1 to 2 after core_rst_n falls
      - reset_sync raises core_rst
    * - 1 to 2 lane edges after it falls
-     - both lane write sides enter reset through their own copy of
-       core_rst_n, clear accept and empty their buffers
-   * - next edge after core_rst
+     - both lane write sides enter reset through a synchronized copy
+       of core_rst_n, clear accept and empty their buffers
+   * - the edge after core_rst rises
      - every core register takes its reset value. txN_valid falls,
        txN_pause rises, lp_req_ready, lp_rsp_valid and reg_ack are low, and
-       every request inside the unit is lost. The banks keep their contents.
+       all requests inside the unit are lost. The banks keep their contents.
    * - 2 after core_rst_n rises
      - core_rst falls, and the core sees both sides of each lane out of reset
    * - 3
@@ -740,19 +743,19 @@ Lane reset
      - the core-side reset_sync raises the lane reset in the core domain
    * - 1 to 2 lane edges after it falls
      - the write side enters reset, clears accept, its write pointer and its
-       drop counter, and discards every beat at the pins
+       drop counter, and discards all beats at the pins
    * - next edge
      - the read side empties, and the front end drops any beat that it has
        not allocated, including a write header whose data beat has not come.
-       It allocates the marker behind the last allocated request, and the pause
-       flop rises (at most 3 edges after the reset falls).
+       It allocates the marker behind the last allocated request, and the
+       pause flop rises, at most 3 edges after rx_lrstN_n falls.
    * - following edges
      - the requests allocated before the reset are performed and their
-       replies leave in order. The marker waits at the head.
+       replies leave in order. The marker is held when it reaches the head.
    * - 2 after rx_lrstN_n rises
      - the core sees both sides out of reset. The marker is released and
        launched after the last of those replies.
-   * - 16 later
+   * - 16 edges later
      - the accept request is raised
    * - 3 to 4 lane edges later
      - the write side sets accept
@@ -858,7 +861,7 @@ does not measure.
    * - SLVT share
      - ≤ 35% of cells
    * - scan shift simulation
-     - every chain shifts a pattern through
+     - each chain shifts a pattern through
    * - four-state reset simulation (Icarus)
      - no control output unknown after reset
    * - floorplan and scan check in CI
