@@ -269,12 +269,15 @@ txN_pause is high while any of these holds:
 * fewer than 16 cycles have passed since the core saw both sides out of
   reset, or the lane's write side has not yet confirmed that it accepts beats,
 * the reset marker that follows a reset has not yet been sent on txN,
-* LANEN_EN in CONTROL is 0,
-* the elastic buffer holds 4 beats or more, as the core sees it.
+* LANE0_EN (lane 0) or LANE1_EN (lane 1) in CONTROL is 0,
+* the lane holds 4 beats or more that the front end has not taken, counted
+  from the synchronized write pointer and including any beat already read
+  from the buffer into the lane's output registers.
 
-The sender must obey pause. At most 2 beats may reach the rxN pins after the
-first tx_fclkN rising edge at which txN_pause is high, and no beat may follow
-them until txN_pause is low again. The sender may start again at the first
+The sender must obey pause. The edge that launches txN_pause high is followed
+by a first tx_fclkN rising edge at which the sender can sample it high. After
+that edge at most 2 beats may reach the rxN pins, and no beat may follow them
+until txN_pause is low again. The sender may start again at the first
 tx_fclkN edge at which it sees txN_pause low. A sender that obeys this rule
 never fills the buffer, so no beat of it is ever dropped.
 
@@ -412,7 +415,7 @@ read 0 and ignore writes. reg_rdata is 0 while reg_ack is low.
    * - 0x008
      - STATUS
      - RO, W1C
-     - 0x1
+     - 0xD
      - [0] IDLE, [1] CONFIG_IGNORED (write 1 to clear), [2] LANE0_PAUSE,
        [3] LANE1_PAUSE
    * - 0x010
@@ -456,7 +459,8 @@ read 0 and ignore writes. reg_rdata is 0 while reg_ack is low.
      - 0
      - [15:0] framing errors of both kinds, saturating
 
-Unlisted bits read 0. IDLE is 1 when no request is inside the unit between
+Unlisted bits read 0. The pause bits read 1 after a core reset until each
+lane's pause falls. IDLE is 1 when no request is inside the unit between
 the front end and the reply ports: beats waiting in an elastic buffer do not
 count. LANEn_DROPS is counted in the lane's clock and read through a
 synchronizer, so it can lag the pins by a few cycles. A lane reset clears it.
