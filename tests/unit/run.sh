@@ -15,7 +15,10 @@ sources[reorder]="$rtl/dmu_pkg.sv macros/fakeregfile_64x64.sv $rtl/regfile_2clk.
 
 sources[hash]="$rtl/dmu_pkg.sv $rtl/shard_hash.sv $unit/hash_tb.sv"
 
-all_tests="allocator reorder hash"
+top_files=$(python3 -c "import json; print(' '.join(f.replace('rtl/', '$rtl/', 1) for f in json.load(open('design.json'))['files']))" 2>/dev/null)
+sources[dmu]="$top_files macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv $unit/kit_cells.sv $unit/dmu_tb.sv"
+
+all_tests="allocator reorder hash dmu"
 tests="${*:-$all_tests}"
 
 if ! command -v verilator >/dev/null; then
