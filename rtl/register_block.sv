@@ -69,11 +69,22 @@ module register_block (
     end
   end
 
+  // write targets are decoded as the access is taken, to keep the compare off the wide write enables
+  logic [11:0] request_address;
+  logic [4:0]  access_select;
+  logic [7:0]  access_counter;
+
+  assign request_address = {reg_addr[11:2], 2'b00};
+
   always_ff @(posedge core_clk) begin
     if (state == ACCESS_IDLE) begin
       access_write   <= reg_write;
-      access_address <= {reg_addr[11:2], 2'b00};
+      access_address <= request_address;
       access_data    <= reg_wdata;
+      access_select  <= {request_address == REG_HASH_SEED, request_address == REG_SHARD_CONFIG,
+                         request_address == REG_SHARD_BASE, request_address == REG_STATUS,
+                         request_address == REG_CONTROL};
+      for (int i = 0; i < 8; i++) access_counter[i] <= request_address == REG_COUNTER[12 * i +: 12];
     end
   end
 
@@ -89,11 +100,11 @@ module register_block (
   logic write_shard_config;
   logic write_hash_seed;
 
-  assign write_control = perform_write && access_address == REG_CONTROL;
-  assign write_status = perform_write && access_address == REG_STATUS;
-  assign write_shard_base = perform_write && access_address == REG_SHARD_BASE;
-  assign write_shard_config = perform_write && access_address == REG_SHARD_CONFIG;
-  assign write_hash_seed = perform_write && access_address == REG_HASH_SEED;
+  assign write_control = perform_write && access_select[0];
+  assign write_status = perform_write && access_select[1];
+  assign write_shard_base = perform_write && access_select[2];
+  assign write_shard_config = perform_write && access_select[3];
+  assign write_hash_seed = perform_write && access_select[4];
 
   // status inputs are sampled first to keep the core's idle and pause logic off the access paths
   logic       idle_sampled;
@@ -154,7 +165,7 @@ module register_block (
   assign counter_event = {framing_error, header_error, address_error};
 
   for (genvar i = 0; i < 8; i++) begin : g_counter_clear
-    assign counter_clear[i] = perform_write && access_address == REG_COUNTER[12 * i +: 12];
+    assign counter_clear[i] = perform_write && access_counter[i];
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_counter
