@@ -27,8 +27,8 @@ $(SYNTH_DIR)/slvt_share.rpt: $(SYNTH_DIR)/dmu.v scripts/slvt_share.py
 
 # longest paths at the slow corner, before placement
 synth-timing: $(SYNTH_DIR)/dmu.v
-	SYNTH_DIR=$(SYNTH_DIR) sta -threads 4 -no_splash -exit flow/synth_timing.tcl > $(SYNTH_DIR)/timing.log
-	cat $(SYNTH_DIR)/timing_summary.rpt
+	SYNTH_DIR=$(SYNTH_DIR) openroad -no_splash -threads 4 -exit flow/synth_timing.tcl > $(SYNTH_DIR)/timing.log
+	head -2 $(SYNTH_DIR)/timing_summary.rpt
 
 # cell counts over the allowed queue depths
 synth-sweep:

@@ -47,7 +47,8 @@ hierarchy -check -top dmu
 synth -top dmu -noabc
 yosys rename -wire t:*DFF*
 flatten
-opt -full
+opt
+techmap
 opt_clean -purge
 
 # flops
