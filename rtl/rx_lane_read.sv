@@ -157,8 +157,13 @@ module rx_lane_read #(
   assign beat_ctl = skid_valid ? skid_ctl : held_ctl;
 
   // pause
+  // beats already read into the output and skid registers count too, because they still wait
+  // for the front end and so add to a request's wait behind them
+  logic [7:0] waiting;
+
+  assign waiting = 8'(occupancy) + 8'(held_valid) + 8'(skid_valid);
   assign pause = rst || !accept_request || !accept_ack || marker_outstanding || !lane_enable
-              || occupancy >= 7'(PAUSE_LEVEL);
+              || waiting >= 8'(PAUSE_LEVEL);
 
   // drop count
   logic [15:0] drop_count_binary;
