@@ -4,7 +4,7 @@ SYNTH_DEPTHS ?= 2 3 4 5 6
 
 # The netlist is remade when the content of its sources or the depth changes,
 # not their dates: the key file is rewritten only when the key differs.
-SYNTH_SOURCES := flow/synth.tcl design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SOURCES := flow/synth.tcl flow/abc.script design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_KEY := $(shell cat $(SYNTH_SOURCES) | sha256sum | cut -c1-32) QUEUE_DEPTH=$(QUEUE_DEPTH)
 
 .PHONY: synth synth-timing synth-sweep synth-check-test synth-key-refresh
@@ -33,7 +33,7 @@ synth-timing: $(SYNTH_DIR)/dmu.v
 # cell counts over the allowed queue depths
 synth-sweep:
 	for depth in $(SYNTH_DEPTHS); do \
-	  $(MAKE) --no-print-directory synth QUEUE_DEPTH=$$depth SYNTH_DIR=build/synth_depth$$depth || exit 1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory synth QUEUE_DEPTH=$$depth SYNTH_DIR=build/synth_depth$$depth || exit 1; \
 	done
 
 # The share check must reject a netlist over the limit and one that it can't parse.

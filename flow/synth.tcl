@@ -41,10 +41,13 @@ setattr -unset init
 hierarchy -check -top dmu
 
 # generic synthesis
+# Adders take the Kogge-Stone carry tree. The hash adder and the counters sit
+# on the slowest paths, and a ripple carry cost about 250 ps there.
+synth -top dmu -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
 # Flops are named while the hierarchy stands, after the net of their own
 # module, and only then flattened. Named after flattening, a register can take
 # the name of any alias of its net, such as a synchronizer's input.
-synth -top dmu -noabc
 yosys rename -wire t:*DFF*
 flatten
 opt
@@ -67,7 +70,9 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D 943 -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
+# The script maps for delay and then sizes. The mapper's own default, an area
+# flow, left the front end 400 ps short of the period.
+abc -script flow/abc.script -D 943 -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # ties
