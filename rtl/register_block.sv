@@ -162,7 +162,11 @@ module register_block (
   logic [7:0]  counter_clear;
   logic [15:0] counter [8];
 
-  assign counter_event = {framing_error, header_error, address_error};
+  // events are registered first, because they arrive late in the front end's decode cycle
+  always_ff @(posedge core_clk) begin
+    if (core_rst) counter_event <= '0;
+    else          counter_event <= {framing_error, header_error, address_error};
+  end
 
   for (genvar i = 0; i < 8; i++) begin : g_counter_clear
     assign counter_clear[i] = perform_write && access_counter[i];

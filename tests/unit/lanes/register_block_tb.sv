@@ -258,12 +258,12 @@ module register_block_tb;
       if (i < 7) expect_register(COUNTER_ADDRESS[12 * (i + 1) +: 12], 32'(4 + i + 1));
     end
 
-    // the clear wins over an event at the same edge; an event one edge later counts
+    // the clear wins over an event that reaches the counter at the same edge, and events are
+    // registered once before they count; an event one edge later counts
     pulse(4, 2);
     fork
       write_register(12'h044, 32'h1);
       begin
-        @(posedge clk);
         @(posedge clk);
         #0.1;
         header_error[1] = 1'b1;
@@ -276,7 +276,6 @@ module register_block_tb;
     fork
       write_register(12'h044, 32'h1);
       begin
-        @(posedge clk);
         @(posedge clk);
         @(posedge clk);
         #0.1;
