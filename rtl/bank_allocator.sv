@@ -7,6 +7,9 @@ module bank_allocator
   output logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] grant
 );
 
+  // The matching is made a cycle ahead from the queues' next occupancy and registered, which
+  // leaves only the head select between the grant flops and the SRAM pins.
+
   // first wanted bank at or after start (one-hot), wrapping round
   function automatic logic [BANK_COUNT-1:0] pick(input logic [BANK_COUNT-1:0] wanted,
                                                  input logic [BANK_COUNT-1:0] start);
@@ -37,23 +40,27 @@ module bank_allocator
     end
   end
 
+  logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] matching;
+
   always_comb begin
-    grant = '0;
+    matching = '0;
     for (int order = 0; order < SOURCE_COUNT; order++) begin
-      if (first[order]) grant |= candidate[order];
+      if (first[order]) matching |= candidate[order];
     end
   end
 
-  // rotation
+  // grants and rotation
   always_ff @(posedge clk) begin
     if (rst) begin
+      grant <= '0;
       first <= SOURCE_COUNT'(1);
       for (int source = 0; source < SOURCE_COUNT; source++) pointer[source] <= BANK_COUNT'(1);
     end else begin
+      grant <= matching;
       first <= {first[SOURCE_COUNT-2:0], first[SOURCE_COUNT-1]};
       for (int source = 0; source < SOURCE_COUNT; source++) begin
-        if (grant[source] != '0)
-          pointer[source] <= {grant[source][BANK_COUNT-2:0], grant[source][BANK_COUNT-1]};
+        if (matching[source] != '0)
+          pointer[source] <= {matching[source][BANK_COUNT-2:0], matching[source][BANK_COUNT-1]};
       end
     end
   end

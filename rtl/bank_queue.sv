@@ -12,7 +12,7 @@ module bank_queue
   input  logic          pop,
 
   output logic          full,
-  output logic          not_empty,
+  output logic          request_next,
   output bank_request_t head
 );
 
@@ -22,6 +22,8 @@ module bank_queue
   logic [QUEUE_DEPTH-1:0] write_select;
   logic [QUEUE_DEPTH-1:0] read_select;
   logic [COUNT_WIDTH-1:0] count;
+  logic                   not_empty;
+  logic                   single;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -30,6 +32,7 @@ module bank_queue
       count        <= '0;
       full         <= 1'b0;
       not_empty    <= 1'b0;
+      single       <= 1'b0;
     end else begin
       if (push) write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
       if (pop)  read_select  <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
@@ -37,13 +40,18 @@ module bank_queue
         count     <= count + 1'b1;
         full      <= count == COUNT_WIDTH'(QUEUE_DEPTH - 1);
         not_empty <= 1'b1;
+        single    <= count == '0;
       end else if (pop && !push) begin
         count     <= count - 1'b1;
         full      <= 1'b0;
-        not_empty <= count != COUNT_WIDTH'(1);
+        not_empty <= !single;
+        single    <= count == COUNT_WIDTH'(2);
       end
     end
   end
+
+  // occupancy in the next cycle, for the allocator
+  assign request_next = push || (not_empty && !(pop && single));
 
   // payload, each entry clocked only when it is written
   bank_request_t entry [QUEUE_DEPTH];

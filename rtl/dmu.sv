@@ -173,7 +173,7 @@ module dmu #(
 
   logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] queue_push;
   logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] queue_full;
-  logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] queue_not_empty;
+  logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] queue_request;
   logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] grant;
   bank_request_t                           push_request [SOURCE_COUNT];
   bank_request_t                           queue_head   [SOURCE_COUNT][BANK_COUNT];
@@ -314,7 +314,7 @@ module dmu #(
         .push_request (push_request[source]),
         .pop          (grant[source][bank]),
         .full         (queue_full[source][bank]),
-        .not_empty    (queue_not_empty[source][bank]),
+        .request_next (queue_request[source][bank]),
         .head         (queue_head[source][bank])
       );
     end
@@ -358,7 +358,7 @@ module dmu #(
   bank_allocator u_allocator (
     .clk     (core_clk),
     .rst     (core_rst),
-    .request (queue_not_empty),
+    .request (queue_request),
     .grant   (grant)
   );
 

@@ -50,8 +50,8 @@ module front_end
   logic                     is_write;
   logic [1:0]               hashed_bank;
   logic [ROW_WIDTH-1:0]     hashed_row;
+  logic [5:0]               hashed_shard;
   logic                     window_miss;
-  logic                     shard_miss;
   logic [3:0]               header_status;
 
   assign opcode       = in_data[63:60];
@@ -64,25 +64,27 @@ module front_end
     .address     (address),
     .shard_base  (shard_base),
     .shard_bits  (shard_bits),
-    .shard_id    (shard_id),
     .hash_seed   (hash_seed),
     .bank        (hashed_bank),
     .row         (hashed_row),
-    .window_miss (window_miss),
-    .shard_miss  (shard_miss)
+    .shard       (hashed_shard),
+    .window_miss (window_miss)
   );
 
+  // The shard compare waits for the hash register, so that the decode cycle ends at the hash.
+  // Until then a request that passes the other checks carries its read or write status.
   always_comb begin
     if (!(is_read || is_write) || reserved_set) header_status = STATUS_BAD_HEADER;
     else if (window_miss)                       header_status = STATUS_WINDOW_MISS;
-    else if (shard_miss)                        header_status = STATUS_SHARD_MISS;
     else if (is_write)                          header_status = STATUS_WRITE_ACK;
     else                                        header_status = STATUS_READ_DATA;
   end
 
   // hash register
   logic          stage_valid;
+  logic          stage_fresh;
   logic [1:0]    stage_bank;
+  logic [5:0]    stage_shard;
   bank_request_t stage_request;
   logic          stage_ready;
 
@@ -92,6 +94,7 @@ module front_end
   logic                 expect_data;
   logic [1:0]           held_bank;
   logic [ROW_WIDTH-1:0] held_row;
+  logic [5:0]           held_shard;
   logic [3:0]           held_status;
   logic                 marker_armed;
 
@@ -103,6 +106,7 @@ module front_end
   logic                  stray_data;
   logic [1:0]            complete_bank;
   logic [ROW_WIDTH-1:0]  complete_row;
+  logic [5:0]            complete_shard;
   logic [3:0]            complete_status;
   logic [DATA_WIDTH-1:0] complete_data;
 
@@ -116,6 +120,7 @@ module front_end
     stray_data      = 1'b0;
     complete_bank   = hashed_bank;
     complete_row    = hashed_row;
+    complete_shard  = hashed_shard;
     complete_status = header_status;
     complete_data   = in_write_data;
 
@@ -128,8 +133,9 @@ module front_end
       alloc_marker = !slot_full;
     end else if (expect_data) begin
       complete_bank = held_bank;
-      complete_row  = held_row;
-      complete_data = in_data;
+      complete_row   = held_row;
+      complete_shard = held_shard;
+      complete_data  = in_data;
       if (in_valid && in_ctl) begin
         // the write is answered with a framing reply first, and the header waits a cycle
         framing_cut     = room;
@@ -169,18 +175,25 @@ module front_end
     if (take && in_ctl && is_write && !expect_data) begin
       held_bank   <= hashed_bank;
       held_row    <= hashed_row;
+      held_shard  <= hashed_shard;
       held_status <= header_status;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) stage_valid <= 1'b0;
-    else if (stage_ready) stage_valid <= complete;
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_fresh <= 1'b0;
+    end else begin
+      if (stage_ready) stage_valid <= complete;
+      stage_fresh <= complete;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (complete) begin
       stage_bank           <= complete_bank;
+      stage_shard          <= complete_shard;
       stage_request.slot   <= slot;
       stage_request.status <= complete_status;
       stage_request.row    <= complete_row;
@@ -194,11 +207,27 @@ module front_end
       push[bank] = stage_valid && stage_bank == 2'(bank) && !queue_full[bank];
   end
 
-  assign push_request = stage_request;
+  // shard check
+  logic [5:0] shard_mask;
+  logic       shard_miss;
+  logic [3:0] final_status;
 
-  // events
-  assign address_error = complete && (complete_status == STATUS_WINDOW_MISS || complete_status == STATUS_SHARD_MISS);
-  assign header_error  = complete && complete_status == STATUS_BAD_HEADER;
+  always_comb begin
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      shard_mask[bit_index] = 3'(bit_index) < shard_bits;
+  end
+
+  assign shard_miss   = ((stage_shard ^ shard_id) & shard_mask) != '0;
+  assign final_status = (is_access(stage_request.status) && shard_miss) ? STATUS_SHARD_MISS : stage_request.status;
+
+  always_comb begin
+    push_request        = stage_request;
+    push_request.status = final_status;
+  end
+
+  // events, counted once per request
+  assign address_error = stage_fresh && (final_status == STATUS_WINDOW_MISS || final_status == STATUS_SHARD_MISS);
+  assign header_error  = stage_fresh && final_status == STATUS_BAD_HEADER;
   assign framing_error = framing_cut || stray_data;
   assign busy          = stage_valid || expect_data;
 

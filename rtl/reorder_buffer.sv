@@ -29,6 +29,7 @@ module reorder_buffer
 );
 
   logic [SLOT_WIDTH:0]   head;
+  logic [SLOT_COUNT-1:0] head_select;
   logic [SLOT_WIDTH:0]   tail;
   logic [SLOT_COUNT-1:0] valid;
   logic [3:0]            status [SLOT_COUNT];
@@ -49,7 +50,9 @@ module reorder_buffer
   logic issue;
   logic bypass;
 
-  assign head_valid = valid[head_slot];
+  // A one-hot copy of the head keeps the 64-way valid select out of the binary decode, because
+  // the valid flag, the head step and the next read address close in one cycle.
+  assign head_valid = (valid & head_select) != '0;
   assign head_held  = hold_marker && marker_pending && (marker_slot == head_slot);
   assign issue      = release_enable && head_valid && !head_held;
 
@@ -59,23 +62,31 @@ module reorder_buffer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
-      tail <= '0;
+      head        <= '0;
+      head_select <= SLOT_COUNT'(1);
+      tail        <= '0;
     end else begin
-      if (issue || bypass) head <= head + 1'b1;
+      if (issue || bypass) begin
+        head        <= head + 1'b1;
+        head_select <= {head_select[SLOT_COUNT-2:0], head_select[SLOT_COUNT-1]};
+      end
       if (alloc || alloc_marker) tail <= tail + 1'b1;
     end
   end
 
   // slot flags
+  logic [SLOT_COUNT-1:0] valid_next;
+
+  always_comb begin
+    valid_next = valid;
+    if (issue) valid_next &= ~head_select;
+    if (reply_valid && !bypass) valid_next[reply_slot] = 1'b1;
+    if (alloc_marker) valid_next[tail_slot] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid <= '0;
-    end else begin
-      if (reply_valid && !bypass) valid[reply_slot] <= 1'b1;
-      if (alloc_marker) valid[tail_slot] <= 1'b1;
-      if (issue) valid[head_slot] <= 1'b0;
-    end
+    if (rst) valid <= '0;
+    else     valid <= valid_next;
   end
 
   always_ff @(posedge clk) begin

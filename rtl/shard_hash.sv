@@ -4,12 +4,11 @@ module shard_hash
   input  logic [ADDRESS_WIDTH-1:0] address,
   input  logic [29:0]              shard_base,
   input  logic [2:0]               shard_bits,
-  input  logic [5:0]               shard_id,
   input  logic [31:0]              hash_seed,
   output logic [1:0]               bank,
   output logic [ROW_WIDTH-1:0]     row,
-  output logic                     window_miss,
-  output logic                     shard_miss
+  output logic [5:0]               shard,
+  output logic                     window_miss
 );
 
   // field masks for S shard bits
@@ -26,6 +25,25 @@ module shard_hash
   // window
   assign window_miss = ((address[ADDRESS_WIDTH-1:10] ^ shard_base) & ~{24'h0, shard_mask}) != '0;
 
+  // The seed add is written as a parallel-prefix adder because synthesis kept a ripple carry
+  // here, and this add sits behind the elastic buffer's read data in the decode cycle.
+  function automatic logic [HASH_WIDTH-1:0] prefix_add(input logic [HASH_WIDTH-1:0] left,
+                                                       input logic [HASH_WIDTH-1:0] right);
+    logic [HASH_WIDTH-1:0] generate_bits;
+    logic [HASH_WIDTH-1:0] propagate_bits;
+    logic [HASH_WIDTH-1:0] half_sum;
+    half_sum       = left ^ right;
+    generate_bits  = left & right;
+    propagate_bits = half_sum;
+    for (int span = 1; span < HASH_WIDTH; span *= 2) begin
+      for (int index = HASH_WIDTH - 1; index >= span; index--) begin
+        generate_bits[index]  = generate_bits[index] | (propagate_bits[index] & generate_bits[index - span]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - span];
+      end
+    end
+    return half_sum ^ {generate_bits[HASH_WIDTH-2:0], 1'b0};
+  endfunction
+
   // seeded bijection on the index
   logic [HASH_WIDTH-1:0] step1;
   logic [HASH_WIDTH-1:0] step2;
@@ -33,12 +51,12 @@ module shard_hash
   logic [HASH_WIDTH-1:0] hash;
 
   assign step1 = (address[HASH_WIDTH-1:0] ^ hash_seed[15:0]) & index_mask;
-  assign step2 = (step1 + hash_seed[31:16]) & index_mask;
+  assign step2 = prefix_add(step1, hash_seed[31:16]) & index_mask;
   assign step3 = (step2 ^ (step2 << 6)) & index_mask;
   assign hash  = step3 ^ (step3 >> 5);
 
   assign bank       = hash[1:0];
   assign row        = hash[9:2];
-  assign shard_miss = ((hash[HASH_WIDTH-1:10] ^ shard_id) & shard_mask) != '0;
+  assign shard      = hash[HASH_WIDTH-1:10];
 
 endmodule

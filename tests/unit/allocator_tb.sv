@@ -6,6 +6,7 @@ module allocator_tb;
   logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] request;
   logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] grant;
 
+  logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] presented = '0;
   int errors = 0;
   int grants = 0;
   int wait_cycles [SOURCE_COUNT];
@@ -15,10 +16,13 @@ module allocator_tb;
 
   always #5 clk = !clk;
 
+  // grants answer the requests of the cycle before
+  always @(posedge clk) presented <= request;
+
   task automatic check_matching();
     for (int source = 0; source < SOURCE_COUNT; source++) begin
-      if ((grant[source] & ~request[source]) != '0) begin
-        $display("ERROR grant without request, source %0d request %b grant %b", source, request[source], grant[source]);
+      if ((grant[source] & ~presented[source]) != '0) begin
+        $display("ERROR grant without presented, source %0d presented %b grant %b", source, presented[source], grant[source]);
         errors++;
       end
       if ($countones(grant[source]) > 1) begin
@@ -34,13 +38,13 @@ module allocator_tb;
         errors++;
       end
     end
-    // maximal: no requested pair whose source and bank are both left free
+    // maximal: no presenteded pair whose source and bank are both left free
     for (int source = 0; source < SOURCE_COUNT; source++) begin
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
         logic bank_used = 1'b0;
         for (int other = 0; other < SOURCE_COUNT; other++) bank_used |= grant[other][bank];
-        if (request[source][bank] && grant[source] == '0 && !bank_used) begin
-          $display("ERROR not maximal, source %0d bank %0d free, request %h grant %h", source, bank, request, grant);
+        if (presented[source][bank] && grant[source] == '0 && !bank_used) begin
+          $display("ERROR not maximal, source %0d bank %0d free, presented %h grant %h", source, bank, presented, grant);
           errors++;
         end
       end
@@ -61,7 +65,7 @@ module allocator_tb;
       check_matching();
       for (int source = 0; source < SOURCE_COUNT; source++) begin
         grants += $countones(grant[source]);
-        if (request[source] == '0 || grant[source] != '0) wait_cycles[source] = 0;
+        if (presented[source] == '0 || grant[source] != '0) wait_cycles[source] = 0;
         else wait_cycles[source]++;
         // a source with work chooses first once in every three cycles
         if (wait_cycles[source] > 2) begin
@@ -89,6 +93,7 @@ module allocator_tb;
         request[source] = BANK_COUNT'(1) << bank;
         share[source] = 0;
       end
+      @(negedge clk);
       for (int cycle = 0; cycle < 3000; cycle++) begin
         #1;
         check_matching();

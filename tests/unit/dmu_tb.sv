@@ -27,9 +27,9 @@ module dmu_tb;
   logic         tx1_pause;
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
-  logic         lp_req_valid = 1'b0;
+  logic         lp_req_valid;
   logic         lp_req_ready;
-  logic [107:0] lp_req_data = '0;
+  logic [107:0] lp_req_data;
   logic         lp_rsp_valid;
   logic         lp_rsp_ready = 1'b1;
   logic [71:0]  lp_rsp_data;
@@ -62,8 +62,10 @@ module dmu_tb;
   always @(posedge core_clk) cycle <= cycle + 1;
 
   // reference memory, one address range per source so that order between sources never matters
-  logic [63:0] memory [1024];
-  bit          known [1024];
+  logic [63:0] memory [2048];
+  bit          known [2048];
+  int          configured_bits = 0;
+  int          misses;
 
   // expected replies
   typedef struct {
@@ -102,9 +104,12 @@ module dmu_tb;
     if (!(opcode == OP_READ || opcode == OP_WRITE) || reserved) begin
       reply.ctl = 1'b1;
       reply.data = 64'(STATUS_BAD_HEADER);
-    end else if (address >= 1024) begin
+    end else if (address >= (40'd1024 << configured_bits)) begin
       reply.ctl = 1'b1;
       reply.data = 64'(STATUS_WINDOW_MISS);
+    end else if (configured_bits != 0 && (reference_hash(int'(address), configured_bits) >> 10) != 0) begin
+      reply.ctl = 1'b1;
+      reply.data = 64'(STATUS_SHARD_MISS);
     end else if (opcode == OP_WRITE) begin
       memory[address] = data;
       known[address] = 1'b1;
@@ -210,20 +215,38 @@ module dmu_tb;
           errors++;
         end
         if (idle_latency < 0) idle_latency = int'(cycle - expected.sent);
+        if (one_bank && int'(cycle - expected.sent) > local_latency_max) local_latency_max = int'(cycle - expected.sent);
       end
       local_replies++;
     end
   end
 
+  // local requests stream from a queue, one per cycle while lp_req_ready allows
+  typedef struct {
+    logic [3:0]  opcode;
+    logic [39:0] address;
+    logic [63:0] data;
+  } request_t;
+
+  request_t local_queue [$];
+
+  always @(posedge core_clk) begin
+    if (lp_req_valid && lp_req_ready) begin
+      request_t taken;
+      taken = local_queue.pop_front();
+      local_expected.push_back(expect_access(taken.opcode, taken.address, taken.data, 1'b0));
+    end
+    lp_req_valid <= local_queue.size() > 0;
+    lp_req_data  <= local_queue.size() > 0
+                  ? {local_queue[0].opcode, local_queue[0].address, local_queue[0].data} : '0;
+  end
+
   task automatic local_request(input logic [3:0] opcode, input logic [39:0] address, input logic [63:0] data);
-    @(negedge core_clk);
-    lp_req_valid = 1'b1;
-    lp_req_data = {opcode, address, data};
-    do @(posedge core_clk); while (!lp_req_ready);
-    local_expected.push_back(expect_access(opcode, address, data, 1'b0));
-    local_tag++;
-    @(negedge core_clk);
-    lp_req_valid = 1'b0;
+    request_t request;
+    request.opcode = opcode;
+    request.address = address;
+    request.data = data;
+    local_queue.push_back(request);
   endtask
 
   function automatic logic [63:0] header(input logic [3:0] opcode, input logic [39:0] address);
@@ -263,6 +286,7 @@ module dmu_tb;
     for (int count = 0; count < limit; count++) begin
       @(posedge core_clk);
       if (lane_beats[0].size() == 0 && lane_beats[1].size() == 0 && lane_expected[0].size() == 0
+          && local_queue.size() == 0
           && lane_expected[1].size() == 0 && local_expected.size() == 0) return;
     end
     $display("ERROR not drained: lane beats %0d %0d, replies owed %0d %0d %0d", lane_beats[0].size(),
@@ -272,9 +296,28 @@ module dmu_tb;
 
   logic [31:0] value;
   longint      pointer_edge;
+  int          accesses;
+  bit          one_bank = 1'b0;
+  int          local_latency_max;
+  logic [BANK_COUNT-1:0] bank_enable;
+
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_probe
+    assign bank_enable[bank] = dut.g_bank[bank].u_bank.enable;
+  end
+
+  // the map under seed 0
+  function automatic int reference_hash(input int word, input int bits);
+    int mask = (1 << (10 + bits)) - 1;
+    int x3 = ((word & mask) ^ ((word & mask) << 6)) & mask;
+    return x3 ^ (x3 >> 5);
+  endfunction
+
+  function automatic int reference_bank(input int word);
+    return reference_hash(word, 0) & 3;
+  endfunction
 
   initial begin
-    for (int word = 0; word < 1024; word++) known[word] = 1'b0;
+    for (int word = 0; word < 2048; word++) known[word] = 1'b0;
     lane_replies = '{0, 0};
 
     // both lanes send a reset marker first
@@ -288,10 +331,10 @@ module dmu_tb;
     // idle local read and write
     repeat (40) @(posedge core_clk);
     local_request(OP_WRITE, 40'd5, 64'hdead_beef_0000_0005);
-    repeat (12) @(posedge core_clk);
+    wait_drained(40);
     idle_latency = -1;
     local_request(OP_READ, 40'd5, '0);
-    repeat (12) @(posedge core_clk);
+    wait_drained(40);
     $display("note idle local latency %0d", idle_latency);
     if (idle_latency != 6) begin
       $display("ERROR idle local latency %0d, not 6", idle_latency);
@@ -300,13 +343,11 @@ module dmu_tb;
 
     // local burst, then reads back with back-pressure
     for (int word = 0; word < 100; word++) local_request(OP_WRITE, 40'(word * 3), {32'h10c0, 32'(word)});
-    fork
-      for (int word = 0; word < 100; word++) local_request(OP_READ, 40'(word * 3), '0);
-      repeat (300) begin
-        @(negedge core_clk);
-        lp_rsp_ready = $urandom_range(0, 2) != 0;
-      end
-    join
+    for (int word = 0; word < 100; word++) local_request(OP_READ, 40'(word * 3), '0);
+    repeat (300) begin
+      @(negedge core_clk);
+      lp_rsp_ready = $urandom_range(0, 2) != 0;
+    end
     lp_rsp_ready = 1'b1;
     local_request(OP_READ, 40'h10_0000, '0);
     local_request(4'd7, 40'd3, '0);
@@ -386,6 +427,66 @@ module dmu_tb;
     $display("note lane 0 reset retired %0d requests at its marker", lane_dropped[0]);
     lane_request(0, OP_READ, 40'd4, '0);
     wait_drained(400);
+
+    // saturated reads on all sources, then all sources on bank 0
+    for (int word = 0; word < 1500; word++) begin
+      lane_request(0, OP_READ, 40'($urandom_range(0, 340) * 3 + 1), '0);
+      lane_request(1, OP_READ, 40'($urandom_range(0, 340) * 3 + 2), '0);
+      local_request($urandom_range(0, 1) ? OP_READ : OP_WRITE, 40'($urandom_range(0, 340) * 3), 64'($urandom));
+    end
+    repeat (200) @(posedge core_clk);
+    accesses = 0;
+    repeat (1000) begin
+      @(posedge core_clk);
+      for (int bank = 0; bank < BANK_COUNT; bank++) accesses += int'(bank_enable[bank]);
+    end
+    $display("note workload: %0d bank accesses in 1000 cycles", accesses);
+    wait_drained(4000);
+
+    one_bank = 1'b1;
+    local_latency_max = 0;
+    for (int word = 0, found = 0; found < 600; word++) begin
+      if ((reference_bank(word) == 0) && word % 3 == 0) begin
+        lane_request(0, OP_READ, 40'(word + 1 < 1024 && reference_bank(word + 1) == 0 ? word + 1 : word), '0);
+        lane_request(1, OP_READ, 40'(word), '0);
+        local_request(OP_READ, 40'(word), '0);
+        found++;
+      end
+      if (word == 1023) word = -1;
+    end
+    wait_drained(8000);
+    one_bank = 1'b0;
+    $display("note one bank: longest local latency %0d", local_latency_max);
+    if (local_latency_max > 48) begin
+      $display("ERROR one-bank local latency %0d over 48", local_latency_max);
+      errors++;
+    end
+
+    // one shard bit: half of a 2,048-word window belongs to shard 0
+    reg_access(1'b1, 12'h004, 32'h0, value);
+    do reg_access(1'b0, 12'h008, '0, value); while (!value[0]);
+    reg_access(1'b1, 12'h014, 32'h1, value);
+    reg_access(1'b1, 12'h004, 32'h7, value);
+    configured_bits = 1;
+    for (int word = 0; word < 2048; word++) known[word] = 1'b0;
+    repeat (20) @(posedge core_clk);
+    wait (!tx0_pause);
+    for (int word = 0; word < 40; word++) local_request(OP_WRITE, 40'(word * 3), 64'(word) << 8);
+    for (int word = 0; word < 40; word++) local_request(OP_READ, 40'(word * 3), '0);
+    lane_request(0, OP_WRITE, 40'd1201, 64'h1201);
+    lane_request(0, OP_WRITE, 40'd1204, 64'h1204);
+    lane_request(0, OP_READ, 40'd1201, '0);
+    lane_request(0, OP_READ, 40'd1204, '0);
+    lane_request(0, OP_READ, 40'd2048, '0);
+    wait_drained(1000);
+    reg_access(1'b0, 12'h038, '0, value);
+    misses = 1;
+    for (int word = 0; word < 40; word++) misses += 2 * int'((reference_hash(word * 3, 1) >> 10) != 0);
+    $display("note local address errors with one shard bit: %0d", value);
+    if (value != misses) begin
+      $display("ERROR local address errors %0d, expected %0d", value, misses);
+      errors++;
+    end
 
     // idle and the bus
     bus_in = {8{32'hc0de_0001}};

@@ -8,6 +8,7 @@ module hash_tb;
   logic [31:0]              hash_seed;
   logic [1:0]               bank;
   logic [ROW_WIDTH-1:0]     row;
+  logic [5:0]               shard;
   logic                     window_miss;
   logic                     shard_miss;
 
@@ -49,6 +50,7 @@ module hash_tb;
         if (x % 2 == 1) address = address ^ (40'h1 << $urandom_range(10 + bits, 39));
         #1;
         hashed = int'(dut.hash);
+        shard_miss = ((shard ^ shard_id) & 6'((1 << bits) - 1)) != '0;
         expected = reference_hash(longint'(x), bits, longint'(seed));
         if (hashed != expected) begin
           $display("ERROR S %0d seed %h x %h hash %h expected %h", bits, seed, x, hashed, expected);
@@ -63,16 +65,12 @@ module hash_tb;
           errors++;
         end
         seen[hashed] = 1'b1;
-        if (bank != hashed[1:0] || row != hashed[9:2]) begin
-          $display("ERROR bank or row do not follow the hash");
+        if (bank != hashed[1:0] || row != hashed[9:2] || int'(shard) != hashed >> 10) begin
+          $display("ERROR bank, row or shard do not follow the hash");
           errors++;
         end
         if (window_miss != (x % 2 == 1)) begin
           $display("ERROR S %0d address %h window miss %b", bits, address, window_miss);
-          errors++;
-        end
-        if (shard_miss != (bits != 0 && (hashed >> 10) != (int'(shard_id) & ((1 << bits) - 1)))) begin
-          $display("ERROR S %0d shard miss %b for hash %h id %h", bits, shard_miss, hashed, shard_id);
           errors++;
         end
         if (!shard_miss) begin
