@@ -59,4 +59,17 @@ package dmu_pkg;
     return status <= STATUS_WRITE_ACK;
   endfunction
 
+  // Bank bits of the index hash, from bits 0, 1, 5 and 6 of the seeded sum alone. Steering
+  // needs only these in the decode cycle, and the full hash follows a cycle later.
+  function automatic logic [1:0] hash_bank(input logic [6:0] index, input logic [6:0] seed_low,
+                                           input logic [6:0] seed_high);
+    logic [6:0] mixed;
+    logic [1:0] sum_low;
+    logic [1:0] sum_high;
+    mixed    = index ^ seed_low;
+    sum_low  = mixed[1:0] + seed_high[1:0];
+    sum_high = mixed[6:5] + seed_high[6:5] + 2'(({1'b0, mixed[4:0]} + {1'b0, seed_high[4:0]}) >> 5);
+    return {sum_low[1] ^ sum_high[1] ^ sum_low[0], sum_low[0] ^ sum_high[0]};
+  endfunction
+
 endpackage

@@ -48,9 +48,9 @@ module front_end
   logic                     reserved_set;
   logic                     is_read;
   logic                     is_write;
-  logic [1:0]               hashed_bank;
-  logic [ROW_WIDTH-1:0]     hashed_row;
-  logic [5:0]               hashed_shard;
+  logic [HASH_WIDTH-1:0]    index;
+  logic [1:0]               early_bank;
+  logic [5:0]               shard_mask;
   logic                     window_miss;
   logic [3:0]               header_status;
 
@@ -60,19 +60,20 @@ module front_end
   assign is_read      = opcode == OP_READ;
   assign is_write     = opcode == OP_WRITE;
 
-  shard_hash u_hash (
-    .address     (address),
-    .shard_base  (shard_base),
-    .shard_bits  (shard_bits),
-    .hash_seed   (hash_seed),
-    .bank        (hashed_bank),
-    .row         (hashed_row),
-    .shard       (hashed_shard),
-    .window_miss (window_miss)
-  );
+  assign index = address[HASH_WIDTH-1:0];
 
-  // The shard compare waits for the hash register, so that the decode cycle ends at the hash.
-  // Until then a request that passes the other checks carries its read or write status.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      shard_mask[bit_index] = 3'(bit_index) < shard_bits;
+  end
+
+  // window and bank
+  assign window_miss = ((address[ADDRESS_WIDTH-1:10] ^ shard_base) & ~{24'h0, shard_mask}) != '0;
+  assign early_bank  = hash_bank(index[6:0], hash_seed[6:0], hash_seed[22:16]);
+
+  // The row, the shard bits and so the shard check come from the full hash in the next cycle,
+  // which keeps the seed add off the elastic buffer's read data. Until then a request that
+  // passes the other checks carries its read or write status.
   always_comb begin
     if (!(is_read || is_write) || reserved_set) header_status = STATUS_BAD_HEADER;
     else if (window_miss)                       header_status = STATUS_WINDOW_MISS;
@@ -84,8 +85,10 @@ module front_end
   logic          stage_valid;
   logic          stage_fresh;
   logic [1:0]    stage_bank;
-  logic [5:0]    stage_shard;
-  bank_request_t stage_request;
+  logic [HASH_WIDTH-1:0] stage_index;
+  logic [SLOT_WIDTH-1:0] stage_slot;
+  logic [3:0]            stage_status;
+  logic [DATA_WIDTH-1:0] stage_data;
   logic          stage_ready;
 
   assign stage_ready = !stage_valid || !queue_full[stage_bank];
@@ -93,8 +96,7 @@ module front_end
   // framing and marker state, lanes only
   logic                 expect_data;
   logic [1:0]           held_bank;
-  logic [ROW_WIDTH-1:0] held_row;
-  logic [5:0]           held_shard;
+  logic [HASH_WIDTH-1:0] held_index;
   logic [3:0]           held_status;
   logic                 marker_armed;
 
@@ -105,8 +107,7 @@ module front_end
   logic                  framing_cut;
   logic                  stray_data;
   logic [1:0]            complete_bank;
-  logic [ROW_WIDTH-1:0]  complete_row;
-  logic [5:0]            complete_shard;
+  logic [HASH_WIDTH-1:0] complete_index;
   logic [3:0]            complete_status;
   logic [DATA_WIDTH-1:0] complete_data;
 
@@ -118,9 +119,8 @@ module front_end
     framing_cut     = 1'b0;
     complete        = 1'b0;
     stray_data      = 1'b0;
-    complete_bank   = hashed_bank;
-    complete_row    = hashed_row;
-    complete_shard  = hashed_shard;
+    complete_bank   = early_bank;
+    complete_index  = index;
     complete_status = header_status;
     complete_data   = in_write_data;
 
@@ -133,8 +133,7 @@ module front_end
       alloc_marker = !slot_full;
     end else if (expect_data) begin
       complete_bank = held_bank;
-      complete_row   = held_row;
-      complete_shard = held_shard;
+      complete_index = held_index;
       complete_data  = in_data;
       if (in_valid && in_ctl) begin
         // the write is answered with a framing reply first, and the header waits a cycle
@@ -173,9 +172,8 @@ module front_end
 
   always_ff @(posedge clk) begin
     if (take && in_ctl && is_write && !expect_data) begin
-      held_bank   <= hashed_bank;
-      held_row    <= hashed_row;
-      held_shard  <= hashed_shard;
+      held_bank   <= early_bank;
+      held_index  <= index;
       held_status <= header_status;
     end
   end
@@ -192,12 +190,11 @@ module front_end
 
   always_ff @(posedge clk) begin
     if (complete) begin
-      stage_bank           <= complete_bank;
-      stage_shard          <= complete_shard;
-      stage_request.slot   <= slot;
-      stage_request.status <= complete_status;
-      stage_request.row    <= complete_row;
-      stage_request.data   <= complete_data;
+      stage_bank   <= complete_bank;
+      stage_index  <= complete_index;
+      stage_slot   <= slot;
+      stage_status <= complete_status;
+      stage_data   <= complete_data;
     end
   end
 
@@ -207,23 +204,31 @@ module front_end
       push[bank] = stage_valid && stage_bank == 2'(bank) && !queue_full[bank];
   end
 
-  // shard check
-  logic [5:0] shard_mask;
-  logic       shard_miss;
-  logic [3:0] final_status;
+  // full hash and shard check
+  logic [1:0]           stage_hash_bank;
+  logic [ROW_WIDTH-1:0] stage_row;
+  logic [5:0]           stage_shard;
+  logic                 shard_miss;
+  logic [3:0]           final_status;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 6; bit_index++)
-      shard_mask[bit_index] = 3'(bit_index) < shard_bits;
+  shard_hash u_hash (
+    .index      (stage_index),
+    .shard_bits (shard_bits),
+    .hash_seed  (hash_seed),
+    .bank       (stage_hash_bank),
+    .row        (stage_row),
+    .shard      (stage_shard)
+  );
+
+  // the decode cycle steers by the short form of the same hash
+  always_ff @(posedge clk) begin
+    if (!rst && stage_valid) assert (stage_hash_bank == stage_bank);
   end
 
   assign shard_miss   = ((stage_shard ^ shard_id) & shard_mask) != '0;
-  assign final_status = (is_access(stage_request.status) && shard_miss) ? STATUS_SHARD_MISS : stage_request.status;
+  assign final_status = (is_access(stage_status) && shard_miss) ? STATUS_SHARD_MISS : stage_status;
 
-  always_comb begin
-    push_request        = stage_request;
-    push_request.status = final_status;
-  end
+  assign push_request = '{slot: stage_slot, status: final_status, row: stage_row, data: stage_data};
 
   // events, counted once per request
   assign address_error = stage_fresh && (final_status == STATUS_WINDOW_MISS || final_status == STATUS_SHARD_MISS);

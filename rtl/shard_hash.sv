@@ -1,32 +1,25 @@
 module shard_hash
   import dmu_pkg::*;
 (
-  input  logic [ADDRESS_WIDTH-1:0] address,
-  input  logic [29:0]              shard_base,
-  input  logic [2:0]               shard_bits,
-  input  logic [31:0]              hash_seed,
-  output logic [1:0]               bank,
-  output logic [ROW_WIDTH-1:0]     row,
-  output logic [5:0]               shard,
-  output logic                     window_miss
+  input  logic [HASH_WIDTH-1:0] index,
+  input  logic [2:0]            shard_bits,
+  input  logic [31:0]           hash_seed,
+  output logic [1:0]            bank,
+  output logic [ROW_WIDTH-1:0]  row,
+  output logic [5:0]            shard
 );
 
-  // field masks for S shard bits
-  logic [5:0]            shard_mask;
+  // index mask for S shard bits
   logic [HASH_WIDTH-1:0] index_mask;
 
   always_comb begin
+    index_mask = HASH_WIDTH'(10'h3ff);
     for (int bit_index = 0; bit_index < 6; bit_index++)
-      shard_mask[bit_index] = 3'(bit_index) < shard_bits;
+      index_mask[10 + bit_index] = 3'(bit_index) < shard_bits;
   end
 
-  assign index_mask = {shard_mask, 10'h3ff};
-
-  // window
-  assign window_miss = ((address[ADDRESS_WIDTH-1:10] ^ shard_base) & ~{24'h0, shard_mask}) != '0;
-
-  // The seed add is written as a parallel-prefix adder because synthesis kept a ripple carry
-  // here, and this add sits behind the elastic buffer's read data in the decode cycle.
+  // The seed add is written as a parallel-prefix adder, because synthesis kept a ripple carry
+  // for the plain sum.
   function automatic logic [HASH_WIDTH-1:0] prefix_add(input logic [HASH_WIDTH-1:0] left,
                                                        input logic [HASH_WIDTH-1:0] right);
     logic [HASH_WIDTH-1:0] generate_bits;
@@ -36,9 +29,9 @@ module shard_hash
     generate_bits  = left & right;
     propagate_bits = half_sum;
     for (int span = 1; span < HASH_WIDTH; span *= 2) begin
-      for (int index = HASH_WIDTH - 1; index >= span; index--) begin
-        generate_bits[index]  = generate_bits[index] | (propagate_bits[index] & generate_bits[index - span]);
-        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - span];
+      for (int position = HASH_WIDTH - 1; position >= span; position--) begin
+        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
       end
     end
     return half_sum ^ {generate_bits[HASH_WIDTH-2:0], 1'b0};
@@ -50,13 +43,13 @@ module shard_hash
   logic [HASH_WIDTH-1:0] step3;
   logic [HASH_WIDTH-1:0] hash;
 
-  assign step1 = (address[HASH_WIDTH-1:0] ^ hash_seed[15:0]) & index_mask;
+  assign step1 = (index ^ hash_seed[15:0]) & index_mask;
   assign step2 = prefix_add(step1, hash_seed[31:16]) & index_mask;
   assign step3 = (step2 ^ (step2 << 6)) & index_mask;
   assign hash  = step3 ^ (step3 >> 5);
 
-  assign bank       = hash[1:0];
-  assign row        = hash[9:2];
-  assign shard      = hash[HASH_WIDTH-1:10];
+  assign bank  = hash[1:0];
+  assign row   = hash[9:2];
+  assign shard = hash[HASH_WIDTH-1:10];
 
 endmodule

@@ -65,6 +65,7 @@ module dmu_tb;
   logic [63:0] memory [2048];
   bit          known [2048];
   int          configured_bits = 0;
+  logic [31:0] configured_seed = '0;
   int          misses;
 
   // expected replies
@@ -305,10 +306,12 @@ module dmu_tb;
     assign bank_enable[bank] = dut.g_bank[bank].u_bank.enable;
   end
 
-  // the map under seed 0
+  // the map under the configured seed
   function automatic int reference_hash(input int word, input int bits);
     int mask = (1 << (10 + bits)) - 1;
-    int x3 = ((word & mask) ^ ((word & mask) << 6)) & mask;
+    int x1 = (word ^ int'(configured_seed[15:0])) & mask;
+    int x2 = (x1 + int'(configured_seed[31:16])) & mask;
+    int x3 = (x2 ^ (x2 << 6)) & mask;
     return x3 ^ (x3 >> 5);
   endfunction
 
@@ -466,6 +469,8 @@ module dmu_tb;
     reg_access(1'b1, 12'h004, 32'h0, value);
     do reg_access(1'b0, 12'h008, '0, value); while (!value[0]);
     reg_access(1'b1, 12'h014, 32'h1, value);
+    reg_access(1'b1, 12'h018, 32'h5a3c_96e1, value);
+    configured_seed = 32'h5a3c_96e1;
     reg_access(1'b1, 12'h004, 32'h7, value);
     configured_bits = 1;
     for (int word = 0; word < 2048; word++) known[word] = 1'b0;

@@ -1,16 +1,12 @@
 module hash_tb;
   import dmu_pkg::*;
 
-  logic [ADDRESS_WIDTH-1:0] address;
-  logic [29:0]              shard_base;
-  logic [2:0]               shard_bits;
-  logic [5:0]               shard_id;
-  logic [31:0]              hash_seed;
-  logic [1:0]               bank;
-  logic [ROW_WIDTH-1:0]     row;
-  logic [5:0]               shard;
-  logic                     window_miss;
-  logic                     shard_miss;
+  logic [HASH_WIDTH-1:0] index;
+  logic [2:0]            shard_bits;
+  logic [31:0]           hash_seed;
+  logic [1:0]            bank;
+  logic [ROW_WIDTH-1:0]  row;
+  logic [5:0]            shard;
 
   shard_hash dut (.*);
 
@@ -34,23 +30,18 @@ module hash_tb;
     seed = hash_seed;
     for (int bits = 0; bits <= 6; bits++) begin
       int size = 1 << (10 + bits);
+      int shard_id = $urandom_range(0, (1 << bits) - 1);
       shard_bits = 3'(bits);
-      shard_id = 6'($urandom);
-      shard_base = 30'($urandom);
       for (int value = 0; value < (1 << HASH_WIDTH); value++) seen[value] = 1'b0;
       for (int word = 0; word < 1024; word++) word_used[word] = 1'b0;
 
       for (int x = 0; x < size; x++) begin
         int hashed;
         int expected;
-        logic [39:0] upper;
-        upper = {shard_base, 10'h0} & ~((40'h1 << (10 + bits)) - 1);
-        // random bits above the window on every other try must give a window miss
-        address = upper | 40'(x);
-        if (x % 2 == 1) address = address ^ (40'h1 << $urandom_range(10 + bits, 39));
+        // bits above the window must not reach the hash
+        index = HASH_WIDTH'(x) | (HASH_WIDTH'($urandom) & ~HASH_WIDTH'(size - 1));
         #1;
         hashed = int'(dut.hash);
-        shard_miss = ((shard ^ shard_id) & 6'((1 << bits) - 1)) != '0;
         expected = reference_hash(longint'(x), bits, longint'(seed));
         if (hashed != expected) begin
           $display("ERROR S %0d seed %h x %h hash %h expected %h", bits, seed, x, hashed, expected);
@@ -69,11 +60,13 @@ module hash_tb;
           $display("ERROR bank, row or shard do not follow the hash");
           errors++;
         end
-        if (window_miss != (x % 2 == 1)) begin
-          $display("ERROR S %0d address %h window miss %b", bits, address, window_miss);
+        if (hash_bank(index[6:0], seed[6:0], seed[22:16]) != bank) begin
+          $display("ERROR S %0d seed %h x %h early bank %0d, hash bank %0d", bits, seed, x,
+                   hash_bank(index[6:0], seed[6:0], seed[22:16]), bank);
           errors++;
         end
-        if (!shard_miss) begin
+        // the words of one shard fill the four banks one to one
+        if (int'(shard) == shard_id) begin
           if (word_used[hashed & 'h3ff]) begin
             $display("ERROR S %0d two addresses of the shard reach bank %0d row %0d", bits, bank, row);
             errors++;

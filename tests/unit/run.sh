@@ -44,7 +44,7 @@ for test in $tests; do
   build="$out/$test"
   rm -rf "$build"
   mkdir -p "$build"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
       --top-module "${test}_tb" -Mdir "$build/obj" ${sources[$test]} >"$build/build.log" 2>&1; then
     echo "FAIL $test: build failed, see $build/build.log"
     failed=$((failed + 1))
