@@ -24,4 +24,35 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after placement, and scan_en is 0 in the functional mode"
+reason = "Scan flops and chains are inserted after placement, and scan_en is 0 in the functional mode."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx.u_write.write_pointer_gray", "g_lane[*].u_rx.u_write.write_pointer", "g_lane[*].u_rx.u_write.drop_count_gray", "g_lane[*].u_rx.u_write.drop_count", "g_lane[*].u_rx.u_write.accept"]
+reason = "The write pointer and the drop counter cross to core_clk in Gray code through a two-flop synchronizer per bit, and the accept flag is a level. Synthesis merges the top bit of each Gray register with its binary twin, so both names are listed."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx.u_read.read_pointer_gray", "g_lane[*].u_rx.u_read.read_pointer", "g_lane[*].u_rx.u_read.accept_request"]
+reason = "The read pointer crosses to the lane clock in Gray code through a two-flop synchronizer per bit, and the accept request is a level. Its top Gray bit is merged with the binary twin."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx.u_write.ctl_bits"]
+to = ["g_lane[*].u_rx.u_read.held_ctl"]
+reason = "The control bit of an elastic-buffer entry is read only after the synchronized write pointer shows the entry, and that comparison enables held_ctl."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "The core reset enters the core and both lane domains, each through its own two-flop reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_lrst0_n", "rx_lrst1_n"]
+reason = "A lane reset enters its lane domain and the core through a two-flop reset synchronizer in each."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "The register port ignores address bits 1 and 0 because every register is a 32-bit word."
