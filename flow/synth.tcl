@@ -36,7 +36,7 @@ foreach lib [concat $cell_libs $macro_libs] {
 # read_slang elaborates as it reads, so the top parameter is given here and
 # not by a later chparam.
 set rtl_files [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
-read_slang --threads 4 --top dmu -G QUEUE_DEPTH=$depth {*}$rtl_files
+read_slang --threads 4 --ignore-assertions --top dmu -G QUEUE_DEPTH=$depth {*}$rtl_files
 setattr -unset init
 hierarchy -check -top dmu
 
