@@ -183,6 +183,7 @@ module dmu #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic pause;
     logic marker_sent;
+    logic unused_occupancy;
 
     rx_lane #(
       .PAUSE_LEVEL (PAUSE_LEVEL),
@@ -206,7 +207,7 @@ module dmu #(
       .lane_reset        (lane_reset[lane]),
       .pause             (pause),
       .drops             (drops[lane]),
-      .occupancy_nonzero ()
+      .occupancy_nonzero (unused_occupancy)
     );
 
     tx_lane u_tx (
@@ -301,6 +302,9 @@ module dmu #(
     assign header_error[source]  = event_header;
     if (source != SRC_LOCAL) begin : g_framing
       assign framing_error[source] = event_framing;
+    end else begin : g_no_framing
+      logic unused_framing;
+      assign unused_framing = event_framing;
     end
 
     for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_queue
@@ -387,6 +391,9 @@ module dmu #(
   end
 
   // scan chains are stitched after synthesis
-  assign scan_out = '0;
+  logic [9:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in;
+  assign scan_out       = '0;
 
 endmodule
