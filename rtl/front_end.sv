@@ -205,7 +205,7 @@ module front_end
   end
 
   // full hash and shard check
-  logic [1:0]           unused_hash_bank;
+  logic [1:0]           stage_hash_bank;
   logic [ROW_WIDTH-1:0] stage_row;
   logic [5:0]           stage_shard;
   logic                 shard_miss;
@@ -215,10 +215,15 @@ module front_end
     .index      (stage_index),
     .shard_bits (shard_bits),
     .hash_seed  (hash_seed),
-    .bank       (unused_hash_bank),
+    .bank       (stage_hash_bank),
     .row        (stage_row),
     .shard      (stage_shard)
   );
+
+  // the decode cycle steers by the short form of the same hash
+  always_ff @(posedge clk) begin
+    if (!rst && stage_valid) assert (stage_hash_bank == stage_bank);
+  end
 
   assign shard_miss   = ((stage_shard ^ shard_id) & shard_mask) != '0;
   assign final_status = (is_access(stage_status) && shard_miss) ? STATUS_SHARD_MISS : stage_status;
