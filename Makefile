@@ -1,0 +1,65 @@
+include flow/config.mk
+include flow/synth.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD := openroad -no_init -no_splash -exit
+KEYS := $(PHYS_DIR)/keys
+
+.PHONY: all floorplan pdn place_global place check_floorplan early picture FORCE
+all: place
+
+# Each stage is keyed on a hash of its inputs' content and of the key of the
+# stage before it. A key file is rewritten only when the hash changes, so a
+# stage reruns when what it reads changes, never because of a date.
+define stage_key
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+COMMON := flow/common.tcl flow/config.mk
+
+$(KEYS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) FORCE
+	$(call stage_key,$(NETLIST) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO))
+$(PHYS_DIR)/2_floorplan.odb: $(KEYS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PHYS_DIR)/floorplan.log
+
+$(KEYS)/pdn: $(KEYS)/floorplan flow/pdn.tcl $(COMMON) FORCE
+	$(call stage_key)
+$(PHYS_DIR)/2_pdn.odb: $(KEYS)/pdn | $(PHYS_DIR)/2_floorplan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PHYS_DIR)/pdn.log
+
+$(KEYS)/global: $(KEYS)/pdn flow/place.tcl flow/scan.tcl $(SDC_FUNC) $(COMMON) FORCE
+	$(call stage_key,$(SDC_FUNC) $(PLACE_DENSITY))
+$(PHYS_DIR)/3_place_global.odb: $(KEYS)/global | $(PHYS_DIR)/2_pdn.odb
+	PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/global.log
+
+$(KEYS)/place: $(KEYS)/global FORCE
+	$(call stage_key,$(SETUP_MARGIN_PS))
+$(PHYS_DIR)/3_place.odb: $(KEYS)/place | $(PHYS_DIR)/3_place_global.odb
+	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/place.log
+
+floorplan: $(PHYS_DIR)/2_floorplan.odb
+pdn: $(PHYS_DIR)/2_pdn.odb
+place_global: $(PHYS_DIR)/3_place_global.odb
+place: $(PHYS_DIR)/3_place.odb
+
+# checks
+CHECKED_DB ?= $(PHYS_DIR)/3_place_global.odb
+check_floorplan: $(CHECKED_DB)
+	FLOORPLAN_DB=$(PHYS_DIR)/2_floorplan.odb PLACED_DB=$(CHECKED_DB) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(PHYS_DIR)/3_place.odb
+	signoff run signoff/dmu.toml --early $(PHYS_DIR)/3_place.odb --out build/early_place
+
+picture: $(PHYS_DIR)/3_place.odb
+	printf '%s\n' 'read_db $(PHYS_DIR)/3_place.odb' \
+	  'gui::set_display_controls Nets/Power visible false' \
+	  'gui::set_display_controls Nets/Ground visible false' \
+	  'set die [[ord::get_db_block] getDieArea]' \
+	  'set scale [[ord::get_db_block] getDbUnitsPerMicron]' \
+	  'save_image -width 800 -area [list 0 0 [expr {[$$die xMax] / $$scale}] [expr {[$$die yMax] / $$scale}]] runs/placed.png' \
+	  > $(PHYS_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PHYS_DIR)/picture.tcl

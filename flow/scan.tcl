@@ -1,0 +1,190 @@
+set chain_clocks {rx_lclk0 rx_lclk1 core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
+
+# The clock port behind a clock pin, through buffers, inverters and gates.
+proc clock_root {iterm} {
+  for {set level 0} {$level < 16} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The instance or port that drives a net, looking through buffers.
+proc data_driver {net} {
+  for {set level 0} {$level < 8} {incr level} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A first synchronizer stage samples an asynchronous reset port or a
+# register of another clock.
+proc first_sync_stage {inst} {
+  set driver [data_driver [[$inst findITerm D] getNet]]
+  if {$driver eq ""} {
+    return 0
+  }
+  if {[string match *BTerm* $driver]} {
+    return [expr {[$driver getName] in {core_rst_n rx_lrst0_n rx_lrst1_n}}]
+  }
+  set clock [$driver findITerm CLK]
+  if {$clock eq "NULL" || ![[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+    return 0
+  }
+  return [expr {[clock_root $clock] ne [clock_root [$inst findITerm CLK]]}]
+}
+
+proc replace_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive flavor]} {
+      if {[[$inst getMaster] isSequential] && ![regexp {^(SDFH|ICG)} $name] && ![[$inst getMaster] isBlock]} {
+        error "[$inst getName] is a $name, which has no scan twin"
+      }
+      continue
+    }
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set inst_name [$inst getName]
+    set group [$inst getGroup]
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $master $inst_name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
+    incr count
+  }
+  puts "scan: replaced $count flip-flops"
+}
+
+# Stitch each domain by location once the flops are placed. Every chain
+# runs from its scan_in pin on the east edge westward through the upper half
+# of its band and back east through the lower half to scan_out.
+proc stitch_scan_chains {} {
+  global chain_clocks
+  set block [ord::get_db_block]
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      dict lappend domains [clock_root [$inst findITerm CLK]] [list $x $y $inst]
+    }
+  }
+  foreach clock [dict keys $domains] {
+    if {$clock ni $chain_clocks} {
+      error "scan flops on clock '$clock' belong to no chain"
+    }
+  }
+
+  set chains [list [dict get $domains rx_lclk0] [dict get $domains rx_lclk1]]
+  set core [lsort -integer -decreasing -index 1 [dict get $domains core_clk]]
+  set core_count [llength $core]
+  set core_chains [expr {[llength $chain_clocks] - 2}]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $core_count / $core_chains}]
+    set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
+    lappend chains [lrange $core $first $last]
+  }
+
+  set index 0
+  foreach flops $chains {
+    set by_y [lsort -integer -decreasing -index 1 $flops]
+    set half [expr {[llength $by_y] / 2}]
+    set upper [lsort -integer -decreasing -index 0 [lrange $by_y 0 [expr {$half - 1}]]]
+    set lower [lsort -integer -increasing -index 0 [lrange $by_y $half end]]
+    set order [lmap entry [concat $upper $lower] {lindex $entry 2}]
+
+    # A chain must not end on a first synchronizer stage, since scan_out
+    # would then sample a metastable flop.
+    set position [expr {[llength $order] - 1}]
+    while {$position > 0 && [first_sync_stage [lindex $order $position]]} {
+      incr position -1
+    }
+    set tail [lindex $order $position]
+    set order [concat [lreplace $order $position $position] [list $tail]]
+
+    set previous [[$block findBTerm scan_in\[$index\]] getNet]
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_chain${index}_[$flop getId]]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+
+    # scan_out was tied low before stitching
+    set port [$block findBTerm scan_out\[$index\]]
+    set old_net [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$old_net ne "NULL"} {
+      set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {$loads eq ""} {
+        foreach iterm [$old_net getITerms] {
+          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if {[llength [$old_net getITerms]] == 0} {
+          odb::dbNet_destroy $old_net
+        }
+      }
+    }
+    puts "scan: chain $index on [lindex $chain_clocks $index], [llength $order] flops"
+    incr index
+  }
+}
