@@ -47,6 +47,7 @@ package dmu_model_pkg;
     int word;
     realtime issue;
     longint accept_cycle;
+    int tag;
     bit check_latency;
   } request_t;
 
@@ -62,6 +63,68 @@ package dmu_model_pkg;
     bit certain;
     bit [63:0] value;
   } write_entry_t;
+
+  // a is performed, if at all, before the request (source, seq, issue)
+  function automatic bit ends_before(write_entry_t a, int source, longint seq, realtime issue);
+    if (a.finished && a.done_by <= issue)
+      return 1;
+    return a.certain && a.source == source && a.seq < seq;
+  endfunction
+
+  function automatic bit must_precede(write_entry_t a, int source, longint seq, realtime issue);
+    return a.certain && ends_before(a, source, seq, issue);
+  endfunction
+
+  // Writes to one word. Each word has its own object because Verilator 5.046
+  // loses queue methods called on an element of an array of queues.
+  class word_history;
+    write_entry_t entries[$];
+
+    function void add(write_entry_t entry);
+      entries.push_back(entry);
+    endfunction
+
+    function void clear();
+      entries.delete();
+    endfunction
+
+    function void finish(int source, longint seq, realtime now);
+      foreach (entries[i])
+        if (entries[i].source == source && entries[i].seq == seq) begin
+          entries[i].finished = 1;
+          entries[i].done_by = now;
+        end
+    endfunction
+
+    function void discard(int source, longint seq);
+      for (int i = entries.size() - 1; i >= 0; i--)
+        if (entries[i].source == source && entries[i].seq == seq)
+          entries.delete(i);
+    endfunction
+
+    function void lose(int source, realtime latest);
+      foreach (entries[i])
+        if (entries[i].source == source && !entries[i].finished) begin
+          entries[i].finished = 1;
+          entries[i].certain = 0;
+          entries[i].done_by = latest;
+        end
+    endfunction
+
+    // drops every write that a finished write hides from all open and later reads
+    function void prune(realtime oldest_open);
+      for (int i = entries.size() - 1; i >= 0; i--) begin
+        bit superseded;
+        superseded = 0;
+        foreach (entries[j])
+          if (j != i && entries[j].certain && entries[j].finished && entries[j].done_by <= oldest_open
+              && ends_before(entries[i], entries[j].source, entries[j].seq, entries[j].issue))
+            superseded = 1;
+        if (superseded)
+          entries.delete(i);
+      end
+    endfunction
+  endclass
 
   function automatic int unsigned shard_hash(int unsigned index, int width, bit [31:0] seed);
     int unsigned mask;
@@ -103,12 +166,14 @@ package dmu_model_pkg;
     bit [15:0] framing_errors[2];
 
     // shard memory, by bank and row
-    write_entry_t history[WORDS][$];
+    word_history history[WORDS];
     bit initial_known[WORDS];
     bit [63:0] initial_value[WORDS];
     int map_changes;
 
     function new();
+      foreach (history[w])
+        history[w] = new();
       reset_registers();
       forget_memory();
       map_changes = 0;
@@ -296,7 +361,7 @@ package dmu_model_pkg;
 
     function void forget_memory();
       for (int w = 0; w < WORDS; w++) begin
-        history[w].delete();
+        history[w].clear();
         initial_known[w] = 0;
         initial_value[w] = 0;
       end
@@ -311,59 +376,23 @@ package dmu_model_pkg;
       entry.finished = 0;
       entry.certain = 1;
       entry.value = value;
-      history[word].push_back(entry);
+      history[word].add(entry);
     endfunction
 
     function void write_done(int word, int source, longint seq, realtime now, realtime oldest_open);
-      foreach (history[word][i])
-        if (history[word][i].source == source && history[word][i].seq == seq) begin
-          history[word][i].finished = 1;
-          history[word][i].done_by = now;
-        end
-      prune(word, oldest_open);
+      history[word].finish(source, seq, now);
+      history[word].prune(oldest_open);
     endfunction
 
     // a write that was discarded before it reached the memory
     function void write_discarded(int word, int source, longint seq);
-      for (int i = history[word].size() - 1; i >= 0; i--)
-        if (history[word][i].source == source && history[word][i].seq == seq)
-          history[word].delete(i);
+      history[word].discard(source, seq);
     endfunction
 
     // every open write of a source lost in a core reset
     function void writes_lost(int source, realtime latest);
       for (int w = 0; w < WORDS; w++)
-        foreach (history[w][i])
-          if (history[w][i].source == source && !history[w][i].finished) begin
-            history[w][i].finished = 1;
-            history[w][i].certain = 0;
-            history[w][i].done_by = latest;
-          end
-    endfunction
-
-    // a is performed, if at all, before b
-    function bit ends_before(write_entry_t a, int source, longint seq, realtime issue);
-      if (a.finished && a.done_by <= issue)
-        return 1;
-      return a.certain && a.source == source && a.seq < seq;
-    endfunction
-
-    function bit must_precede(write_entry_t a, int source, longint seq, realtime issue);
-      return a.certain && ends_before(a, source, seq, issue);
-    endfunction
-
-    function void prune(int word, realtime oldest_open);
-      for (int i = history[word].size() - 1; i >= 0; i--) begin
-        bit superseded;
-        superseded = 0;
-        foreach (history[word][j])
-          if (j != i && history[word][j].certain && history[word][j].finished
-              && history[word][j].done_by <= oldest_open
-              && ends_before(history[word][i], history[word][j].source, history[word][j].seq, history[word][j].issue))
-            superseded = 1;
-        if (superseded)
-          history[word].delete(i);
-      end
+        history[w].lose(source, latest);
     endfunction
 
     // Checks the data of a read against every write that can be the last one
@@ -371,31 +400,31 @@ package dmu_model_pkg;
     // can precede the read.
     function bit read_matches(int word, int source, longint seq, realtime issue, realtime reply, bit [63:0] value,
                               output string expected);
+      write_entry_t entries[$];
       bit initial_possible;
       bit matched;
       int candidates;
+      entries = history[word].entries;
       initial_possible = 1;
       matched = 0;
       candidates = 0;
       expected = "";
-      foreach (history[word][i]) begin
-        write_entry_t w;
+      foreach (entries[i]) begin
         bit superseded;
-        w = history[word][i];
-        if (must_precede(w, source, seq, issue))
+        if (must_precede(entries[i], source, seq, issue))
           initial_possible = 0;
-        if (w.issue >= reply || (w.source == source && w.seq > seq))
+        if (entries[i].issue >= reply || (entries[i].source == source && entries[i].seq > seq))
           continue;
         superseded = 0;
-        foreach (history[word][j])
-          if (j != i && ends_before(w, history[word][j].source, history[word][j].seq, history[word][j].issue)
-              && must_precede(history[word][j], source, seq, issue))
+        foreach (entries[j])
+          if (j != i && ends_before(entries[i], entries[j].source, entries[j].seq, entries[j].issue)
+              && must_precede(entries[j], source, seq, issue))
             superseded = 1;
         if (superseded)
           continue;
         candidates++;
-        expected = {expected, $sformatf(" %h", w.value)};
-        if (w.value == value)
+        expected = {expected, $sformatf(" %h", entries[i].value)};
+        if (entries[i].value == value)
           matched = 1;
       end
       if (initial_possible) begin

@@ -19,6 +19,52 @@ module dmu_tb;
     request_t request;
   } beat_t;
 
+  // Every queue is the only member of its own object, because Verilator
+  // 5.046 loses queue methods called on an element of an array of queues.
+  class request_list;
+    request_t items[$];
+    function void push(request_t r);
+      items.push_back(r);
+    endfunction
+    function request_t pop();
+      return items.pop_front();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void last_beat_taken(realtime taken);
+      items[items.size() - 1].issue = taken;
+    endfunction
+  endclass
+
+  class beat_list;
+    beat_t items[$];
+    function void push(beat_t beat);
+      items.push_back(beat);
+    endfunction
+    function beat_t pop();
+      return items.pop_front();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void delay_first(int index, int cycles);
+      items[index].wait_cycles = cycles;
+    endfunction
+    function bit waiting();
+      if (items.size() == 0 || items[0].wait_cycles == 0)
+        return 0;
+      items[0].wait_cycles--;
+      return 1;
+    endfunction
+  endclass
+
   typedef struct {
     bit active;
     int read_pct;
@@ -37,6 +83,10 @@ module dmu_tb;
   bit checking;
 
   dmu_model model;
+  request_list lane_open[2];
+  beat_list lane_beats[2];
+  request_list local_open = new();
+  request_list local_queue = new();
 
   // pins
   logic rx_lclk[2];
@@ -171,12 +221,7 @@ module dmu_tb;
 
   // scoreboard state
 
-  request_t local_open[$];
-  bit [5:0] local_tag_queue[$];
-  request_t lane_open[2][$];
   request_t local_offer;
-  request_t local_queue[$];
-  beat_t lane_beats[2][$];
   beat_t lane_driven[2];
   traffic_t traffic[SOURCES];
   bit [39:0] pool[$];
@@ -233,11 +278,11 @@ module dmu_tb;
   function automatic real oldest_open();
     real oldest;
     oldest = $realtime;
-    if (local_open.size() > 0 && local_open[0].issue < oldest)
-      oldest = local_open[0].issue;
+    if (local_open.size() > 0 && local_open.items[0].issue < oldest)
+      oldest = local_open.items[0].issue;
     for (int l = 0; l < 2; l++)
-      if (lane_open[l].size() > 0 && lane_open[l][0].issue < oldest)
-        oldest = lane_open[l][0].issue;
+      if (lane_open[l].size() > 0 && lane_open[l].items[0].issue < oldest)
+        oldest = lane_open[l].items[0].issue;
     return oldest;
   endfunction
 
@@ -300,6 +345,7 @@ module dmu_tb;
     r.code = model.request_code(opcode, address, reserved, r.word);
     r.issue = 0.0;
     r.accept_cycle = 0;
+    r.tag = 0;
     r.check_latency = 1;
     return r;
   endfunction
@@ -333,14 +379,14 @@ module dmu_tb;
     header.kind = BEAT_HEADER;
     header.wait_cycles = 0;
     header.request = r;
-    lane_beats[lane].push_back(header);
+    lane_beats[lane].push(header);
     if (r.opcode == OP_WRITE && with_data) begin
       data.data = r.data;
       data.ctl = 0;
       data.kind = BEAT_DATA;
       data.wait_cycles = data_wait;
       data.request = r;
-      lane_beats[lane].push_back(data);
+      lane_beats[lane].push(data);
     end
   endfunction
 
@@ -355,7 +401,7 @@ module dmu_tb;
     stray.kind = BEAT_STRAY;
     stray.wait_cycles = 0;
     stray.request = make_request(lane, OP_READ, 0, 0);
-    lane_beats[lane].push_back(stray);
+    lane_beats[lane].push(stray);
   endfunction
 
   function automatic void lane_refill(int lane);
@@ -370,7 +416,7 @@ module dmu_tb;
     first = lane_beats[lane].size();
     push_lane_request(lane, r, reserved, data_wait);
     if (chance(traffic[lane].gap_pct))
-      lane_beats[lane][first].wait_cycles = $urandom_range(1, 6);
+      lane_beats[lane].delay_first(first, $urandom_range(1, 6));
   endfunction
 
   // receive lane senders
@@ -400,10 +446,8 @@ module dmu_tb;
       end else if (!sender_blocked[L]) begin
         if (lane_beats[L].size() == 0)
           lane_refill(L);
-        if (lane_beats[L].size() > 0 && lane_beats[L][0].wait_cycles > 0)
-          lane_beats[L][0].wait_cycles--;
-        else if (lane_beats[L].size() > 0 && sender_may_send(L, capture)) begin
-          beat = lane_beats[L].pop_front();
+        if (!lane_beats[L].waiting() && lane_beats[L].size() > 0 && sender_may_send(L, capture)) begin
+          beat = lane_beats[L].pop();
           rx_valid[L] = 1;
           rx_ctl[L] = beat.ctl;
           rx_data[L] = beat.data;
@@ -427,15 +471,16 @@ module dmu_tb;
               r = lane_driven[L].request;
               r.seq = next_seq[L]++;
               r.issue = $realtime;
-              lane_open[L].push_back(r);
+              lane_open[L].push(r);
             end
             BEAT_DATA: begin
               if (lane_open[L].size() == 0)
                 fail($sformatf("lane %0d bench sent a data beat with no open write", L));
               else begin
-                lane_open[L][$].issue = $realtime;
-                if (lane_open[L][$].code == CODE_WRITE_ACK)
-                  model.write_issued(lane_open[L][$].word, L, lane_open[L][$].seq, $realtime, lane_open[L][$].data);
+                lane_open[L].last_beat_taken($realtime);
+                r = lane_open[L].items[lane_open[L].size() - 1];
+                if (r.code == CODE_WRITE_ACK)
+                  model.write_issued(r.word, L, r.seq, $realtime, r.data);
               end
             end
             default: model.count_stray_beat(L);
@@ -487,12 +532,12 @@ module dmu_tb;
   end
 
   function automatic void retire_lane(int lane);
-    foreach (lane_open[lane][i])
-      if (lane_open[lane][i].code == CODE_WRITE_ACK && !marker_from_core[lane])
-        model.write_discarded(lane_open[lane][i].word, lane, lane_open[lane][i].seq);
+    foreach (lane_open[lane].items[i])
+      if (lane_open[lane].items[i].code == CODE_WRITE_ACK && !marker_from_core[lane])
+        model.write_discarded(lane_open[lane].items[i].word, lane, lane_open[lane].items[i].seq);
     if (marker_from_core[lane])
       model.writes_lost(lane, core_release_time);
-    lane_open[lane].delete();
+    lane_open[lane].clear();
   endfunction
 
   function automatic void lane_reply(int lane, real launch);
@@ -528,7 +573,7 @@ module dmu_tb;
       return;
     end
 
-    r = lane_open[lane].pop_front();
+    r = lane_open[lane].pop();
     replies[lane]++;
     model.count_reply(lane, r.code);
     if (tx_ctl[lane]) begin
@@ -564,8 +609,8 @@ module dmu_tb;
     r.data = lp_req_data[63:0];
     if (r.code == CODE_WRITE_ACK)
       model.write_issued(r.word, LOCAL, r.seq, r.issue, r.data);
-    local_open.push_back(r);
-    local_tag_queue.push_back(local_tag[5:0]);
+    r.tag = local_tag;
+    local_open.push(r);
     local_tag++;
     if (local_open.size() > 64)
       fail("local port took a request with 64 requests already without a reply");
@@ -581,8 +626,8 @@ module dmu_tb;
     string expected;
     int latency;
 
-    r = local_open.pop_front();
-    tag = local_tag_queue.pop_front();
+    r = local_open.pop();
+    tag = r.tag[5:0];
     replies[LOCAL]++;
     model.count_reply(LOCAL, r.code);
     if (lp_rsp_data[71:66] != tag)
@@ -674,7 +719,7 @@ module dmu_tb;
       local_offer_taken = 0;
       lp_req_valid = 0;
       if (local_queue.size() > 0) begin
-        local_offer = local_queue.pop_front();
+        local_offer = local_queue.pop();
         lp_req_valid = 1;
       end else if (traffic[LOCAL].active && !chance(traffic[LOCAL].gap_pct)) begin
         local_offer = random_request(LOCAL, unused_reserved);
@@ -750,17 +795,27 @@ module dmu_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
   endtask
 
+  // An enable is released before the access, because pause may fall at any
+  // edge after the write takes effect.
   task automatic control_write(bit [2:0] value);
     bit [31:0] unused;
     longint effect;
+    if (value[2])
+      local_closed = 0;
+    for (int l = 0; l < 2; l++)
+      if (value[l])
+        lane_disabled[l] = 0;
     reg_access(1, REG_CONTROL, 32'(value), unused, effect);
     model.register_write(REG_CONTROL, 32'(value), 0);
-    local_closed = !value[2];
-    local_closed_after = effect;
-    for (int l = 0; l < 2; l++) begin
-      lane_disabled[l] = !value[l];
-      lane_disabled_from[l] = $realtime + 8 * period;
+    if (!value[2]) begin
+      local_closed = 1;
+      local_closed_after = effect;
     end
+    for (int l = 0; l < 2; l++)
+      if (!value[l]) begin
+        lane_disabled[l] = 1;
+        lane_disabled_from[l] = $realtime + 8 * period;
+      end
   endtask
 
   // run steps
@@ -789,11 +844,11 @@ module dmu_tb;
       if (waited == limit) begin
         fail($sformatf("requests without a reply after %0d cycles: lane0 %0d lane1 %0d local %0d", limit,
                        lane_open[0].size(), lane_open[1].size(), local_open.size()));
-        lane_open[0].delete();
-        lane_open[1].delete();
-        local_open.delete();
-        lane_beats[0].delete();
-        lane_beats[1].delete();
+        lane_open[0].clear();
+        lane_open[1].clear();
+        local_open.clear();
+        lane_beats[0].clear();
+        lane_beats[1].clear();
         break;
       end
     end
@@ -901,7 +956,7 @@ module dmu_tb;
   task automatic lane_reset(int lane, int cycles);
     rx_lrst_n[lane] = 0;
     sender_blocked[lane] = 1;
-    lane_beats[lane].delete();
+    lane_beats[lane].clear();
     marker_expected[lane] = 1;
     marker_from_core[lane] = 0;
     pause_must_be_high[lane] = 1;
@@ -921,7 +976,7 @@ module dmu_tb;
     core_reset_from = $realtime + 4 * period;
     for (int l = 0; l < 2; l++) begin
       sender_blocked[l] = 1;
-      lane_beats[l].delete();
+      lane_beats[l].clear();
       marker_expected[l] = 1;
       marker_from_core[l] = 1;
       marker_must_lead[l] = 1;
@@ -942,8 +997,7 @@ module dmu_tb;
     first_accept_cycle = -1;
     core_reset_active = 0;
     model.writes_lost(LOCAL, $realtime);
-    local_open.delete();
-    local_tag_queue.delete();
+    local_open.clear();
     local_tag = 0;
     rsp_first_valid_set = 0;
     rsp_waiting = 0;
@@ -1001,7 +1055,7 @@ module dmu_tb;
       for (int s = 0; s < SOURCES; s++) begin
         r = make_request(s, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0);
         if (s == LOCAL)
-          local_queue.push_back(r);
+          local_queue.push(r);
         else
           push_lane(s, r);
         drain(200);
@@ -1058,7 +1112,7 @@ module dmu_tb;
         if (r.code != CODE_WRITE_ACK)
           fail("shard address not accepted by the model");
         if (i % SOURCES == LOCAL)
-          local_queue.push_back(r);
+          local_queue.push(r);
         else
           push_lane(i % SOURCES, r);
       end
@@ -1070,7 +1124,7 @@ module dmu_tb;
         source = $urandom_range(SOURCES - 1);
         r = make_request(source, OP_READ, addresses[i], 0);
         if (source == LOCAL)
-          local_queue.push_back(r);
+          local_queue.push(r);
         else
           push_lane(source, r);
         if (i % 16 == 0) begin
@@ -1079,7 +1133,7 @@ module dmu_tb;
           if (r.code == CODE_READ_DATA || r.code == CODE_WRITE_ACK)
             fail("miss address accepted by the model");
           if (source == LOCAL)
-            local_queue.push_back(r);
+            local_queue.push(r);
           else
             push_lane(source, r);
         end
@@ -1130,11 +1184,11 @@ module dmu_tb;
         endcase
       end
       case ($urandom_range(4))
-        0: local_queue.push_back(make_request(LOCAL, OP_READ, window_miss_address(), 0));
-        1: local_queue.push_back(make_request(LOCAL, OP_WRITE, shard_miss_address(), 0));
-        2: local_queue.push_back(make_request(LOCAL, chance(50) ? 4'd0 : 4'($urandom_range(3, 15)),
+        0: local_queue.push(make_request(LOCAL, OP_READ, window_miss_address(), 0));
+        1: local_queue.push(make_request(LOCAL, OP_WRITE, shard_miss_address(), 0));
+        2: local_queue.push(make_request(LOCAL, chance(50) ? 4'd0 : 4'($urandom_range(3, 15)),
                                               pick_address(PICK_SHARD), 0));
-        default: local_queue.push_back(make_request(LOCAL, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0));
+        default: local_queue.push(make_request(LOCAL, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0));
       endcase
     end
     drain(8000);
@@ -1153,7 +1207,7 @@ module dmu_tb;
       push_lane_request(lane, framed, 20'h4, 0, 0);
       push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
     end
-    local_queue.push_back(make_request(LOCAL, 4'd9, window_miss_address(), 0));
+    local_queue.push(make_request(LOCAL, 4'd9, window_miss_address(), 0));
     drain();
     clear_counters();
     check_counters();
@@ -1167,7 +1221,8 @@ module dmu_tb;
       no_lane_replies[lane] = 1;
       for (int i = 0; i < 64 + 5 + 3 * lane; i++)
         push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
-      wait (lane_beats[lane].size() == 0);
+      while (lane_beats[lane].size() != 0)
+        wait_cycles(1);
       wait_cycles(30);
       sender_ignores_pause[lane] = 0;
       reg_check(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS);
@@ -1269,8 +1324,9 @@ module dmu_tb;
     rsp_ready_pct = 0;
     wait_cycles(2);
     for (int i = 0; i < 12; i++)
-      local_queue.push_back(make_request(LOCAL, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0));
-    wait (local_queue.size() == 0 && !lp_req_valid);
+      local_queue.push(make_request(LOCAL, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0));
+    while (local_queue.size() != 0 || lp_req_valid)
+      wait_cycles(1);
     control_write(0);
     wait_cycles(10);
     reg_check(REG_STATUS, 32'hC, 32'hD);
@@ -1294,8 +1350,8 @@ module dmu_tb;
       push_stray_beat(lane);
       push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
     end
-    local_queue.push_back(make_request(LOCAL, OP_WRITE, window_miss_address(), 0));
-    local_queue.push_back(make_request(LOCAL, 4'd0, pick_address(PICK_SHARD), 0));
+    local_queue.push(make_request(LOCAL, OP_WRITE, window_miss_address(), 0));
+    local_queue.push(make_request(LOCAL, 4'd0, pick_address(PICK_SHARD), 0));
     drain();
     check_counters();
     clear_counters();
@@ -1339,7 +1395,8 @@ module dmu_tb;
     overflow_kept[lane] = 0;
     for (int i = 0; i < 66; i++)
       push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
-    wait (lane_beats[lane].size() == 0);
+    while (lane_beats[lane].size() != 0)
+      wait_cycles(1);
     wait_cycles(30);
     sender_ignores_pause[lane] = 0;
     reg_check(lane == 0 ? REG_LANE0_DROPS : REG_LANE1_DROPS);
@@ -1372,7 +1429,7 @@ module dmu_tb;
     longint effect;
 
     // registers away from their reset values
-    local_queue.push_back(make_request(LOCAL, OP_READ, window_miss_address(), 0));
+    local_queue.push(make_request(LOCAL, OP_READ, window_miss_address(), 0));
     push_lane(LANE0, make_request(LANE0, 4'd3, pick_address(PICK_SHARD), 0));
     drain();
     reg_write_now(REG_HASH_SEED, 32'h1);
@@ -1425,6 +1482,10 @@ module dmu_tb;
   initial begin : main
     real period_ns;
     real ppm;
+    foreach (lane_open[l]) begin
+      lane_open[l] = new();
+      lane_beats[l] = new();
+    end
     model = new();
     errors = 0;
     checking = 0;
