@@ -1,4 +1,6 @@
-QUEUE_DEPTH ?= 4
+# The depth follows the RTL's default, which the testbench and the sign-off
+# comparison of netlist and RTL both use. Set it on the command line for a sweep.
+QUEUE_DEPTH ?= $(shell sed -n 's/.*parameter int QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/dmu.sv)
 SYNTH_DIR ?= build/synth
 SYNTH_DEPTHS ?= 2 3 4 5 6
 

@@ -2,6 +2,9 @@ yosys -import
 
 set out_dir $::env(SYNTH_DIR)
 set depth $::env(QUEUE_DEPTH)
+if {![string is integer -strict $depth]} {
+  error "QUEUE_DEPTH is '$depth', not a whole number"
+}
 file mkdir $out_dir
 
 # slow corner views
