@@ -7,7 +7,7 @@ module bank_allocator
   output logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0] grant
 );
 
-  // The matching is made a cycle ahead from the queues' next occupancy and registered, which
+  // the matching is made a cycle ahead from the queues' next occupancy and registered, which
   // leaves only the head select between the grant flops and the SRAM pins.
 
   // first wanted bank at or after start (one-hot), wrapping round
@@ -23,7 +23,7 @@ module bank_allocator
   logic [SOURCE_COUNT-1:0][BANK_COUNT-1:0]  pointer;
 
   // one greedy pass per choosing order
-  // All three orders are built side by side and the rotating one is selected last, which keeps
+  // all three orders are built side by side and the rotating one is selected last, which keeps
   // the order register off the three-source chain.
   logic [SOURCE_COUNT-1:0][SOURCE_COUNT-1:0][BANK_COUNT-1:0] candidate;
 

@@ -59,7 +59,7 @@ package dmu_pkg;
     return status <= STATUS_WRITE_ACK;
   endfunction
 
-  // Bank bits of the index hash, from bits 0, 1, 5 and 6 of the seeded sum alone. Steering
+  // bank bits of the index hash, from bits 0, 1, 5 and 6 of the seeded sum alone. steering
   // needs only these in the decode cycle, and the full hash follows a cycle later.
   function automatic logic [1:0] hash_bank(input logic [6:0] index, input logic [6:0] seed_low,
                                            input logic [6:0] seed_high);

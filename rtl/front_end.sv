@@ -71,8 +71,8 @@ module front_end
   assign window_miss = ((address[ADDRESS_WIDTH-1:10] ^ shard_base) & ~{24'h0, shard_mask}) != '0;
   assign early_bank  = hash_bank(index[6:0], hash_seed[6:0], hash_seed[22:16]);
 
-  // The row, the shard bits and so the shard check come from the full hash in the next cycle,
-  // which keeps the seed add off the elastic buffer's read data. Until then a request that
+  // the row, the shard bits and so the shard check come from the full hash in the next cycle,
+  // which keeps the seed add off the elastic buffer's read data. until then a request that
   // passes the other checks carries its read or write status.
   always_comb begin
     if (!(is_read || is_write) || reserved_set) header_status = STATUS_BAD_HEADER;

@@ -73,12 +73,12 @@ module local_port
     else     ready_reg <= request_count_next != 2'd2 && outstanding_next != 7'(SLOT_COUNT);
   end
 
-  // The enable register gates the ready flop directly, so that a CONTROL write that clears
+  // the enable register gates the ready flop directly, so that a CONTROL write that clears
   // LOCAL_EN stops acceptance at the edge that performs it.
   assign lp_req_ready = ready_reg && local_enable;
 
   // reply register and two skid entries
-  // The reorder buffer releases only with room for its read in flight as well, so that no
+  // the reorder buffer releases only with room for its read in flight as well, so that no
   // release depends on lp_rsp_ready in the same cycle.
   localparam int REPLY_DEPTH = 3;
 

@@ -50,13 +50,13 @@ module reorder_buffer
   logic issue;
   logic bypass;
 
-  // A one-hot copy of the head keeps the 64-way valid select out of the binary decode, because
+  // a one-hot copy of the head keeps the 64-way valid select out of the binary decode, because
   // the valid flag, the head step and the next read address close in one cycle.
   assign head_valid = (valid & head_select) != '0;
   assign head_held  = hold_marker && marker_pending && (marker_slot == head_slot);
   assign issue      = release_enable && head_valid && !head_held;
 
-  // The head's reply goes straight to the output register when nothing older is still on its way
+  // the head's reply goes straight to the output register when nothing older is still on its way
   // there, which saves the write and the synchronous read of the slot.
   assign bypass = release_enable && reply_valid && (reply_slot == head_slot) && !head_valid && !read_pending;
 

@@ -18,7 +18,7 @@ module shard_hash
       index_mask[10 + bit_index] = 3'(bit_index) < shard_bits;
   end
 
-  // The seed add is written as a parallel-prefix adder, because synthesis kept a ripple carry
+  // the seed add is written as a parallel-prefix adder, because synthesis kept a ripple carry
   // for the plain sum.
   function automatic logic [HASH_WIDTH-1:0] prefix_add(input logic [HASH_WIDTH-1:0] left,
                                                        input logic [HASH_WIDTH-1:0] right);
