@@ -57,7 +57,7 @@ module rx_lane #(
   logic        accept;
   logic        accept_request;
   logic [6:0]  write_pointer_gray;
-  logic [6:0]  read_pointer_gray;
+  logic [6:0]  release_pointer_gray;
   logic [15:0] drop_count_gray;
   logic [63:0] ctl_bits;
   logic        write_enable;
@@ -71,7 +71,7 @@ module rx_lane #(
     .rx_valid           (rx_valid),
     .rx_ctl             (rx_ctl),
     .accept_request     (accept_request),
-    .read_pointer_gray  (read_pointer_gray),
+    .release_pointer_gray (release_pointer_gray),
     .accept             (accept),
     .write_pointer_gray (write_pointer_gray),
     .drop_count_gray    (drop_count_gray),
@@ -112,7 +112,7 @@ module rx_lane #(
     .accept             (accept),
     .ctl_bits           (ctl_bits),
     .accept_request     (accept_request),
-    .read_pointer_gray  (read_pointer_gray),
+    .release_pointer_gray (release_pointer_gray),
     .read_enable        (read_enable),
     .read_address       (read_address),
     .read_data          (read_data),

@@ -14,7 +14,7 @@ module rx_lane_read #(
   input  logic [63:0] ctl_bits,
 
   output logic        accept_request,
-  output logic [6:0]  read_pointer_gray,
+  output logic [6:0]  release_pointer_gray,
 
   output logic        read_enable,
   output logic [5:0]  read_address,
@@ -85,6 +85,7 @@ module rx_lane_read #(
 
   // read pointer
   logic [6:0] read_pointer;
+  logic [6:0] read_pointer_gray;
   logic [6:0] read_pointer_next;
   logic [6:0] write_pointer_binary;
   logic [6:0] occupancy;
@@ -155,6 +156,24 @@ module rx_lane_read #(
   assign beat_valid = held_valid;
   assign beat_data = skid_valid ? skid_data : read_data;
   assign beat_ctl = skid_valid ? skid_ctl : held_ctl;
+
+  // release pointer
+  // the lane sees entries free only once the front end has taken their beats, so the output and
+  // skid registers never let the lane hold more than 64 beats
+  logic [6:0] taken_pointer;
+  logic [6:0] taken_pointer_next;
+
+  assign taken_pointer_next = taken_pointer + 7'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      taken_pointer        <= '0;
+      release_pointer_gray <= '0;
+    end else if (consume) begin
+      taken_pointer        <= taken_pointer_next;
+      release_pointer_gray <= taken_pointer_next ^ (taken_pointer_next >> 1);
+    end
+  end
 
   // pause
   // beats already read into the output and skid registers count too, because they still wait

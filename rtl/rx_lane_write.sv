@@ -7,7 +7,7 @@ module rx_lane_write (
   input  logic        rx_ctl,
 
   input  logic        accept_request,
-  input  logic [6:0]  read_pointer_gray,
+  input  logic [6:0]  release_pointer_gray,
 
   output logic        accept,
   output logic [6:0]  write_pointer_gray,
@@ -49,7 +49,7 @@ module rx_lane_write (
     sync_bit u_sync (
       .clk (rx_lclk),
       .rst (1'b0),
-      .d   (read_pointer_gray[i]),
+      .d   (release_pointer_gray[i]),
       .q   (read_pointer_sync[i])
     );
   end

@@ -33,8 +33,8 @@ reason = "The write pointer and the drop counter cross to core_clk in Gray code 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_rx.u_read.read_pointer_gray", "g_lane[*].u_rx.u_read.read_pointer", "g_lane[*].u_rx.u_read.accept_request"]
-reason = "The read pointer crosses to the lane clock in Gray code through a two-flop synchronizer per bit, and the accept request is a level. Its top Gray bit is merged with the binary twin."
+from = ["g_lane[*].u_rx.u_read.release_pointer_gray", "g_lane[*].u_rx.u_read.taken_pointer", "g_lane[*].u_rx.u_read.accept_request"]
+reason = "The release pointer (beats taken by the front end) crosses to the lane clock in Gray code through a two-flop synchronizer per bit, and the accept request is a level. Its top Gray bit is merged with the binary twin."
 
 [[crossing]]
 scheme = "qualified"

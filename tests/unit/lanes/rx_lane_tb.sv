@@ -4,7 +4,7 @@ module rx_lane_tb;
 
   localparam real CORE_PERIOD = 943.0;
   localparam int  MAX_BEATS = 200000;
-  localparam int  BUFFER_AND_OUTPUT = 66;
+  localparam int  LANE_CAPACITY = 64;
 
   // clocks
   real ppm;
@@ -425,13 +425,13 @@ module rx_lane_tb;
     drop_phase = 1'b0;
     wait_core(10);
     $display("drop test: 100 beats against a full buffer, drops %0d", drops);
-    if (drops != 16'(100 - BUFFER_AND_OUTPUT)) fail($sformatf("drops %0d, expected %0d", drops, 100 - BUFFER_AND_OUTPUT));
+    if (drops != 16'(100 - LANE_CAPACITY)) fail($sformatf("drops %0d, expected %0d", drops, 100 - LANE_CAPACITY));
     delivered_before = delivered_count;
     ready_percent = 100;
     wait_core(200);
-    if (delivered_count - delivered_before != BUFFER_AND_OUTPUT)
-      fail($sformatf("%0d beats after the drop test, expected %0d", delivered_count - delivered_before, BUFFER_AND_OUTPUT));
-    if (last_delivered != drop_first + BUFFER_AND_OUTPUT - 1) fail("wrong beats kept in the drop test");
+    if (delivered_count - delivered_before != LANE_CAPACITY)
+      fail($sformatf("%0d beats after the drop test, expected %0d", delivered_count - delivered_before, LANE_CAPACITY));
+    if (last_delivered != drop_first + LANE_CAPACITY - 1) fail("wrong beats kept in the drop test");
 
     // a lane reset clears the drop count
     lane_reset_pulse(10);
