@@ -6,7 +6,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit
 KEYS := $(PHYS_DIR)/keys
 
-.PHONY: all floorplan pdn place_global place check_floorplan early picture FORCE
+.PHONY: all floorplan pdn place_global place check_floorplan check_floorplan_test early picture FORCE
 all: place
 
 # Each stage is keyed on a hash of its inputs' content and of the key of the
@@ -50,6 +50,18 @@ CHECKED_DB ?= $(PHYS_DIR)/3_place_global.odb
 check_floorplan: $(CHECKED_DB)
 	FLOORPLAN_DB=$(PHYS_DIR)/2_floorplan.odb PLACED_DB=$(CHECKED_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a layout with a turned bank, a bus pin on the wrong
+# edge and a cut chain, and on settings that route above M7.
+check_floorplan_test: $(CHECKED_DB)
+	PLACED_DB=$(CHECKED_DB) FAULTY_DB=$(PHYS_DIR)/faulty.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	FLOORPLAN_DB=$(PHYS_DIR)/2_floorplan.odb PLACED_DB=$(PHYS_DIR)/faulty.odb FLOW_CONFIG=tests/cases/floorplan_faults.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(PHYS_DIR)/faulty.log; test $$? -eq 1
+	grep -q '^FAIL: top routing layer M8' $(PHYS_DIR)/faulty.log
+	grep -q '^FAIL: bank .* has its pins on the' $(PHYS_DIR)/faulty.log
+	grep -q '^FAIL: 1070 ports on their edges, misplaced: bus_in.7.' $(PHYS_DIR)/faulty.log
+	grep -q '^FAIL: chain 5 runs' $(PHYS_DIR)/faulty.log
+	@echo "check_floorplan rejects the faulty layout"
 
 early: $(PHYS_DIR)/3_place.odb
 	signoff run signoff/dmu.toml --early $(PHYS_DIR)/3_place.odb --out build/early_place

@@ -86,9 +86,10 @@ proc reached_ports {inst prefixes} {
 
 proc place_macro {inst x y orient} {
   global core_x0 core_y0
-  # sites of 0.054 um across, rows and M4 tracks every 2.16 um up
-  set x [expr {$core_x0 + round(($x - $core_x0) / 0.054) * 0.054}]
-  set y [expr {$core_y0 + round(($y - $core_y0) / 2.16) * 2.16}]
+  # Snap down to the site (0.054 um) across and to 2.16 um up, where rows
+  # and M4 tracks meet, so the macro stays inside the core.
+  set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
+  set y [expr {$core_y0 + floor(($y - $core_y0) / 2.16 + 1e-6) * 2.16}]
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
 }
 
@@ -143,32 +144,30 @@ foreach inst $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $n
 
 # lane macros
 # Lane pair 0 fills the north half of the west edge and lane pair 1 the
-# south half, mirrored, so the reorder buffers sit at the outer ends beside
-# the transmit pins and the elastic buffers meet at the centre line. The
-# reorder buffers face the transmit flops in the lane strip (R0). The
-# elastic buffers face east (MY) because their read data starts the
-# decode and hash cycle of the front end, while the write side from the
-# capture flops has a whole lane cycle.
+# south half, mirrored. The reorder buffers sit flush with the north and
+# south core edges beside the transmit pins and face west, towards the
+# transmit flops in the lane strip. The elastic buffers sit either side of
+# the centre line and face east, because their read data starts the decode
+# cycle of the front end while the write side from the capture flops has a
+# whole lane cycle.
 set lane_strip 16.2
 set lane_x [expr {$core_x0 + $lane_strip}]
-set half_height [expr {($core_y1 - $core_y0) / 2}]
-set pair_gap 8.64
-set pair_margin [expr {($half_height - 2 * $regfile_height - $pair_gap) / 2}]
-place_macro [dict get $reorder_buffers lane0] $lane_x [expr {$core_y1 - $pair_margin - $regfile_height}] R0
-place_macro [dict get $elastic_buffers 0] $lane_x [expr {$centre_y + $pair_margin}] MY
-place_macro [dict get $elastic_buffers 1] $lane_x [expr {$centre_y - $pair_margin - $regfile_height}] MY
-place_macro [dict get $reorder_buffers lane1] $lane_x [expr {$core_y0 + $pair_margin}] R0
+set centre_gap 8.64
+place_macro [dict get $reorder_buffers lane0] $lane_x [expr {$core_y1 - $regfile_height}] R0
+place_macro [dict get $elastic_buffers 0] $lane_x [expr {$centre_y + $centre_gap / 2}] MY
+place_macro [dict get $elastic_buffers 1] $lane_x [expr {$centre_y - $centre_gap / 2 - $regfile_height}] MY
+place_macro [dict get $reorder_buffers lane1] $lane_x $core_y0 R0
 
 # local reorder buffer
 # It faces the reply register beside the lp_rsp pins, which take the lower
 # part of the north half of the east edge.
 set local_x [expr {$core_x1 - $lane_strip - $regfile_width}]
-set local_y [expr {$centre_y + $half_height / 4 - $regfile_height / 2}]
+set local_y [expr {$centre_y + ($core_y1 - $core_y0) / 8 - $regfile_height / 2}]
 place_macro [dict get $reorder_buffers local] $local_x $local_y MY
 
 # channel blockages
-# Soft blockages cap the placer's density in the gaps between stacked
-# macros and between the bank rows at half, and in the edge strips at 70%,
+# Soft blockages cap the placer's density at half in the gaps of the lane
+# macro column and between the bank rows, and at 70% in the edge strips,
 # to keep routes to the macro pins and ports open. Legalization and repair
 # may still use them.
 proc box_um {inst} {
@@ -187,14 +186,11 @@ proc channel_blockage {x0 y0 x1 y1 density} {
 }
 
 lassign [box_um [dict get $reorder_buffers lane0]] lane_x0 rob0_y0 lane_x1 -
-lassign [box_um [dict get $elastic_buffers 0]] - - - eb0_y1
-lassign [box_um [dict get $elastic_buffers 1]] - eb1_y0 - -
 lassign [box_um [dict get $reorder_buffers lane1]] - - - rob1_y1
 lassign [box_um [dict get $reorder_buffers local]] - - local_x1 -
 channel_blockage $core_x0 $core_y0 $lane_x0 $core_y1 70
 channel_blockage $local_x1 $core_y0 $core_x1 $core_y1 70
-channel_blockage $lane_x0 $eb0_y1 $lane_x1 $rob0_y0 50
-channel_blockage $lane_x0 $rob1_y1 $lane_x1 $eb1_y0 50
+channel_blockage $lane_x0 $rob1_y1 $lane_x1 $rob0_y0 50
 
 lassign [box_um [lindex $banks 0]] bank_x0 north_y0 - -
 lassign [box_um [lindex $banks 3]] - - bank_x1 south_y1

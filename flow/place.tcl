@@ -1,6 +1,17 @@
 source flow/common.tcl
 source flow/scan.tcl
 
+# clock latency estimates before the tree
+# Core ports are budgeted from the mean register arrival, so core_clk stays
+# ideal. The receive inputs are timed against the lane clock at the pin, so
+# the lane clocks get the planned lane tree insertion. The forwarded clocks
+# get the planned delay of their branch past the transmit flops' clock,
+# which is set to match the flops' clock-to-pin delay.
+proc set_latency_estimates {} {
+  set_clock_latency 150 [get_clocks {rx_lclk0 rx_lclk1}]
+  set_clock_latency 100 [get_clocks {tx_fclk0 tx_fclk1}]
+}
+
 # The registers of a bus stage, found from the bus ports through at most
 # two buffers or inverters, each with the x of its port.
 proc stage_registers {prefix direction} {
@@ -150,6 +161,7 @@ proc place_bus_stages {} {
 if {$::env(PLACE_STEP) eq "global"} {
   read_db $phys_dir/2_pdn.odb
   read_sdc $::env(SDC_FUNC)
+  set_latency_estimates
   set_flow_rc
   set_dont_use $dont_use_cells
 
@@ -175,6 +187,7 @@ if {$::env(PLACE_STEP) eq "global"} {
 
 read_db $phys_dir/3_place_global.odb
 read_sdc $::env(SDC_FUNC)
+set_latency_estimates
 set_flow_rc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
@@ -192,17 +205,25 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# placed timing at the slow corner
+# placed timing, setup at the slow corner and hold at the fast one
 set report $report_dir/place.rpt
-report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} \
-  -format full_clock_expanded > $report
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $report
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -format full_clock_expanded >> $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
+  -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_tns >> $report
-report_wns >> $report
-report_design_area >> $report
-puts "placed: [sta::network_leaf_instance_count] instances"
-report_wns
-report_tns
+set summary [open $report a]
+foreach {name value} [list \
+    instances [sta::network_leaf_instance_count] \
+    setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] \
+    setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] \
+    ideal_hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]] {
+  puts "placed $name $value"
+  puts $summary "placed $name $value"
+}
+close $summary
 report_design_area
 
 write_db $phys_dir/3_place.odb
