@@ -47,10 +47,13 @@ adds 996 flops (twelve queues of 83 bits) and 12 clock gates.
      - 11.3%
      - 36,600 to 42,100
 
-The placed estimate adds the growth that repair and the clock tree bring on
-ASAP7 (8% to 24% of cells from synthesis to routing, the more the further
-timing is missed). No placement of the real netlist existed when this was
-written, so the range is not yet narrowed by a measured run.
+The placed estimate adds the growth that repair, the clock tree and hold
+fixing bring on ASAP7 (8% to 24% of cells from synthesis to routing, the more
+the further timing is missed). The first placement of the real netlist, at
+depth 4, held 30,273 standard cells after repair and detailed placement
+against 29,137 from synthesis (+3.9%, with 3,875 taps not counted). The clock
+trees, hold buffers on the lane inputs and the SRAM pins, and repair after
+routing come on top, so the low end of the range is the likely one.
 
 No depth reaches 46,000 placed instances. Depth 6 comes nearest, 4,000 to
 9,000 short, and is the proposed value. The design is neither padded nor cut
