@@ -27,23 +27,23 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM and register-file macros have a typical view only, so their delays
-# carry a 10% derate at every corner.
+# the SRAM and register-file macros have a typical view only, so their delays
+# carry twice the derate at every corner
 set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # receive lanes
-# The PHY gives the data window against the lane clock at the pins, so these
-# delays take no reference pin.
+# the PHY gives the data window against the lane clock at the pins, so these
+# delays take no reference pin
 set_input_delay -clock rx_lclk0 -max 380 [get_ports rx0_*]
 set_input_delay -clock rx_lclk0 -min 80 [get_ports rx0_*]
 set_input_delay -clock rx_lclk1 -max 380 [get_ports rx1_*]
 set_input_delay -clock rx_lclk1 -min 80 [get_ports rx1_*]
 
 # transmit lanes
-# Data must change within 60 ps of the forwarded edge at the pins. Setup and
-# hold are both checked on the edge that launches the data.
+# data must change within 60 ps of the forwarded edge at the pins, and setup
+# and hold are both checked on the edge that launches it
 set_output_delay -clock tx_fclk0 -max -60 [get_ports tx0_*]
 set_output_delay -clock tx_fclk0 -min 60 [get_ports tx0_*]
 set_output_delay -clock tx_fclk1 -max -60 [get_ports tx1_*]
@@ -74,8 +74,8 @@ set_output_delay {*}$core_outside -max 470 [get_ports bus_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports bus_out*]
 
 # scan
-# Chain 0 runs on rx_lclk0, chain 1 on rx_lclk1 and chains 2 to 9 on core_clk.
-# scan_en is left free here, so that shift paths are timed and repaired for hold.
+# chain 0 runs on rx_lclk0, chain 1 on rx_lclk1 and chains 2 to 9 on core_clk.
+# scan_en is left free here, so that shift paths are timed and repaired for hold
 set lane0_outside [at_mean_arrival rx_lclk0]
 set lane1_outside [at_mean_arrival rx_lclk1]
 set scan_budget [expr {0.4 * $core_period}]
@@ -98,9 +98,9 @@ set_output_delay {*}$lane1_outside -max $scan_budget [get_ports scan_out[1]]
 set_output_delay {*}$lane1_outside -min 0 [get_ports scan_out[1]]
 
 # lane crossings
-# The lane clocks are asynchronous to core_clk. Pointers and counters cross
-# Gray coded through two-flop synchronizers, so only their skew is bounded, to
-# one period. The same bound covers scan_en into the lane scan flops.
+# the lane clocks are asynchronous to core_clk. Pointers and counters cross in
+# Gray code through two-flop synchronizers, so only their skew is bounded, to
+# one period. The same bound covers scan_en into the lane scan flops
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_lclk0] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_lclk0]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_lclk1] -to [get_clocks core_clk]
@@ -112,8 +112,8 @@ set_false_path -hold -from [get_clocks rx_lclk1] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_lclk1]
 
 # asynchronous resets
-# Each reset port feeds only reset synchronizers in the domains that it
-# resets, so its delay is bounded to one period and hold is not checked.
+# each reset port feeds only reset synchronizers in the domains that it
+# resets, so its delay is bounded to one period and hold is not checked
 set reset_ports [get_ports {core_rst_n rx_lrst0_n rx_lrst1_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports ;# asynchronous reset ports have no hold window

@@ -13,8 +13,8 @@ create_generated_clock -name tx_fclk1 -source [get_ports core_clk] -divide_by 1 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift mode holds scan_en high, which selects the scan input of every flop
-# and opens every clock gate.
+# shift holds scan_en high, which selects the scan input of every flop and
+# opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads
@@ -27,16 +27,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM and register-file macros have a typical view only, so their delays
-# carry a 10% derate at every corner.
+# the SRAM and register-file macros have a typical view only, so their delays
+# carry twice the derate at every corner
 set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # port budgets
-# Every port is budgeted at 40% of the shift period. The transmit outputs are
-# timed against core_clk, which launches them, because the 60 ps window around
-# the forwarded edge holds in the functional mode only.
+# the transmit outputs are timed against core_clk, which launches them,
+# because the 60 ps window around the forwarded edge holds in the functional
+# mode only
 set budget [expr {0.4 * $shift_period}]
 set core_outside [at_mean_arrival core_clk]
 set lane0_outside [at_mean_arrival rx_lclk0]
@@ -65,9 +65,9 @@ set_output_delay {*}$core_outside -max $budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # lane crossings
-# The lane clocks stay asynchronous to core_clk in shift. Functional crossings
-# keep the bound of the functional mode, so that the Gray pointers' skew is
-# held to one functional period.
+# the lane clocks stay asynchronous to core_clk in shift, and the functional
+# crossings keep their bound of one functional period, so that the skew of the
+# Gray pointers is held as in the functional mode
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_lclk0] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_lclk0]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_lclk1] -to [get_clocks core_clk]
@@ -79,8 +79,8 @@ set_false_path -hold -from [get_clocks rx_lclk1] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_lclk1]
 
 # asynchronous resets
-# Each reset port feeds only reset synchronizers in the domains that it
-# resets, so its delay is bounded and hold is not checked.
+# each reset port feeds only reset synchronizers in the domains that it
+# resets, so its delay is bounded and hold is not checked
 set reset_ports [get_ports {core_rst_n rx_lrst0_n rx_lrst1_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports ;# asynchronous reset ports have no hold window

@@ -1,11 +1,11 @@
-# The depth follows the RTL's default, which the testbench and the sign-off
-# comparison of netlist and RTL both use. Set it on the command line for a sweep.
+# the depth follows the RTL's default, which the testbench and the sign-off
+# comparison of netlist and RTL both use
 QUEUE_DEPTH ?= $(shell sed -n 's/.*parameter int QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/dmu.sv)
 SYNTH_DIR ?= build/synth
 SYNTH_DEPTHS ?= 2 3 4 5 6
 
-# The netlist is remade when the content of its sources or the depth changes,
-# not their dates: the key file is rewritten only when the key differs.
+# the key file is rewritten only when the content of the sources or the depth
+# changes, so a new date alone remakes nothing
 SYNTH_SOURCES := flow/synth.tcl flow/abc.script design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_KEY := $(shell cat $(SYNTH_SOURCES) | sha256sum | cut -c1-32) QUEUE_DEPTH=$(QUEUE_DEPTH)
 
@@ -38,7 +38,7 @@ synth-sweep:
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory synth QUEUE_DEPTH=$$depth SYNTH_DIR=build/synth_depth$$depth || exit 1; \
 	done
 
-# The share check must reject a netlist over the limit and one that it can't parse.
+# the share check must reject a netlist over the limit and one that it can't parse
 synth-check-test:
 	python3 scripts/slvt_share.py tests/cases/slvt_over.v; test $$? -eq 1
 	python3 scripts/slvt_share.py tests/cases/slvt_unreadable.v; test $$? -eq 2

@@ -8,7 +8,6 @@ if {![string is integer -strict $depth]} {
 file mkdir $out_dir
 
 # slow corner views
-# Every flavor is read, so the mapper can pick LVT, RVT or SLVT for each gate.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set cell_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -21,9 +20,9 @@ foreach vt {LVT RVT SLVT} {
 }
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
 
-# Flops without a scan twin (DFFHQx4, DFFLQ, DFFASRHQN) would be left out of
-# the chains, and latches have no place in this design. The xp sizes and the
-# HB delay cells stay with repair, as in the platform's own list.
+# flops without a scan twin (DFFHQx4, DFFLQ, DFFASRHQN) would be left out of
+# the chains, and the design has no latch. The xp sizes and the HB delay cells
+# are kept for repair, as in the platform's own list
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -36,21 +35,21 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # elaborate
-# read_slang elaborates as it reads, so the top parameter is given here and
-# not by a later chparam.
+# read_slang elaborates as it reads, so the top parameter is given here, since
+# a later chparam finds no parametric module
 set rtl_files [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
 read_slang --threads 4 --ignore-assertions --top dmu -G QUEUE_DEPTH=$depth {*}$rtl_files
 setattr -unset init
 hierarchy -check -top dmu
 
 # generic synthesis
-# Adders take the Kogge-Stone carry tree. The hash adder and the counters sit
-# on the slowest paths, and a ripple carry cost about 250 ps there.
+# adders take the Kogge-Stone carry tree, because a ripple carry cost about
+# 250 ps on the hash and counter paths
 synth -top dmu -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Flops are named while the hierarchy stands, after the net of their own
-# module, and only then flattened. Named after flattening, a register can take
-# the name of any alias of its net, such as a synchronizer's input.
+# flops are named while the hierarchy stands, after the net of their own
+# module. Named after flattening, a register can take the name of any alias of
+# its net, such as a synchronizer's input
 yosys rename -wire t:*DFF*
 flatten
 opt
@@ -73,8 +72,8 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-# The script maps for delay and then sizes. The mapper's own default, an area
-# flow, left the front end 400 ps short of the period.
+# the script maps for delay and then sizes, because the default area flow left
+# the front end 400 ps short of the period
 abc -script flow/abc.script -D 943 -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 

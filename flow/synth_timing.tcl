@@ -27,9 +27,9 @@ read_verilog $out_dir/dmu.v
 link_design dmu
 source constraints/func.sdc
 
-# High-fanout nets are buffered by gain first, as placement will do, so that
+# high-fanout nets are buffered by gain first, as placement will do, so that
 # the paths left show logic depth. Clocks stay ideal and nets carry pin loads
-# only, so every slack here is optimistic.
+# only, so every slack here is optimistic
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 repair_design -pre_placement
 
