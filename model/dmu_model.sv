@@ -170,6 +170,9 @@ package dmu_model_pkg;
     bit initial_known[WORDS];
     bit [63:0] initial_value[WORDS];
     int map_changes;
+    int reads_single;
+    int reads_several;
+    int reads_unwritten;
 
     function new();
       foreach (history[w])
@@ -177,6 +180,9 @@ package dmu_model_pkg;
       reset_registers();
       forget_memory();
       map_changes = 0;
+      reads_single = 0;
+      reads_several = 0;
+      reads_unwritten = 0;
     endfunction
 
     function void reset_registers();
@@ -439,8 +445,15 @@ package dmu_model_pkg;
           expected = {expected, $sformatf(" %h", initial_value[word])};
           if (initial_value[word] == value)
             matched = 1;
+          candidates++;
         end
       end
+      if (initial_possible && !initial_known[word] || candidates == 0)
+        reads_unwritten++;
+      else if (candidates == 1)
+        reads_single++;
+      else
+        reads_several++;
       return matched;
     endfunction
 

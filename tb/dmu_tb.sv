@@ -244,6 +244,8 @@ module dmu_tb;
   real pause_high_edge[2];
   real resume_edge[2];
   int beats_after_pause[2];
+  int pause_episodes[2];
+  int late_pairs[2];
   real tx_rise_time[2];
   bit sender_blocked[2];
   bit sender_ignores_pause[2];
@@ -459,8 +461,11 @@ module dmu_tb;
     always @(posedge rx_lclk[L]) begin
       request_t r;
       if (rx_valid[L] && lane_driven[L].kind >= 0) begin
-        if (pause_seen[L] && $realtime > pause_high_edge[L])
+        if (pause_seen[L] && $realtime > pause_high_edge[L]) begin
           beats_after_pause[L]++;
+          if (beats_after_pause[L] == 2)
+            late_pairs[L]++;
+        end
         if (sender_ignores_pause[L] && overflow_kept[L] >= 64) begin
           model.count_drop(L);
         end else begin
@@ -517,6 +522,7 @@ module dmu_tb;
       if (tx_pause[L] === 1'b1 && !(pause_known[L] && pause_seen[L])) begin
         pause_high_edge[L] = launch + period;
         beats_after_pause[L] = 0;
+        pause_episodes[L]++;
       end
       if (tx_pause[L] === 1'b0 && !(pause_known[L] && !pause_seen[L]))
         resume_edge[L] = launch + period;
@@ -732,6 +738,20 @@ module dmu_tb;
     lp_rsp_ready = chance(rsp_ready_pct);
     for (int i = 0; i < 8; i++)
       bus_in[i*32+:32] = $urandom;
+
+    // lp_req_ready must not follow lp_req_valid within a cycle
+    if (checking) begin
+      bit offered;
+      bit ready_other;
+      offered = lp_req_valid;
+      lp_req_valid = !offered;
+      #0.02;
+      ready_other = lp_req_ready;
+      lp_req_valid = offered;
+      #0.02;
+      if (lp_req_ready !== ready_other)
+        fail("lp_req_ready depends on lp_req_valid in the same cycle");
+    end
   end
 
   // register port
@@ -1068,9 +1088,9 @@ module dmu_tb;
 
   task automatic run_mixed(int cycles);
     configure_map(30'($urandom), 2, 6'($urandom), $urandom);
-    make_pool(48);
-    set_traffic(LANE0, 1, 50, 5, 10, 3, PICK_POOL);
-    set_traffic(LANE1, 1, 50, 5, 10, 3, PICK_POOL);
+    make_pool(160);
+    set_traffic(LANE0, 1, 50, 5, 2, 3, PICK_POOL);
+    set_traffic(LANE1, 1, 50, 5, 2, 3, PICK_POOL);
     set_traffic(LOCAL, 1, 50, 5, 10, 0, PICK_POOL);
     rsp_ready_pct = 80;
     wait_cycles(cycles);
@@ -1357,6 +1377,16 @@ module dmu_tb;
     clear_counters();
     check_counters();
 
+    // the local port holds 64 requests without a reply
+    rsp_ready_pct = 0;
+    set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_SHARD);
+    wait_cycles(300);
+    if (local_open.size() != 64)
+      fail($sformatf("local port holds %0d requests without a reply, expected 64", local_open.size()));
+    traffic[LOCAL].active = 0;
+    rsp_ready_pct = 100;
+    drain();
+
     // clearing LOCAL_EN while requests are being taken
     set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_SHARD);
     wait_cycles(50);
@@ -1404,7 +1434,7 @@ module dmu_tb;
     drain();
 
     // reset in mid-traffic
-    make_pool(48);
+    make_pool(160);
     set_traffic(LANE0, 1, 60, 0, 5, 2, PICK_POOL);
     set_traffic(LANE1, 1, 60, 0, 5, 2, PICK_POOL);
     set_traffic(LOCAL, 1, 50, 0, 5, 0, PICK_POOL);
@@ -1427,6 +1457,7 @@ module dmu_tb;
   task automatic run_reset_core();
     bit [31:0] data;
     longint effect;
+    longint markers_before[2];
 
     // registers away from their reset values
     local_queue.push(make_request(LOCAL, OP_READ, window_miss_address(), 0));
@@ -1438,7 +1469,7 @@ module dmu_tb;
     check_counters();
 
     // reset in mid-traffic
-    make_pool(48);
+    make_pool(160);
     set_traffic(LANE0, 1, 60, 0, 5, 2, PICK_POOL);
     set_traffic(LANE1, 1, 60, 0, 5, 2, PICK_POOL);
     set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_POOL);
@@ -1465,9 +1496,27 @@ module dmu_tb;
     reg_check(REG_STATUS);
     reg_check(REG_HASH_SEED);
     check_counters();
-
     wait_cycles(1500);
+
+    // a lane reset that overlaps a core reset, with one marker for both
+    markers_before[0] = markers[0];
+    markers_before[1] = markers[1];
+    #(period * $urandom_range(5, 95) / 100.0);
+    fork
+      core_reset(12);
+      begin
+        wait_cycles(5);
+        lane_reset(0, 14);
+      end
+    join
+    marker_from_core[0] = 1;
+    if (first_accept_cycle < 0 || first_accept_cycle > release_cycle + 3)
+      fail("local port took no request within 4 cycles of core_rst_n rising");
+    wait_cycles(1000);
     drain();
+    for (int l = 0; l < 2; l++)
+      if (markers[l] != markers_before[l] + 1)
+        fail($sformatf("tx%0d sent %0d markers for one core reset", l, markers[l] - markers_before[l]));
     check_counters();
   endtask
 
@@ -1543,6 +1592,8 @@ module dmu_tb;
       pause_high_edge[l] = 0.0;
       resume_edge[l] = 0.0;
       beats_after_pause[l] = 0;
+      pause_episodes[l] = 0;
+      late_pairs[l] = 0;
       tx_rise_time[l] = 0.0;
       sender_ignores_pause[l] = 0;
       junk[l] = 0;
@@ -1590,6 +1641,10 @@ module dmu_tb;
         fail($sformatf("tx%0d never sent its reset marker", l));
     $display("replies: lane0 %0d lane1 %0d local %0d, cycles %0d", replies[LANE0], replies[LANE1], replies[LOCAL],
              core_cycle);
+    $display("pause: lane0 %0d times, %0d with two late beats; lane1 %0d times, %0d with two late beats",
+             pause_episodes[0], late_pairs[0], pause_episodes[1], late_pairs[1]);
+    $display("reads checked: %0d against one value, %0d against several, %0d of unwritten words", model.reads_single,
+             model.reads_several, model.reads_unwritten);
     if (errors == 0)
       $display("BENCH PASS");
     else
