@@ -72,6 +72,7 @@ module dmu_tb;
     int gap_pct;
     int data_delay;
     int pick;
+    int spacing;
   } traffic_t;
 
   // run settings
@@ -419,6 +420,8 @@ module dmu_tb;
     push_lane_request(lane, r, reserved, data_wait);
     if (chance(traffic[lane].gap_pct))
       lane_beats[lane].delay_first(first, $urandom_range(1, 6));
+    if (traffic[lane].spacing > 0)
+      lane_beats[lane].delay_first(first, traffic[lane].spacing);
   endfunction
 
   // receive lane senders
@@ -928,6 +931,7 @@ module dmu_tb;
     traffic[source].gap_pct = gap_pct;
     traffic[source].data_delay = data_delay;
     traffic[source].pick = pick;
+    traffic[source].spacing = 0;
   endfunction
 
   function automatic void make_pool(int size);
@@ -1172,7 +1176,7 @@ module dmu_tb;
     rsp_ready_pct = 90;
 
     // every error kind, mixed with good requests
-    for (int i = 0; i < 150; i++) begin
+    for (int i = 0; i < 300; i++) begin
       for (int lane = 0; lane < 2; lane++) begin
         address = pick_address(PICK_SHARD);
         case ($urandom_range(9))
@@ -1239,8 +1243,12 @@ module dmu_tb;
       sender_ignores_pause[lane] = 1;
       overflow_kept[lane] = 0;
       no_lane_replies[lane] = 1;
-      for (int i = 0; i < 64 + 5 + 3 * lane; i++)
+      // The dropped beats are data beats, so that a full buffer that still
+      // writes its control bits turns a stored header into data.
+      for (int i = 0; i < 64; i++)
         push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
+      for (int i = 0; i < 5 + 3 * lane; i++)
+        push_stray_beat(lane);
       while (lane_beats[lane].size() != 0)
         wait_cycles(1);
       wait_cycles(30);
@@ -1363,6 +1371,20 @@ module dmu_tb;
     control_write(7);
     wait_cycles(40);
 
+    // IDLE with only one lane's requests inside, its buffer mostly empty
+    for (int lane = 0; lane < 2; lane++) begin
+      bit [31:0] status;
+      set_traffic(lane, 1, 100, 0, 0, 0, PICK_SHARD);
+      traffic[lane].spacing = 2;
+      wait_cycles(50);
+      for (int i = 0; i < 6; i++) begin
+        reg_read(REG_STATUS, status);
+        if (status[0])
+          fail($sformatf("STATUS.IDLE is 1 with lane %0d requests inside", lane));
+      end
+      drain();
+    end
+
     // counters and their clears
     for (int lane = 0; lane < 2; lane++) begin
       push_lane(lane, make_request(lane, OP_READ, window_miss_address(), 0));
@@ -1439,15 +1461,26 @@ module dmu_tb;
     set_traffic(LANE1, 1, 60, 0, 5, 2, PICK_POOL);
     set_traffic(LOCAL, 1, 50, 0, 5, 0, PICK_POOL);
     rsp_ready_pct = 90;
-    wait_cycles(1500 + $urandom_range(50));
-    other_before = replies[1 - lane];
-    local_before = replies[LOCAL];
-    #(period * $urandom_range(5, 95) / 100.0);
-    lane_reset(lane, 12);
-    model.clear_drops(lane);
-    if (replies[1 - lane] == other_before || replies[LOCAL] == local_before)
-      fail("the other sources stalled during a lane reset");
-    wait_cycles(1500);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(800 + $urandom_range(200));
+      other_before = replies[1 - lane];
+      local_before = replies[LOCAL];
+      #(period * $urandom_range(5, 95) / 100.0);
+      lane_reset(lane, $urandom_range(9, 14));
+
+      // The last round resets the lane again before its marker is likely to
+      // be sent. The second reset starts just after a falling edge, so every
+      // marker already sampled belongs to the first.
+      if (round == 2) begin
+        wait_cycles(1);
+        #(period * 0.1);
+        lane_reset(lane, 10);
+      end
+      model.clear_drops(lane);
+      if (replies[1 - lane] == other_before || replies[LOCAL] == local_before)
+        fail("the other sources stalled during a lane reset");
+    end
+    wait_cycles(800);
     drain();
     if (markers[1 - lane] != 1)
       fail($sformatf("lane %0d sent %0d markers", 1 - lane, markers[1 - lane]));
@@ -1629,7 +1662,7 @@ module dmu_tb;
       "reset_lane0": run_reset_lane(0);
       "reset_lane1": run_reset_lane(1);
       "ppm_fast", "ppm_slow": begin
-        run_mixed(12000);
+        run_mixed(20000);
         check_counters();
       end
       default: fail($sformatf("unknown test %s", test_name));
