@@ -70,8 +70,8 @@ picture: $(PHYS_DIR)/3_place.odb
 	printf '%s\n' 'read_db $(PHYS_DIR)/3_place.odb' \
 	  'gui::set_display_controls Nets/Power visible false' \
 	  'gui::set_display_controls Nets/Ground visible false' \
+	  'gui::set_display_controls Misc/Instances/* visible false' \
 	  'set die [[ord::get_db_block] getDieArea]' \
-	  'set scale [[ord::get_db_block] getDbUnitsPerMicron]' \
-	  'save_image -width 800 -area [list 0 0 [expr {[$$die xMax] / $$scale}] [expr {[$$die yMax] / $$scale}]] runs/placed.png' \
+	  'save_image -width 600 -area [list 0 0 [expr {[$$die xMax] / 1000.0}] [expr {[$$die yMax] / 1000.0}]] runs/placed.png' \
 	  > $(PHYS_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PHYS_DIR)/picture.tcl

@@ -6,3 +6,7 @@ synth-843f44d-q3,2026-12-22,synth,,,,,,3853.1,27514
 synth-843f44d-q4,2026-12-22,synth,108.0,,,,,4223.2,28740
 synth-843f44d-q5,2026-12-22,synth,,,,,,4708.5,32997
 synth-843f44d-q6,2026-12-22,synth,131.9,,,,,5060.9,33931
+place-fda9b09-global,2026-12-22,place_global,-163.1,-13965.8,,,,,
+place-fda9b09-ideal,2026-12-22,place,-109.4,-9418.5,,,,5040.6,33831
+place-e7d7a08-latency,2026-12-22,place,-2.5,-2.5,,,,5031.6,33792
+place-3c62bd6,2026-12-22,place,-15.7,-15.7,,0.098,,5076.0,34157

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dmu.v"
+odb = "build/dmu/6_final.odb"
+gds = "build/dmu/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
