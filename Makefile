@@ -9,9 +9,10 @@ KEYS := $(PHYS_DIR)/keys
 .PHONY: all floorplan pdn place_global place check_floorplan check_floorplan_test early picture FORCE
 all: place
 
-# Each stage is keyed on a hash of its inputs' content and of the key of the
-# stage before it. A key file is rewritten only when the hash changes, so a
-# stage reruns when what it reads changes, never because of a date.
+# stage keys
+# a key is a hash of the stage's inputs and the key of the stage before it,
+# and its file is rewritten only when it changes, so a stage reruns on new
+# content and never on a new date.
 define stage_key
 	@mkdir -p $(@D)
 	@{ cat $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum | cut -d' ' -f1 > $@.new
@@ -51,8 +52,7 @@ check_floorplan: $(CHECKED_DB)
 	FLOORPLAN_DB=$(PHYS_DIR)/2_floorplan.odb PLACED_DB=$(CHECKED_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a layout with a turned bank, a bus pin on the wrong
-# edge and a cut chain, and on settings that route above M7.
+# faulty layout and settings for the check
 check_floorplan_test: $(CHECKED_DB)
 	PLACED_DB=$(CHECKED_DB) FAULTY_DB=$(PHYS_DIR)/faulty.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	FLOORPLAN_DB=$(PHYS_DIR)/2_floorplan.odb PLACED_DB=$(PHYS_DIR)/faulty.odb FLOW_CONFIG=tests/cases/floorplan_faults.mk \

@@ -9,19 +9,18 @@ file mkdir $report_dir
 
 set_thread_count $::env(NUM_THREADS)
 source $platform_dir/liberty_suppressions.tcl
-# The FF respin of the RVT SIMPLE library has a few arcs that the SS view
-# lacks. The arcs are unused, so the mismatch warnings are muted.
+# the FF respin of the RVT SIMPLE library has arcs that the SS view lacks
 suppress_message STA 1111
 
 # liberty at the slow and fast corners
-# The macros ship one typical view only, so it serves both corners and takes
-# the 10% derate of the constraints.
+# the macros have a typical view only, which serves both corners under the
+# 10% derate of the constraints
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach flavor $vt_flavors {
     set vt [expr {$flavor eq "SL" ? "SLVT" : "${flavor}VT"}]
     foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
-      # a later FF respin of the RVT SIMPLE library duplicates its cells
+      # same library name as the FF file of 211120
       if {[string match *_250407.* $file]} {
         continue
       }
@@ -35,8 +34,8 @@ foreach {corner tag} {slow SS fast FF} {
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* HB*}
 
-# Clock nets are estimated on M5, where the tree is routed, in place of the
-# platform's average of 51 ohm/um.
+# clock nets are estimated on M5, where the tree is routed, in place of the
+# platform's 51 ohm/um average
 proc set_flow_rc {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5

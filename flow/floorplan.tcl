@@ -26,11 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core is a rectangle 1.2 times as high as wide at 52% utilization.
-# Both sides are rounded to 2.16 um, the common multiple of the row height
-# (0.27) and the M4 pitch (0.048), so that macros placed on that grid have
-# their pins on track and their edges on row boundaries. The height is
-# rounded after the width to hold the utilization rather than the ratio.
+# both sides are multiples of 2.16 um, where the row height and the M4 pitch
+# meet, and the height is rounded last to hold the utilization
 set utilization $::env(CORE_UTILIZATION)
 set aspect $::env(CORE_ASPECT_RATIO)
 set grid 2.16
@@ -54,8 +51,6 @@ source flow/macros.tcl
 source flow/pins.tcl
 
 # taps and end caps
-# Rows stop 1.08 um short of every macro and the end caps sit there, so the
-# short rows beside a macro still have a tap within reach.
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \

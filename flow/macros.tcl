@@ -6,7 +6,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 
-# The port or macro that a clock pin is fed from, through buffers and gates.
+# clock port behind a pin
 proc clock_source {iterm} {
   for {set level 0} {$level < 8} {incr level} {
     set net [$iterm getNet]
@@ -40,8 +40,7 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Output ports reached from a macro's outputs within a few cells, counted
-# by port name prefix.
+# output ports within eight cells of a macro, by prefix
 proc reached_ports {inst prefixes} {
   set counts [dict create]
   foreach prefix $prefixes {
@@ -84,92 +83,15 @@ proc reached_ports {inst prefixes} {
   return $counts
 }
 
+# snapped down to a site across and to 2.16 um up, where rows and M4 tracks
+# meet, so that the macro stays inside the core with its pins on track
 proc place_macro {inst x y orient} {
   global core_x0 core_y0
-  # Snap down to the site (0.054 um) across and to 2.16 um up, where rows
-  # and M4 tracks meet, so the macro stays inside the core.
   set x [expr {$core_x0 + floor(($x - $core_x0) / 0.054 + 1e-6) * 0.054}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / 2.16 + 1e-6) * 2.16}]
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
 }
 
-# find the macros
-set banks {}
-set elastic_buffers [dict create]
-set reorder_buffers [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram_256x64"} {
-    lappend banks $inst
-  } elseif {$master eq "fakeregfile_64x64"} {
-    set write_clock [clock_source [$inst findITerm wclk]]
-    if {[regexp {^rx_lclk([01])$} $write_clock -> lane]} {
-      dict set elastic_buffers $lane $inst
-    } else {
-      set reach [reached_ports $inst {tx0_ tx1_ lp_rsp_}]
-      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $reach] 0]
-      set source [dict get {tx0_ lane0 tx1_ lane1 lp_rsp_ local} $best]
-      if {[dict exists $reorder_buffers $source] || [dict get $reach $best] == 0} {
-        error "reorder buffer [$inst getName] reaches no free reply port: $reach"
-      }
-      dict set reorder_buffers $source $inst
-    }
-  }
-}
-set banks [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
-if {[llength $banks] != 4 || [dict size $elastic_buffers] != 2 || [dict size $reorder_buffers] != 3} {
-  error "expected 4 banks, 2 elastic buffers and 3 reorder buffers"
-}
-set bank_master [[lindex $banks 0] getMaster]
-set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
-set regfile_master [[dict get $elastic_buffers 0] getMaster]
-set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
-set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-
-# bank array
-# Two columns of two banks on either side of the bus channel. Macro pins
-# lie on the left edge in R0, so the west column is mirrored (MY) and both
-# columns face the allocator and crossbar in the channel.
-set channel_width 23.76
-set row_gap 8.64
-set west_x [expr {$centre_x - $channel_width / 2 - $bank_width}]
-set east_x [expr {$centre_x + $channel_width / 2}]
-set north_y [expr {$centre_y + $row_gap / 2}]
-set south_y [expr {$centre_y - $row_gap / 2 - $bank_height}]
-foreach inst $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
-    orient {MY R0 MY R0} {
-  place_macro $inst $x $y $orient
-}
-
-# lane macros
-# Lane pair 0 fills the north half of the west edge and lane pair 1 the
-# south half, mirrored. The reorder buffers sit flush with the north and
-# south core edges beside the transmit pins and face west, towards the
-# transmit flops in the lane strip. The elastic buffers sit either side of
-# the centre line and face east, because their read data starts the decode
-# cycle of the front end while the write side from the capture flops has a
-# whole lane cycle.
-set lane_strip 16.2
-set lane_x [expr {$core_x0 + $lane_strip}]
-set centre_gap 8.64
-place_macro [dict get $reorder_buffers lane0] $lane_x [expr {$core_y1 - $regfile_height}] R0
-place_macro [dict get $elastic_buffers 0] $lane_x [expr {$centre_y + $centre_gap / 2}] MY
-place_macro [dict get $elastic_buffers 1] $lane_x [expr {$centre_y - $centre_gap / 2 - $regfile_height}] MY
-place_macro [dict get $reorder_buffers lane1] $lane_x $core_y0 R0
-
-# local reorder buffer
-# It faces the reply register beside the lp_rsp pins, which take the lower
-# part of the north half of the east edge.
-set local_x [expr {$core_x1 - $lane_strip - $regfile_width}]
-set local_y [expr {$centre_y + ($core_y1 - $core_y0) / 8 - $regfile_height / 2}]
-place_macro [dict get $reorder_buffers local] $local_x $local_y MY
-
-# channel blockages
-# Soft blockages cap the placer's density at half in the gaps of the lane
-# macro column and between the bank rows, and at 70% in the edge strips,
-# to keep routes to the macro pins and ports open. Legalization and repair
-# may still use them.
 proc box_um {inst} {
   global dbu
   set box [$inst getBBox]
@@ -185,6 +107,75 @@ proc channel_blockage {x0 y0 x1 y1 density} {
   $blockage setSoft
 }
 
+# find the macros
+# elastic buffers by their lane write clock, reorder buffers by the reply
+# port that their read data reaches
+set banks {}
+set elastic_buffers [dict create]
+set reorder_buffers [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    lappend banks [list [$inst getName] $inst]
+  } elseif {$master eq "fakeregfile_64x64"} {
+    set write_clock [clock_source [$inst findITerm wclk]]
+    if {[regexp {^rx_lclk([01])$} $write_clock -> lane]} {
+      dict set elastic_buffers $lane $inst
+    } else {
+      set reach [reached_ports $inst {tx0_ tx1_ lp_rsp_}]
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $reach] 0]
+      set source [dict get {tx0_ lane0 tx1_ lane1 lp_rsp_ local} $best]
+      if {[dict exists $reorder_buffers $source] || [dict get $reach $best] == 0} {
+        error "reorder buffer [$inst getName] reaches no free reply port: $reach"
+      }
+      dict set reorder_buffers $source $inst
+    }
+  }
+}
+set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
+if {[llength $banks] != 4 || [dict size $elastic_buffers] != 2 || [dict size $reorder_buffers] != 3} {
+  error "expected 4 banks, 2 elastic buffers and 3 reorder buffers"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set regfile_master [[dict get $elastic_buffers 0] getMaster]
+set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
+
+# bank array
+# the west column is mirrored so that both columns have their pins on the
+# bus channel, next to the allocator and crossbar
+set channel_width 23.76
+set row_gap 8.64
+set west_x [expr {$centre_x - $channel_width / 2 - $bank_width}]
+set east_x [expr {$centre_x + $channel_width / 2}]
+set north_y [expr {$centre_y + $row_gap / 2}]
+set south_y [expr {$centre_y - $row_gap / 2 - $bank_height}]
+foreach inst $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+    orient {MY R0 MY R0} {
+  place_macro $inst $x $y $orient
+}
+
+# lane macros
+# the elastic buffers face east, because their read data starts the decode
+# cycle of the front end while the write side has a whole lane cycle
+set lane_strip 16.2
+set lane_x [expr {$core_x0 + $lane_strip}]
+set centre_gap 8.64
+place_macro [dict get $reorder_buffers lane0] $lane_x [expr {$core_y1 - $regfile_height}] R0
+place_macro [dict get $elastic_buffers 0] $lane_x [expr {$centre_y + $centre_gap / 2}] MY
+place_macro [dict get $elastic_buffers 1] $lane_x [expr {$centre_y - $centre_gap / 2 - $regfile_height}] MY
+place_macro [dict get $reorder_buffers lane1] $lane_x $core_y0 R0
+
+# local reorder buffer, facing the lp_rsp pins
+set local_x [expr {$core_x1 - $lane_strip - $regfile_width}]
+set local_y [expr {$centre_y + ($core_y1 - $core_y0) / 8 - $regfile_height / 2}]
+place_macro [dict get $reorder_buffers local] $local_x $local_y MY
+
+# channel blockages
+# soft, because the detailed placer leaves cells in a partial blockage
+# unplaced, while the global placer still honours the density
 lassign [box_um [dict get $reorder_buffers lane0]] lane_x0 rob0_y0 lane_x1 -
 lassign [box_um [dict get $reorder_buffers lane1]] - - - rob1_y1
 lassign [box_um [dict get $reorder_buffers local]] - - local_x1 -

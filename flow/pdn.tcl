@@ -6,9 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cell grid
-# Rails on M1 and M2, straps on M5 and M6, and a top grid on M7 whose
-# straps are the block's supply pins.
+# standard cell grid, with the M7 straps as supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,11 +16,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default V6 array puts cuts 34 nm apart where the rule deck wants 45.
+# the default V6 array puts cuts 34 nm apart where the rule deck wants 45
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# macro grid
-# M5 straps cross each macro and drop onto its M4 supply pins.
+# macro grid, M5 straps onto the M4 supply pins
 define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}

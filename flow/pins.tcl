@@ -4,7 +4,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-# Ports of a bus, least significant bit first.
+# bus ports, least significant bit first
 proc port_bits {name} {
   set bits {}
   foreach port [get_ports -quiet $name] {
@@ -19,8 +19,7 @@ proc port_bits {name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-# Spread pins evenly along one edge between two coordinates, in order.
-# West and east pins are on M4, north and south pins on M5.
+# pins spread evenly and in order along part of an edge
 proc place_pin_row {names edge from to} {
   global die_width die_height
   set count [llength $names]
@@ -40,8 +39,8 @@ proc place_pin_row {names edge from to} {
 
 set middle_y [expr {$die_height / 2}]
 
-# west edge, lane pair 0 on the north half and lane pair 1 on the south half
-# Each forwarded clock sits in the middle of its own data pins.
+# west edge, lane pair 0 north and lane pair 1 south
+# each clock sits in the middle of its own data pins
 proc lane_pins {lane} {
   set tx_data [port_bits tx${lane}_data*]
   set rx_data [port_bits rx${lane}_data*]
@@ -57,9 +56,7 @@ place_pin_row [concat $tx1 $rx1] west 0 $middle_y
 place_pin_row [concat $rx0 $tx0] west $middle_y $die_height
 
 # east edge, from the south corner up
-# The register port and scan take the south half, core_clk enters at the
-# middle, and the local port takes the north half with its reply pins
-# nearest the middle, beside the local reorder buffer.
+# the local reply pins come nearest the middle, beside the local reorder buffer
 set register_pins [concat [port_bits scan_out*] [port_bits scan_in*] scan_en \
   [port_bits reg_rdata*] reg_ack [port_bits reg_wdata*] [port_bits reg_addr*] reg_write reg_req core_rst_n]
 place_pin_row $register_pins east 0 [expr {$middle_y - 1}]
@@ -68,8 +65,8 @@ set local_pins [concat lp_rsp_valid lp_rsp_ready [port_bits lp_rsp_data*] \
   lp_req_valid lp_req_ready [port_bits lp_req_data*]]
 place_pin_row $local_pins east [expr {$middle_y + 1}] $die_height
 
-# bus, bit i in and out at the same x so that it runs straight down the
-# channel, three M5 tracks apart
+# bus, three M5 tracks apart
+# bit i enters and leaves at the same x, so it runs straight down the channel
 set bus_span [expr {256 * 3 * 0.048}]
 set bus_x0 [expr {$die_width / 2 - $bus_span / 2}]
 place_pin_row [port_bits bus_in*] north $bus_x0 [expr {$bus_x0 + $bus_span}]

@@ -2,18 +2,15 @@ source flow/common.tcl
 source flow/scan.tcl
 
 # clock latency estimates before the tree
-# Core ports are budgeted from the mean register arrival, so core_clk stays
-# ideal. The receive inputs are timed against the lane clock at the pin, so
-# the lane clocks get the planned lane tree insertion. The forwarded clocks
-# get the planned delay of their branch past the transmit flops' clock,
-# which is set to match the flops' clock-to-pin delay.
+# core_clk stays ideal, since its port budgets count from the mean register
+# arrival, while the receive inputs are timed against the lane clock at the
+# pin and the transmit outputs against the forwarded clock at the pin
 proc set_latency_estimates {} {
   set_clock_latency 150 [get_clocks {rx_lclk0 rx_lclk1}]
   set_clock_latency 100 [get_clocks {tx_fclk0 tx_fclk1}]
 }
 
-# The registers of a bus stage, found from the bus ports through at most
-# two buffers or inverters, each with the x of its port.
+# registers of a bus stage and the x of their ports
 proc stage_registers {prefix direction} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -49,10 +46,8 @@ proc stage_registers {prefix direction} {
   return $registers
 }
 
-# Place one bus stage as a fixed array of flops in the channel between the
-# bank columns, centred at height y. Slots are filled row by row outward
-# from y around the taps, and the bits go to the slots in the order of their
-# ports, so bit and slot order both run west to east.
+# fixed array of one bus stage around height y
+# bits take the slots in the order of their ports, west to east
 proc place_stage_array {registers x0 x1 y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -119,45 +114,6 @@ proc place_stage_array {registers x0 x1 y} {
   }
 }
 
-# Stage 1 sits a third of the height below the north edge and stage 2 a
-# third above the south edge, so the input path, the stage-to-stage path and
-# the output path each cross a third of the block.
-proc place_bus_stages {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-  set core_y0 [expr {[$core yMin] / double($dbu)}]
-  set core_y1 [expr {[$core yMax] / double($dbu)}]
-  set channel_x0 [expr {[$core xMin] / double($dbu)}]
-  set channel_x1 [expr {[$core xMax] / double($dbu)}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] / double($dbu) < $centre_x} {
-      set channel_x0 [expr {max($channel_x0, [$box xMax] / double($dbu))}]
-    } else {
-      set channel_x1 [expr {min($channel_x1, [$box xMin] / double($dbu))}]
-    }
-  }
-
-  # keep 2.16 um clear of the bank halos and pins on either side
-  set array_x0 [expr {$channel_x0 + 3.24}]
-  set array_x1 [expr {$channel_x1 - 3.24}]
-  set height [expr {$core_y1 - $core_y0}]
-  foreach stage {1 2} prefix {bus_in bus_out} direction {forward backward} \
-      y [list [expr {$core_y1 - $height / 3}] [expr {$core_y0 + $height / 3}]] {
-    set registers [stage_registers $prefix $direction]
-    if {[dict size $registers] != 256} {
-      error "bus stage $stage has [dict size $registers] registers, not 256"
-    }
-    place_stage_array $registers $array_x0 $array_x1 $y
-    puts [format "bus stage %d: 256 registers at y %.1f um" $stage $y]
-  }
-}
-
 if {$::env(PLACE_STEP) eq "global"} {
   read_db $phys_dir/2_pdn.odb
   read_sdc $::env(SDC_FUNC)
@@ -165,14 +121,43 @@ if {$::env(PLACE_STEP) eq "global"} {
   set_flow_rc
   set_dont_use $dont_use_cells
 
-  # tie cells, one beside each load
+  # tie cells beside their loads
   foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 2 $library/$cell/$port
   }
 
   replace_scan_flops
-  place_bus_stages
+
+  # bus stage arrays, a third of the height from either edge
+  # placement regions made the global placer diverge beside the blockages
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set centre_x [expr {[$core xCenter] / double($dbu)}]
+  set channel_x0 [expr {[$core xMin] / double($dbu)}]
+  set channel_x1 [expr {[$core xMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set box [$inst getBBox]
+      if {[$box xMax] / double($dbu) < $centre_x} {
+        set channel_x0 [expr {max($channel_x0, [$box xMax] / double($dbu))}]
+      } else {
+        set channel_x1 [expr {min($channel_x1, [$box xMin] / double($dbu))}]
+      }
+    }
+  }
+  set height [expr {[$core dy] / double($dbu)}]
+  set stage_y [list [expr {[$core yMax] / double($dbu) - $height / 3}] [expr {[$core yMin] / double($dbu) + $height / 3}]]
+  foreach stage {1 2} prefix {bus_in bus_out} direction {forward backward} y $stage_y {
+    set registers [stage_registers $prefix $direction]
+    if {[dict size $registers] != 256} {
+      error "bus stage $stage has [dict size $registers] registers, not 256"
+    }
+    place_stage_array $registers [expr {$channel_x0 + 3.24}] [expr {$channel_x1 - 3.24}] $y
+    puts [format "bus stage %d: 256 registers at y %.1f um" $stage $y]
+  }
+
   buffer_ports
 
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -198,7 +183,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair
-# Hold is left to the clock tree stage, where the real skew is known.
+# hold waits for the clock tree, where the skew is known
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
 optimize_mirroring

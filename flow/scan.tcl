@@ -1,6 +1,6 @@
 set chain_clocks {rx_lclk0 rx_lclk1 core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
 
-# The clock port behind a clock pin, through buffers, inverters and gates.
+# clock port behind a pin
 proc clock_root {iterm} {
   for {set level 0} {$level < 16} {incr level} {
     set net [$iterm getNet]
@@ -32,7 +32,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# The instance or port that drives a net, looking through buffers.
+# driver of a net, past buffers
 proc data_driver {net} {
   for {set level 0} {$level < 8} {incr level} {
     if {$net eq "NULL"} {
@@ -57,8 +57,7 @@ proc data_driver {net} {
   return ""
 }
 
-# A first synchronizer stage samples an asynchronous reset port or a
-# register of another clock.
+# first synchronizer stage, sampling a reset port or another clock's register
 proc first_sync_stage {inst} {
   set driver [data_driver [[$inst findITerm D] getNet]]
   if {$driver eq ""} {
@@ -89,7 +88,6 @@ proc replace_scan_flops {} {
     }
     set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
     set inst_name [$inst getName]
-    set group [$inst getGroup]
     set nets [dict create]
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -102,17 +100,14 @@ proc replace_scan_flops {} {
       }
     }
     [$scan_flop findITerm SE] connect $scan_enable
-    if {$group ne "NULL"} {
-      $group addInst $scan_flop
-    }
     incr count
   }
   puts "scan: replaced $count flip-flops"
 }
 
-# Stitch each domain by location once the flops are placed. Every chain
-# runs from its scan_in pin on the east edge westward through the upper half
-# of its band and back east through the lower half to scan_out.
+# chains by domain and location
+# each chain runs west from its scan_in pin through the upper half of its
+# band and back east through the lower half to scan_out
 proc stitch_scan_chains {} {
   global chain_clocks
   set block [ord::get_db_block]
@@ -147,8 +142,8 @@ proc stitch_scan_chains {} {
     set lower [lsort -integer -increasing -index 0 [lrange $by_y $half end]]
     set order [lmap entry [concat $upper $lower] {lindex $entry 2}]
 
-    # A chain must not end on a first synchronizer stage, since scan_out
-    # would then sample a metastable flop.
+    # no chain may end on a first synchronizer stage, which scan_out would
+    # then expose
     set position [expr {[llength $order] - 1}]
     while {$position > 0 && [first_sync_stage [lindex $order $position]]} {
       incr position -1

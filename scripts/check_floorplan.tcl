@@ -81,7 +81,7 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set centre_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
 
-# The port behind a clock pin, through buffers, inverters and clock gates.
+# clock port behind a pin
 proc clock_root {iterm} {
   for {set level 0} {$level < 32} {incr level} {
     set net [$iterm getNet]
@@ -280,8 +280,7 @@ result [expr {[dict keys $supply_pin_layers] eq "M7"}] "supply pins are on M7 ([
 # scan chains
 set chain_clocks {rx_lclk0 rx_lclk1 core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
 
-# The scan flop whose SI a net reaches through buffers or inverters, or the
-# scan_out port.
+# next scan flop or scan_out port on a net, past buffers and inverters
 proc next_in_chain {net} {
   set nets [list $net]
   for {set level 0} {$level < 6 && $nets ne ""} {incr level} {
