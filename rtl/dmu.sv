@@ -99,7 +99,7 @@ module dmu #(
     .shard_id      (shard_id),
     .hash_seed     (hash_seed),
     .idle          (idle),
-    .pause         ({tx1_pause, tx0_pause}),
+    .pause         (lane_pause),
     .drops0        (drops[SRC_LANE0]),
     .drops1        (drops[SRC_LANE1]),
     .address_error (address_error),
@@ -125,6 +125,7 @@ module dmu #(
   logic                  tx_ctl      [2];
   logic [63:0]           tx_data     [2];
   logic                  tx_pause    [2];
+  logic [1:0]            lane_pause;
 
   assign rx_lclk   = '{rx_lclk0, rx_lclk1};
   assign rx_lrst_n = '{rx_lrst0_n, rx_lrst1_n};
@@ -224,6 +225,9 @@ module dmu #(
       .tx_pause    (tx_pause[lane]),
       .marker_sent (marker_sent)
     );
+
+    // the status register samples pause before the pin flop, which keeps that flop beside its pin
+    assign lane_pause[lane] = pause;
 
     assign in_write_data[lane]  = '0;
     assign source_enable[lane]  = lane_enable[lane];
