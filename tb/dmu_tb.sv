@@ -250,6 +250,7 @@ module dmu_tb;
   real tx_rise_time[2];
   bit sender_blocked[2];
   bit sender_ignores_pause[2];
+  bit quiet_ctl[2];
   bit junk[2];
   int overflow_kept[2];
   bit marker_expected[2];
@@ -269,6 +270,7 @@ module dmu_tb;
   longint local_closed_after;
   bit local_closed;
   longint first_accept_cycle;
+  longint last_accept_cycle;
   longint rsp_first_valid;
   bit rsp_first_valid_set;
   bit rsp_waiting;
@@ -443,7 +445,7 @@ module dmu_tb;
       beat_t beat;
       capture = lane_next_rise[L];
       rx_valid[L] = 0;
-      rx_ctl[L] = $urandom_range(1);
+      rx_ctl[L] = quiet_ctl[L] ? 1'b0 : 1'($urandom_range(1));
       rx_data[L] = random64();
       lane_driven[L].kind = -1;
       if (junk[L]) begin
@@ -625,6 +627,7 @@ module dmu_tb;
       fail("local port took a request with 64 requests already without a reply");
     if (first_accept_cycle < 0)
       first_accept_cycle = core_cycle;
+    last_accept_cycle = core_cycle;
   endfunction
 
   function automatic void local_reply();
@@ -693,7 +696,7 @@ module dmu_tb;
       accept = lp_req_valid && lp_req_ready === 1'b1;
       if (accept && local_closed && core_cycle > local_closed_after)
         fail("local port took a request after LOCAL_EN was cleared");
-      if (rsp_waiting && (lp_rsp_valid !== 1'b1 || lp_rsp_data !== rsp_held))
+      if (rsp_waiting && !core_reset_active && (lp_rsp_valid !== 1'b1 || lp_rsp_data !== rsp_held))
         fail("local reply changed or withdrawn while lp_rsp_ready was low");
       rsp_waiting = 0;
       if (lp_rsp_valid === 1'b1) begin
@@ -1241,12 +1244,15 @@ module dmu_tb;
       control_write(lane == 0 ? 3'b110 : 3'b101);
       wait_cycles(20);
       sender_ignores_pause[lane] = 1;
+      quiet_ctl[lane] = 1;
       overflow_kept[lane] = 0;
       no_lane_replies[lane] = 1;
-      // The dropped beats are data beats, so that a full buffer that still
-      // writes its control bits turns a stored header into data.
-      for (int i = 0; i < 64; i++)
+      // The buffer is filled up to a write's data beat and then offered more
+      // data beats, with rx_ctl low between beats, so that a full buffer that
+      // still writes a control bit turns the oldest header into data.
+      for (int i = 0; i < 62; i++)
         push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
+      push_lane(lane, make_request(lane, OP_WRITE, pick_address(PICK_SHARD), 0));
       for (int i = 0; i < 5 + 3 * lane; i++)
         push_stray_beat(lane);
       while (lane_beats[lane].size() != 0)
@@ -1259,6 +1265,7 @@ module dmu_tb;
       no_lane_replies[lane] = 0;
       control_write(7);
       drain();
+      quiet_ctl[lane] = 0;
     end
     check_counters();
   endtask
@@ -1370,6 +1377,20 @@ module dmu_tb;
     reg_check(REG_STATUS, 32'hD, 32'hD);
     control_write(7);
     wait_cycles(40);
+
+    // IDLE read in the first cycles after a local request is taken
+    for (int delay = 1; delay <= 4; delay++) begin
+      bit [31:0] status;
+      longint effect;
+      wait_cycles(1);
+      #(period * 0.1);
+      local_queue.push(make_request(LOCAL, OP_READ, pick_address(PICK_SHARD), 0));
+      wait_cycles(delay);
+      reg_access(0, REG_STATUS, 0, status, effect);
+      if (last_accept_cycle == effect - 1 - delay && status[0])
+        fail($sformatf("STATUS.IDLE is 1 %0d cycles after a local request was taken", delay));
+      drain();
+    end
 
     // IDLE with only one lane's requests inside, its buffer mostly empty
     for (int lane = 0; lane < 2; lane++) begin
@@ -1605,6 +1626,7 @@ module dmu_tb;
     local_closed = 0;
     local_closed_after = 0;
     first_accept_cycle = 0;
+    last_accept_cycle = 0;
     rsp_first_valid = 0;
     rsp_first_valid_set = 0;
     rsp_waiting = 0;
@@ -1629,6 +1651,7 @@ module dmu_tb;
       late_pairs[l] = 0;
       tx_rise_time[l] = 0.0;
       sender_ignores_pause[l] = 0;
+      quiet_ctl[l] = 0;
       junk[l] = 0;
       overflow_kept[l] = 0;
       lane_disabled[l] = 0;
