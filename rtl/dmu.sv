@@ -79,6 +79,7 @@ module dmu #(
   logic [31:0] hash_seed;
   logic        idle;
   logic [15:0] drops [2];
+  logic [1:0]  lane_pause;
   logic [2:0]  address_error;
   logic [2:0]  header_error;
   logic [1:0]  framing_error;
@@ -125,7 +126,6 @@ module dmu #(
   logic                  tx_ctl      [2];
   logic [63:0]           tx_data     [2];
   logic                  tx_pause    [2];
-  logic [1:0]            lane_pause;
 
   assign rx_lclk   = '{rx_lclk0, rx_lclk1};
   assign rx_lrst_n = '{rx_lrst0_n, rx_lrst1_n};
