@@ -51,9 +51,8 @@ package dmu_model_pkg;
     bit check_latency;
   } request_t;
 
-  // One write to a word. A lost write (core reset) may or may not have been
-  // performed, so it never orders anything after it, but it still ends by
-  // done_by.
+  // one write to a word. a write lost in a core reset may or may not have
+  // been performed, so it orders nothing after it, but it still ends by done_by
   typedef struct {
     int source;
     longint seq;
@@ -75,8 +74,8 @@ package dmu_model_pkg;
     return a.certain && ends_before(a, source, seq, issue);
   endfunction
 
-  // Writes to one word. Each word has its own object because Verilator 5.046
-  // loses queue methods called on an element of an array of queues.
+  // writes to one word, each word in its own object because Verilator 5.046
+  // loses queue methods called on an element of an array of queues
   class word_history;
     write_entry_t entries[$];
 
@@ -238,7 +237,7 @@ package dmu_model_pkg;
       return 4'h0;
     endfunction
 
-    // reply code of a well-framed request; 0 is read data
+    // reply code of a well-framed request, where 0 is read data
     function bit [3:0] request_code(bit [3:0] opcode, bit [39:0] address, bit [19:0] reserved, output int word);
       bit [3:0] code;
       word = -1;
@@ -264,8 +263,8 @@ package dmu_model_pkg;
       return address == REG_SHARD_BASE || address == REG_SHARD_CONFIG || address == REG_HASH_SEED;
     endfunction
 
-    // Value and mask of what a read must return. Live bits (IDLE, the pause
-    // bits) are left out of the mask.
+    // value and mask of what a read must return, with the live bits (IDLE and
+    // the pause bits) left out of the mask
     function void register_read(bit [11:0] address, output bit [31:0] value, output bit [31:0] mask);
       bit [11:0] a;
       a = {address[11:2], 2'b00};
@@ -401,9 +400,9 @@ package dmu_model_pkg;
         history[w].lose(source, latest);
     endfunction
 
-    // Checks the data of a read against every write that can be the last one
-    // performed before it. Learns the initial contents of a word when no write
-    // can precede the read.
+    // checks read data against every write that can be the last one performed
+    // before the read. the initial contents of a word are learned from a read
+    // that no write can precede.
     function bit read_matches(int word, int source, longint seq, realtime issue, realtime reply, bit [63:0] value,
                               output string expected);
       write_entry_t entries[$];

@@ -19,8 +19,8 @@ module dmu_tb;
     request_t request;
   } beat_t;
 
-  // Every queue is the only member of its own object, because Verilator
-  // 5.046 loses queue methods called on an element of an array of queues.
+  // every queue is the only member of its own object, because Verilator
+  // 5.046 loses queue methods called on an element of an array of queues
   class request_list;
     request_t items[$];
     function void push(request_t r);
@@ -186,9 +186,9 @@ module dmu_tb;
   event core_strobe;
   real lane_next_rise[2];
 
-  // The strobe samples every core-side output 10 ps before the rising edge
+  // the strobe samples every core-side output 10 ps before the rising edge
   // that takes the inputs, so that clock-tree delta cycles in a netlist cannot
-  // race the bench.
+  // race the bench
   initial begin : core_clock
     real edge_time;
     core_clk = 0;
@@ -821,8 +821,8 @@ module dmu_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
   endtask
 
-  // An enable is released before the access, because pause may fall at any
-  // edge after the write takes effect.
+  // an enable is released before the access, because pause may fall at any
+  // edge after the write takes effect
   task automatic control_write(bit [2:0] value);
     bit [31:0] unused;
     longint effect;
@@ -1247,9 +1247,9 @@ module dmu_tb;
       quiet_ctl[lane] = 1;
       overflow_kept[lane] = 0;
       no_lane_replies[lane] = 1;
-      // The buffer is filled up to a write's data beat and then offered more
+      // the buffer is filled up to a write's data beat and then offered more
       // data beats, with rx_ctl low between beats, so that a full buffer that
-      // still writes a control bit turns the oldest header into data.
+      // still writes a control bit turns the oldest header into data
       for (int i = 0; i < 62; i++)
         push_lane(lane, make_request(lane, OP_READ, pick_address(PICK_SHARD), 0));
       push_lane(lane, make_request(lane, OP_WRITE, pick_address(PICK_SHARD), 0));
@@ -1489,8 +1489,8 @@ module dmu_tb;
       #(period * $urandom_range(5, 95) / 100.0);
       lane_reset(lane, $urandom_range(9, 14));
 
-      // The last round resets the lane again before its marker is likely to
-      // be sent. The second reset starts just after a falling edge, so every
+      // the last round resets the lane again before its marker is likely to
+      // be sent. the second reset starts just after a falling edge, so every
       // marker already sampled belongs to the first.
       if (round == 2) begin
         wait_cycles(1);
@@ -1531,8 +1531,8 @@ module dmu_tb;
     wait_cycles(1500 + $urandom_range(50));
     #(period * $urandom_range(5, 95) / 100.0);
 
-    // The register access is raised before core_rst_n rises, so that it is
-    // taken at the first edge that the port allows.
+    // the register access is raised before core_rst_n rises, so that it is
+    // taken at the first edge that the port allows
     fork
       core_reset(12);
       begin
