@@ -186,3 +186,36 @@ channel_blockage $lane_x0 $rob1_y1 $lane_x1 $rob0_y0 50
 lassign [box_um [lindex $banks 0]] bank_x0 north_y0 - -
 lassign [box_um [lindex $banks 3]] - - bank_x1 south_y1
 channel_blockage $bank_x0 $south_y1 $bank_x1 $north_y0 50
+
+# macro legality
+# the flow stops here on a macro outside the core, off the manufacturing
+# grid, overlapping another or left unfixed, so that no later stage builds on it
+set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set placed_macros [lsort [concat $banks [dict values $elastic_buffers] [dict values $reorder_buffers]]]
+foreach inst $placed_macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  if {$origin_x % $grid != 0 || $origin_y % $grid != 0} {
+    error "macro [$inst getName] is off the manufacturing grid"
+  }
+  if {![$inst isFixed]} {
+    error "macro [$inst getName] is not fixed"
+  }
+}
+foreach first $placed_macros {
+  foreach second $placed_macros {
+    if {$first eq $second} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+puts "macro legality: [llength $placed_macros] macros inside the core, on grid, fixed and apart"
