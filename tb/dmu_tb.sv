@@ -258,6 +258,7 @@ module dmu_tb;
   bit marker_must_lead[2];
   bit pause_must_be_high[2];
   real pause_high_from[2];
+  real pause_high_until[2];
   real core_release_time;
   bit lane_disabled[2];
   real lane_disabled_from[2];
@@ -517,6 +518,8 @@ module dmu_tb;
           fail($sformatf("tx%0d data or ctl not 0 while valid is low", L));
         if (pause_must_be_high[L] && launch >= pause_high_from[L] && !tx_pause[L] && !is_marker)
           fail($sformatf("tx%0d_pause low during a reset or before its marker", L));
+        if (launch < pause_high_until[L] && !tx_pause[L])
+          fail($sformatf("tx%0d_pause low within 16 cycles of a reset release", L));
         if (lane_disabled[L] && launch >= lane_disabled_from[L] && !tx_pause[L])
           fail($sformatf("tx%0d_pause low while LANE%0d_EN is 0", L, L));
         if (core_reset_active && launch >= core_reset_from && tx_valid[L])
@@ -974,8 +977,10 @@ module dmu_tb;
     core_rst_n = 1;
     core_release_time = $realtime;
     core_reset_active = 0;
+    pause_high_until[0] = $realtime + 16.0 * period;
     #(period * 0.4);
     rx_lrst_n[1] = 1;
+    pause_high_until[1] = $realtime + 16.0 * period;
     wait (!sender_blocked[0] && !sender_blocked[1]);
     wait_cycles(4);
   endtask
@@ -995,6 +1000,8 @@ module dmu_tb;
     wait_cycles(2);
     #(period * $urandom_range(10, 90) / 100.0);
     rx_lrst_n[lane] = 1;
+    if (core_rst_n)
+      pause_high_until[lane] = $realtime + 16.0 * period;
   endtask
 
   task automatic core_reset(int cycles);
@@ -1021,6 +1028,9 @@ module dmu_tb;
     core_rst_n = 1;
     core_release_time = $realtime;
     release_cycle = core_cycle + 1;
+    for (int l = 0; l < 2; l++)
+      if (rx_lrst_n[l])
+        pause_high_until[l] = $realtime + 16.0 * period;
     first_accept_cycle = -1;
     core_reset_active = 0;
     model.writes_lost(LOCAL, $realtime);
@@ -1649,6 +1659,7 @@ module dmu_tb;
       beats_after_pause[l] = 0;
       pause_episodes[l] = 0;
       late_pairs[l] = 0;
+      pause_high_until[l] = 0.0;
       tx_rise_time[l] = 0.0;
       sender_ignores_pause[l] = 0;
       quiet_ctl[l] = 0;
