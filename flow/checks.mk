@@ -66,3 +66,50 @@ clock_report_test:
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_faults.log; test $$? -eq 1
 	grep -q '^FAIL: slow port registers .*farthest u_registers\.reg_ack' $(CHECKS_DIR)/clock_faults.log
 	@echo "clock_report rejects the late register port flop"
+
+# cell models for simulation
+# the platform has RVT models only, so each flavor gets a renamed copy. Flops
+# get 10 ps from clock to output, because without it a flop behind a deeper
+# clock branch or a clock gate samples its neighbor's new value
+PLATFORM_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECKS_DIR)/cell_models.v
+
+$(CELL_MODELS): flow/checks.mk
+	@mkdir -p $(@D)
+	@test -r $(PLATFORM_MODELS)/empty.v || { echo "$@: no cell models in $(PLATFORM_MODELS)"; exit 2; }
+	for flavor in R L SL; do \
+	  for file in $(PLATFORM_MODELS)/asap7sc7p5t_*.v $(PLATFORM_MODELS)/empty.v; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" -e 's/^\tbuf (\(QN\?\), /\tbuf #0.01 (\1, /' $$file || exit 2; \
+	  done; \
+	done > $@.tmp
+	mv $@.tmp $@
+
+# scan shift through every chain
+NETLIST_DB ?= $(TIMING_DB)
+
+.PHONY: scan_shift scan_shift_test
+
+scan_shift: $(CELL_MODELS)
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
+	@set -o pipefail; \
+	NETLIST_DB=$(NETLIST_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan.v SCAN_CHAINS=$(CHECKS_DIR)/scan_chains.txt \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/scan_shift.tcl 2>&1 | tee $(CHECKS_DIR)/scan_chains.log; \
+	traced=$$?; \
+	[ $$traced -le 1 ] || { echo "$@: tracing the chains stopped with status $$traced"; exit 2; }; \
+	SCAN_NETLIST=$(CHECKS_DIR)/scan.v SCAN_CHAINS=$(CHECKS_DIR)/scan_chains.txt CELL_MODELS=$(CELL_MODELS) \
+	  CHECKS_DIR=$(CHECKS_DIR) CHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/scan_shift.sh 2>&1 | tee $(CHECKS_DIR)/scan_shift.log; \
+	simulated=$$?; \
+	[ $$traced -eq 0 ] && [ $$simulated -eq 0 ]
+
+# chain 4 shortened and chain 7 open in a netlist of the placed database
+scan_shift_test: $(CELL_MODELS)
+	@test -f $(FAULT_BASE_DB) || { echo "$@: $(FAULT_BASE_DB) is missing, run make place first"; exit 2; }
+	NETLIST_DB=$(FAULT_BASE_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan_base.v SCAN_CHAINS=$(CHECKS_DIR)/scan_base_chains.txt \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECKS_DIR)/scan_base.log; test $$? -le 1
+	BASE_DB=$(FAULT_BASE_DB) FAULTY_NETLIST=$(CHECKS_DIR)/scan_faults.v $(CHECK_OPENROAD) tests/cases/scan_faults.tcl > $(CHECKS_DIR)/scan_faults_netlist.log
+	SCAN_NETLIST=$(CHECKS_DIR)/scan_faults.v SCAN_CHAINS=$(CHECKS_DIR)/scan_base_chains.txt CELL_MODELS=$(CELL_MODELS) \
+	  CHECKS_DIR=$(CHECKS_DIR) CHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/scan_shift.sh > $(CHECKS_DIR)/scan_faults.log; test $$? -eq 1
+	grep -q '^FAIL: chain 4 of ' $(CHECKS_DIR)/scan_faults.log
+	grep -q '^FAIL: chain 7 of ' $(CHECKS_DIR)/scan_faults.log
+	test $$(grep -c '^PASS: chain' $(CHECKS_DIR)/scan_faults.log) -eq 8
+	@echo "scan_shift finds the shortened and the open chain, and passes the other eight"
