@@ -113,3 +113,15 @@ scan_shift_test: $(CELL_MODELS)
 	grep -q '^FAIL: chain 7 of ' $(CHECKS_DIR)/scan_faults.log
 	test $$(grep -c '^PASS: chain' $(CHECKS_DIR)/scan_faults.log) -eq 8
 	@echo "scan_shift finds the shortened and the open chain, and passes the other eight"
+
+# SLVT share of the final netlist
+.PHONY: slvt_share slvt_share_test
+
+slvt_share:
+	@test -f $(NETLIST_DB) || { echo "$@: cannot read $(NETLIST_DB)"; exit 2; }
+	@mkdir -p $(CHECKS_DIR)
+	printf '%s\n' 'read_db $(NETLIST_DB)' 'write_verilog $(CHECKS_DIR)/final.v' > $(CHECKS_DIR)/final_netlist.tcl
+	timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) $(CHECKS_DIR)/final_netlist.tcl > $(CHECKS_DIR)/final_netlist.log
+	python3 scripts/slvt_share.py $(CHECKS_DIR)/final.v | tee $(CHECKS_DIR)/slvt_share.rpt
+
+slvt_share_test: synth-check-test
