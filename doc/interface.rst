@@ -371,7 +371,8 @@ returns the data of the last write to that word performed before it.
 The latency of a local request is the number of core_clk rising edges after
 the accepting edge up to and including the first edge at which lp_rsp_valid
 is high with its reply. Uncontended, with lp_rsp_ready high, it is 6. A lane
-request is counted from its pointer edge to the tx_fclkN edge that launches
+request is counted from the pointer edge of its last beat (the data beat of a
+write) to the tx_fclkN edge that launches
 its reply, and uncontended that is 6 as well. No reply exceeds 9 cycles when
 the banks and the reply port are free, and none exceeds 48 cycles when all
 three sources load one bank and obey flow control. From the lane pins the
@@ -459,6 +460,10 @@ read 0 and ignore writes. reg_rdata is 0 while reg_ack is low.
      - 0
      - [15:0] framing errors of both kinds, saturating
 
+Each error reply counts once, in the counter of its status code (FRAMING in
+FRAMING_ERRORS, BAD_HEADER in HEADER_ERRORS, WINDOW_MISS and SHARD_MISS in
+ADDRESS_ERRORS), and a discarded stray data beat counts in FRAMING_ERRORS.
+
 Unlisted bits read 0. The pause bits read 1 after a core reset until each
 lane's pause falls. IDLE is 1 when no request is inside the unit between
 the front end and the reply ports: beats waiting in an elastic buffer do not
@@ -471,9 +476,10 @@ and a write of 7 to SHARD_BITS, is ignored and sets CONFIG_IGNORED. To change
 the map: clear CONTROL, read STATUS until IDLE is 1, write the guarded
 registers, and set CONTROL again.
 
-Disabling a source stops it from taking new requests. A lane then reads no
-further header from its elastic buffer (the data beat of a write whose header
-was read is still taken) and holds txN_pause high. The local port holds
+Disabling a source stops it from taking new requests from the edge that
+performs the CONTROL write. A lane then reads no further header from its
+elastic buffer (the data beat of a write whose header was read is still taken),
+and txN_pause is high from the second tx_fclkN edge after that edge. The local port holds
 lp_req_ready low. Requests already taken complete.
 
 Register accesses during traffic
@@ -507,7 +513,8 @@ Core reset
 * Both lanes' write sides are held in reset, so both elastic buffers are
   emptied.
 * Both transmit lanes are idle with txN_pause high, lp_req_ready and
-  lp_rsp_valid are low, and reg_ack is low.
+  lp_rsp_valid are low, and reg_ack is low, from the fourth core_clk edge
+  after core_rst_n falls until the reset ends.
 * After the reset, each transmit lane sends the reset marker as its first
   beat. txN_pause then falls under the rules of flow control.
 * The local port takes requests again within 4 cycles of core_rst_n rising,
