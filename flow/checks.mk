@@ -125,3 +125,29 @@ slvt_share:
 	python3 scripts/slvt_share.py $(CHECKS_DIR)/final.v | tee $(CHECKS_DIR)/slvt_share.rpt
 
 slvt_share_test: synth-check-test
+
+# four-state reset simulation
+XSIM_NETLIST ?= $(NETLIST)
+
+.PHONY: reset_xsim reset_xsim_test
+
+reset_xsim: $(CELL_MODELS)
+	@set -o pipefail; failed=0; \
+	for design in $(XSIM_NETLIST) rtl; do \
+	  echo "reset_xsim on $$design"; \
+	  CELL_MODELS=$(CELL_MODELS) CHECKS_DIR=$(CHECKS_DIR) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	    scripts/reset_xsim.sh $$design 2>&1 | tee $(CHECKS_DIR)/reset_xsim_$$(basename $$design .v).log || failed=1; \
+	done; \
+	exit $$failed
+
+# the acknowledge and lane 1 pause flops of the synthesized netlist load x
+reset_xsim_test: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/reset_faults.sed $(XSIM_NETLIST) > $(CHECKS_DIR)/reset_faults.v
+	! cmp -s $(XSIM_NETLIST) $(CHECKS_DIR)/reset_faults.v
+	CELL_MODELS=$(CELL_MODELS) CHECKS_DIR=$(CHECKS_DIR) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  scripts/reset_xsim.sh $(CHECKS_DIR)/reset_faults.v > $(CHECKS_DIR)/reset_faults.log; test $$? -eq 1
+	grep -q '^FAIL: reg_ack unknown' $(CHECKS_DIR)/reset_faults.log
+	grep -q '^FAIL: tx1_pause unknown' $(CHECKS_DIR)/reset_faults.log
+	test $$(grep -c '^PASS: ' $(CHECKS_DIR)/reset_faults.log) -eq 7
+	@echo "reset_xsim finds the two unknown flops and passes the other seven outputs"
