@@ -118,6 +118,7 @@ scan_shift_test: $(CELL_MODELS)
 .PHONY: slvt_share slvt_share_test
 
 slvt_share:
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
 	@test -f $(NETLIST_DB) || { echo "$@: cannot read $(NETLIST_DB)"; exit 2; }
 	@mkdir -p $(CHECKS_DIR)
 	printf '%s\n' 'read_db $(NETLIST_DB)' 'write_verilog $(CHECKS_DIR)/final.v' > $(CHECKS_DIR)/final_netlist.tcl
