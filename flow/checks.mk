@@ -115,15 +115,14 @@ scan_shift_test: $(CELL_MODELS)
 	@echo "scan_shift finds the shortened and the open chain, and passes the other eight"
 
 # SLVT share of the final netlist
+FINAL_NETLIST ?= $(PHYS_DIR)/6_final.v
+
 .PHONY: slvt_share slvt_share_test
 
 slvt_share:
-	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
-	@test -f $(NETLIST_DB) || { echo "$@: cannot read $(NETLIST_DB)"; exit 2; }
+	@test -f $(FINAL_NETLIST) || { echo "$@: cannot read $(FINAL_NETLIST)"; exit 2; }
 	@mkdir -p $(CHECKS_DIR)
-	printf '%s\n' 'read_db $(NETLIST_DB)' 'write_verilog $(CHECKS_DIR)/final.v' > $(CHECKS_DIR)/final_netlist.tcl
-	timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) $(CHECKS_DIR)/final_netlist.tcl > $(CHECKS_DIR)/final_netlist.log
-	python3 scripts/slvt_share.py $(CHECKS_DIR)/final.v | tee $(CHECKS_DIR)/slvt_share.rpt
+	python3 scripts/slvt_share.py $(FINAL_NETLIST) | tee $(CHECKS_DIR)/slvt_share.rpt
 
 slvt_share_test: synth-check-test
 
