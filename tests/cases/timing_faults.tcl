@@ -30,11 +30,11 @@ delay_pin {g_lane\[0\].u_rx.u_write.data_captured\[7\]$_DFF_P_} D 3
 # late data on one transmit output of lane 0
 foreach iterm [[[$block findBTerm {tx0_data[9]}] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
-    delay_pin [[$iterm getInst] getName] A 3
+    delay_pin [[$iterm getInst] getName] A 10
   }
 }
 
 # late clock at the register port's acknowledge flop
-delay_pin {u_registers.reg_ack$_SDFF_PN0_} CLK 3
+delay_pin {u_registers.reg_ack$_SDFF_PN0_} CLK 6
 
 write_db $::env(FAULTY_DB)
