@@ -162,8 +162,8 @@ foreach lane {0 1} {
 
   # transmit offset at the pins
   # the offset runs from the forwarded edge to the data change, with the late
-  # data against the early clock and the reverse, less what the timer gives
-  # back for the shared part of the tree
+  # data against the early clock and the reverse. The timer's signed credit
+  # for the shared part of the tree moves the clock edge in both
   set outputs [get_ports tx${lane}_*]
   set clock_pin [sta::find_pin $forwarded]
   set clock_early [edge_arrival $clock_pin $forwarded min]
@@ -178,7 +178,7 @@ foreach lane {0 1} {
     lappend latest [list [ps [expr {[dict get $check data_arrival_time] - $clock_early - [dict get $check crpr]}]] [dict get $check endpoint]]
   }
   foreach check [checks -to $outputs -path_delay min] {
-    lappend earliest [list [ps [expr {[dict get $check data_arrival_time] - $clock_late + [dict get $check crpr]}]] [dict get $check endpoint]]
+    lappend earliest [list [ps [expr {[dict get $check data_arrival_time] - $clock_late - [dict get $check crpr]}]] [dict get $check endpoint]]
   }
   if {[llength $latest] != $checked || [llength $earliest] != $checked} {
     cannot_run "lane $lane has $checked transmit outputs, but [llength $latest] late and [llength $earliest] early checks"
