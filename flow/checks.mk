@@ -69,8 +69,9 @@ clock_report_test:
 
 # cell models for simulation
 # the platform has RVT models only, so each flavor gets a renamed copy. Flops
-# get 10 ps from clock to output, because without it a flop behind a deeper
-# clock branch or a clock gate samples its neighbor's new value
+# get 10 ps from clock to output, so that a flop behind a deeper clock branch
+# or a clock gate can never take its neighbor's new value in a simulation
+# without delays
 PLATFORM_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(CHECKS_DIR)/cell_models.v
 
