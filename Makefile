@@ -75,3 +75,5 @@ picture: $(PHYS_DIR)/3_place.odb
 	  'save_image -width 600 -area [list 0 0 [expr {[$$die xMax] / 1000.0}] [expr {[$$die yMax] / 1000.0}]] runs/placed.png' \
 	  > $(PHYS_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PHYS_DIR)/picture.tcl
+
+include flow/checks.mk
