@@ -4,9 +4,10 @@ include flow/synth.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 OPENROAD := openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
 KEYS := $(PHYS_DIR)/keys
 
-.PHONY: all floorplan pdn place_global place check_floorplan check_floorplan_test early picture FORCE
+.PHONY: all floorplan pdn place_global place cts global_route route finish gds signoff check_floorplan check_floorplan_test early picture FORCE
 all: place
 
 # stage keys
@@ -41,10 +42,56 @@ $(KEYS)/place: $(KEYS)/global FORCE
 $(PHYS_DIR)/3_place.odb: $(KEYS)/place | $(PHYS_DIR)/3_place_global.odb
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/place.log
 
+$(KEYS)/cts: $(KEYS)/place flow/cts.tcl flow/tree_report.tcl $(SDC_FUNC) $(COMMON) FORCE
+	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
+$(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PHYS_DIR)/cts.log
+
+$(KEYS)/global_route: $(KEYS)/cts flow/route.tcl FORCE
+	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT))
+$(PHYS_DIR)/5_1_grt.odb: $(KEYS)/global_route | $(PHYS_DIR)/4_cts.odb
+	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/global_route.log
+
+$(KEYS)/route: $(KEYS)/global_route FORCE
+	$(call stage_key,$(DETAILED_ROUTE_ITERATIONS))
+$(PHYS_DIR)/5_2_route.odb: $(KEYS)/route | $(PHYS_DIR)/5_1_grt.odb
+	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/route.log
+
+$(KEYS)/finish: $(KEYS)/route flow/finish.tcl FORCE
+	$(call stage_key)
+$(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_2_route.odb
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYS_DIR)/finish.log
+
+$(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(PHYS_DIR)/6_final.def $@ 2>&1 | tee $(PHYS_DIR)/gds.log
+
+# whole sign-off
+# the project's own checks run after the command, each one even when
+# another fails, and a check that is not defined counts as failed
+SIGNOFF_OUT ?= build/signoff_full
+PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share
+
+signoff: $(PHYS_DIR)/6_final.gds
+	@status=0; \
+	signoff run signoff/dmu.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(PHYS_DIR)/signoff.log || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) -q $$check > /dev/null 2>&1; test $$? -eq 2; then \
+	    echo "signoff: no target $$check"; status=1; \
+	  else \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 floorplan: $(PHYS_DIR)/2_floorplan.odb
 pdn: $(PHYS_DIR)/2_pdn.odb
 place_global: $(PHYS_DIR)/3_place_global.odb
 place: $(PHYS_DIR)/3_place.odb
+cts: $(PHYS_DIR)/4_cts.odb
+global_route: $(PHYS_DIR)/5_1_grt.odb
+route: $(PHYS_DIR)/5_2_route.odb
+finish: $(PHYS_DIR)/6_final.odb
+gds: $(PHYS_DIR)/6_final.gds
 
 # checks
 CHECKED_DB ?= $(PHYS_DIR)/3_place_global.odb

@@ -1,0 +1,353 @@
+source flow/common.tcl
+
+read_db $phys_dir/3_place.odb
+read_sdc $::env(SDC_FUNC)
+set_flow_rc
+set_dont_use $dont_use_cells
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# driver instance of a net, or "" for a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the leaf net whose registers lie nearest a point
+proc nearest_leaf_net {clock x y} {
+  set best ""
+  set best_distance 1e30
+  dict for {name root} $::leaf_roots {
+    if {$root ne $clock} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# leaf nets and the clock port above each
+proc find_leaf_nets {} {
+  set ::leaf_roots [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set root ""
+    set upstream $net
+    for {set level 0} {$level < 32 && $root eq ""} {incr level} {
+      foreach bterm [$upstream getBTerms] {
+        set root [$bterm getName]
+      }
+      set upper [net_driver $upstream]
+      if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+        break
+      }
+      set upstream [[$upper findITerm A] getNet]
+    }
+    if {$root ne ""} {
+      $net setSigType CLOCK
+      dict set ::leaf_roots [$net getName] $root
+    }
+  }
+}
+
+# macro clock pins off the tree
+# the tree builder gives macros a tree of their own, which clocked them well
+# ahead of the registers that drive them, so they are hung on the nearest
+# register leaf after the tree instead
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set net [$iterm getNet]
+      set root [lindex [$net getBTerms] 0]
+      lappend macro_clocks [list $iterm [$root getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# core and lane trees
+# LVT buffers throughout, so that the tree counts nothing against the SLVT
+# share, and no non-default rule, because repair after the tree stopped on
+# ODB-0445 with one
+set_routing_layers -clock M5-M6 -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# macro clock pins onto the register tree
+# a macro clock pin loads as much as fifty register clock pins, so each gets
+# a leaf buffer of its own beside the nearest leaf, fed from the same net
+find_leaf_nets
+foreach entry $macro_clocks {
+  lassign $entry iterm clock
+  lassign [$iterm getAvgXY] found x y
+  set leaf [nearest_leaf_net $clock $x $y]
+  set leaf_buffer [net_driver $leaf]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "tree: $name beside [$leaf_buffer getName]"
+}
+
+# transmit leaves and forwarded clock branches
+# the tree spread a lane's transmit flops over leaves up to 45 ps apart,
+# which the 84 ps window at the pins can't take, so each lane's transmit
+# flops and its clock_forward buffer share one strong leaf, and only the
+# branch and the data paths differ past it. The leaf is fed two levels up,
+# because its long wire put the flops 30 ps after the mean one level up
+foreach lane {0 1} {
+  set counts [dict create]
+  set clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells [get_fanin -to [get_ports tx${lane}_*] -startpoints_only -only_cells]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      dict incr counts [[$iterm getNet] getName]
+      lappend clock_pins [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set old_leaf [$block findNet [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]]
+  set feed [[[net_driver $old_leaf] findITerm A] getNet]
+  set feed [[[net_driver $feed] findITerm A] getNet]
+
+  set sum_x 0
+  set sum_y 0
+  foreach entry $clock_pins {
+    lassign $entry x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $clock_pins]}]
+  set y [expr {$sum_y / [llength $clock_pins]}]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_tx$lane]
+  set leaf [odb::dbNet_create $block clknet_tx$lane]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $clock_pins {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+
+  # leaves left with no load
+  foreach name [dict keys $counts] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [net_driver $net]
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set forward [$block findInst "g_lane\\\[$lane\\\].u_tx.u_clock_forward.u_buffer"]
+  [$forward findITerm A] disconnect
+  [$forward findITerm A] connect $leaf
+  $forward setLocation $x $y
+  $forward setPlacementStatus PLACED
+  puts "tree: lane $lane, [llength $clock_pins] transmit flops and tx_fclk$lane on one leaf from [$feed getName]"
+}
+
+# legal places for the new leaf and branch buffers
+detailed_placement
+
+# timing on the built tree
+# the port budgets are set against the mean register arrival, so the
+# constraints are read again once the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+
+
+# offset of the transmit data against the forwarded edge at the pins
+# a generated clock's latency mixes the corners in one session, so the
+# forwarded edge is read at the last branch buffer, where it is still
+# core_clk, and the pessimism of the shared tree is taken off by hand
+proc arrival_range {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner \\S+ core_clk \\^" [$path tag]]} {
+          lappend times [expr {[$path arrival] * 1e12}]
+        }
+      }
+      $paths finish
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc transmit_window {lane feed} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm tx_fclk$lane] getNet]
+  set clock_pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == output"]
+  set common_pin [get_pins -of_objects [get_nets $feed] -filter "direction == output"]
+  set data_pins [lmap port [get_ports tx${lane}_*] {sta::get_port_pin_error port $port}]
+  set result {}
+  foreach corner {slow fast} {
+    lassign [arrival_range $clock_pin $corner] clock_early clock_late
+    lassign [arrival_range $common_pin $corner] common_early common_late
+    set pessimism [expr {$common_late - $common_early}]
+    set data_early 1e30
+    set data_late -1e30
+    foreach pin $data_pins {
+      lassign [arrival_range $pin $corner] early late
+      set data_early [expr {min($data_early, $early)}]
+      set data_late [expr {max($data_late, $late)}]
+    }
+    lappend result $corner [list [expr {$data_early - $clock_late + $pessimism}] [expr {$data_late - $clock_early - $pessimism}]]
+  }
+  return $result
+}
+
+# forwarded branch delay
+# buffers go between the clock_forward cell and the pin until the data sits
+# in the middle of the window (-52 to +32 ps after uncertainty) at both
+# corners, one buffer moving it by about 25 ps
+sta::worst_slack_cmd max
+foreach lane {0 1} {
+  set forward [$block findInst "g_lane\\\[$lane\\\].u_tx.u_clock_forward.u_buffer"]
+  set master [$forward getMaster]
+  for {set added 0} {$added <= 12} {incr added} {
+    set margin_early 1e30
+    set margin_late 1e30
+    dict for {corner range} [transmit_window $lane clknet_tx$lane] {
+      lassign $range early late
+      puts [format "transmit lane %d, %d branch buffers, %s: data %.1f to %.1f ps from the forwarded edge" $lane $added $corner $early $late]
+      set margin_early [expr {min($margin_early, $early + 52)}]
+      set margin_late [expr {min($margin_late, 32 - $late)}]
+    }
+    if {$margin_early - $margin_late < 25 || $added == 12} {
+      break
+    }
+    set output [[$forward findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block $master clkbuf_fclk${lane}_$added]
+    set net [odb::dbNet_create $block clknet_fclk${lane}_$added]
+    $net setSigType CLOCK
+    [$forward findITerm Y] disconnect
+    [$forward findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$forward getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set forward $buffer
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+
+write_db $phys_dir/4_1_tree.odb
+
+# early registers
+# a few registers hang on upper tree levels, well ahead of the rest, and get
+# a buffer of their own to keep the skew within 80 ps
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set slow_times [lmap {pin corners} $arrivals {dict get $corners slow}]
+set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
+set early [dict create]
+dict for {pin corners} $arrivals {
+  if {[dict get $corners slow] < $mean - 35e-12} {
+    dict lappend early [get_full_name [$pin net]] $pin
+  }
+}
+set index 0
+dict for {name pins} $early {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkbuf_early_$index]
+  set net [odb::dbNet_create $block clknet_early_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "tree: [llength $pins] early registers on $name delayed"
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# repair after the tree
+# the forwarded outputs were balanced above, and the timer would misjudge
+# them with both corners in one session, so repair leaves them alone.
+# scan_en is left free for the hold repair of shift paths, but both modes
+# hold it constant, so its own paths are not repaired
+estimate_parasitics -placement
+set_false_path -to [get_ports {tx0_* tx1_*}]
+set_false_path -setup -from [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+# hold delay cells are freed for this step only, since the fakeram inputs
+# need about 50 ps at every corner
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/tree_report.tcl
+report_tree $report_dir/cts_tree.rpt
+set report $report_dir/cts.rpt
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end > $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_corner_slack cts
+report_design_area
+
+write_db $phys_dir/4_cts.odb

@@ -1,0 +1,68 @@
+source flow/common.tcl
+source flow/tree_report.tcl
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  read_db $phys_dir/4_cts.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set_flow_rc
+  set_dont_use $dont_use_cells
+
+  # the flow's own exceptions, as after the tree
+  set_false_path -to [get_ports {tx0_* tx1_*}]
+  set_false_path -setup -from [get_ports scan_en]
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack global_route_before_repair
+
+  # repair on global route parasitics
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0
+  set_dont_use $dont_use_cells
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+  # antennas
+  # the kit's technology file has no antenna rules and its library no
+  # diode, so this only confirms that nothing needs repair
+  check_antennas -report_file $report_dir/antennas.rpt
+
+  estimate_parasitics -global_routing
+  report_corner_slack global_route
+  report_tree $report_dir/global_route_tree.rpt
+  report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/global_route.rpt
+  report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report_dir/global_route.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/global_route.rpt
+  report_design_area
+
+  write_db $phys_dir/5_1_grt.odb
+  exit
+}
+
+read_db $phys_dir/5_1_grt.odb
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global routes"
+}
+
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -output_maze $phys_dir/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+write_db $phys_dir/5_2_route.odb
