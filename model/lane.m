@@ -3,7 +3,7 @@ const
   PAUSE_LEVEL: 4;
   CROSSING: 4;
   GRACE_BEATS: 2;
-  BOUND: PAUSE_LEVEL + CROSSING + 1 + GRACE_BEATS;
+  BOUND: PAUSE_LEVEL + CROSSING + 2 + GRACE_BEATS;
 
 type
   occupancy_t: 0..BUFFER_BEATS;
@@ -12,8 +12,9 @@ var
   -- crossing[a] holds a beat taken a+1 edges ago that the core does not see yet
   crossing: array[0..CROSSING-1] of boolean;
   visible: occupancy_t;
-  pause_pin: boolean;
   pause_next: boolean;
+  pause_pin: boolean;
+  pause_seen: boolean;
   grace: 0..GRACE_BEATS;
 
 function in_crossing(): 0..CROSSING;
@@ -39,8 +40,9 @@ begin
     crossing[age] := false;
   end;
   visible := 0;
-  pause_pin := false;
   pause_next := false;
+  pause_pin := false;
+  pause_seen := false;
   grace := GRACE_BEATS;
 end;
 
@@ -49,20 +51,22 @@ end;
 -- take: the core reads one beat
 ruleset send: boolean; shown: 0..CROSSING; take: boolean do
   rule "core_clk edge"
-    (!send | !pause_pin | grace > 0)
+    (!send | !pause_seen | grace > 0)
     & shown <= in_crossing()
     & (crossing[CROSSING-1] -> shown > 0)
     & (!take | visible > 0)
   ==>
   var left: 0..CROSSING;
   begin
-    -- the sender may still launch the beat of this edge when pause rises at it
-    if send & pause_pin then
+    -- the tx_fclkN edge that shows the pause flop is taken one edge late, which covers the
+    -- forwarded clock delay, and the beat launched at the edge that first shows pause is free
+    if send & pause_seen then
       grace := grace - 1;
     end;
-    if !pause_pin & pause_next then
+    if !pause_seen & pause_pin then
       grace := GRACE_BEATS;
     end;
+    pause_seen := pause_pin;
     pause_pin := pause_next;
 
     -- write pointer shows the oldest beats first

@@ -508,7 +508,7 @@ begin
 end;
 
 rule "lane front end places the reset marker"
-  marker_due & !marker_placed & front_end_running() & rob[LANE].count < SLOTS
+  marker_due & !marker_placed & !core_reset & rob[LANE].count < SLOTS
 ==>
 var slot: slot_t;
 begin
@@ -521,14 +521,15 @@ end;
 
 -- local port
 
-ruleset operation: operation_t; address: address_t do
+-- local writes only, so that every lane read can return a word written by either source
+ruleset address: address_t do
   rule "local request taken"
     !core_pin & !core_reset & !local_request_valid
     & requester[LOCAL].count < LOCAL_OUTSTANDING
   ==>
   var request: request_t;
   begin
-    issue(LOCAL, operation, address, request);
+    issue(LOCAL, WRITE, address, request);
     local_request := request;
     local_request_valid := true;
   end;
@@ -580,8 +581,10 @@ end;
 
 -- release
 
+-- the marker waits at the head until the lane is out of reset
 rule "lane reply leaves"
   !core_reset & rob[LANE].slot[rob[LANE].head].state = DONE
+  & (rob[LANE].slot[rob[LANE].head].kind != RESET_MARKER | !lane_reset)
 ==>
 begin
   alias slot: rob[LANE].slot[rob[LANE].head] do

@@ -507,7 +507,6 @@ begin
   error "beat out of frame from an obeying sender";
 end;
 
--- the marker is placed while the lane is still in reset
 rule "lane front end places the reset marker"
   marker_due & !marker_placed & !core_reset & rob[LANE].count < SLOTS
 ==>
@@ -522,14 +521,15 @@ end;
 
 -- local port
 
-ruleset operation: operation_t; address: address_t do
+-- local writes only, so that every lane read can return a word written by either source
+ruleset address: address_t do
   rule "local request taken"
     !core_pin & !core_reset & !local_request_valid
     & requester[LOCAL].count < LOCAL_OUTSTANDING
   ==>
   var request: request_t;
   begin
-    issue(LOCAL, operation, address, request);
+    issue(LOCAL, WRITE, address, request);
     local_request := request;
     local_request_valid := true;
   end;
@@ -581,6 +581,7 @@ end;
 
 -- release
 
+-- the marker leaves as soon as it reaches the head, also while the lane is still in reset
 rule "lane reply leaves"
   !core_reset & rob[LANE].slot[rob[LANE].head].state = DONE
 ==>
