@@ -54,6 +54,11 @@ module dmu_tb;
     function int size();
       return items.size();
     endfunction
+    // the data beat of a write whose header went before a marker
+    function void drop_data();
+      while (items.size() > 0 && items[0].kind == BEAT_DATA)
+        void'(items.pop_front());
+    endfunction
     function void delay_first(int index, int cycles);
       items[index].wait_cycles = cycles;
     endfunction
@@ -238,6 +243,7 @@ module dmu_tb;
   int local_bound;
   bit local_exact;
   real lane_pin_bound;
+  real lane_pin_floor;
 
   // flow control and resets per lane
   bit pause_seen[2];
@@ -260,6 +266,18 @@ module dmu_tb;
   real pause_high_from[2];
   real pause_high_until[2];
   real core_release_time;
+  real core_reset_start;
+  real reset_start[2];
+  int link_delay[2];
+  bit [31:0] pause_history[2];
+  bit eager_sender[2];
+  real marker_time[2];
+  real last_reply_time[2];
+  longint last_reply_seq[2];
+  real pause_rise_time[2];
+  int stale_beats[2];
+  int retired[2];
+  real max_pause_rise[2];
   bit lane_disabled[2];
   real lane_disabled_from[2];
   bit no_lane_replies[2];
@@ -280,6 +298,11 @@ module dmu_tb;
   longint bus_from_cycle;
   bit reg_busy;
   bit reg_ack_last;
+
+  // time of the nth core_clk rising edge after t, the edges lying at whole periods
+  function automatic real core_edge_after(real t, int n);
+    return ($floor(t / period + 1.0e-6) + n) * period;
+  endfunction
 
   function automatic real oldest_open();
     real oldest;
@@ -432,6 +455,8 @@ module dmu_tb;
   function automatic bit sender_may_send(int lane, real capture);
     if (sender_ignores_pause[lane])
       return 1;
+    if (link_delay[lane] > 0)
+      return pause_history[lane][link_delay[lane] - 1] == 0;
     if (!pause_known[lane])
       return 0;
     if (pause_seen[lane])
@@ -472,7 +497,11 @@ module dmu_tb;
           if (beats_after_pause[L] == 2)
             late_pairs[L]++;
         end
-        if (sender_ignores_pause[L] && overflow_kept[L] >= 64) begin
+        // behind a link delay, beats that reach the pins shortly after the
+        // marker were sent before the requester saw it, so it retired them
+        if (link_delay[L] > 0 && marker_time[L] > reset_start[L] && $realtime < marker_time[L] + link_delay[L] * period) begin
+          stale_beats[L]++;
+        end else if (sender_ignores_pause[L] && overflow_kept[L] >= 64) begin
           model.count_drop(L);
         end else begin
           if (sender_ignores_pause[L])
@@ -536,7 +565,14 @@ module dmu_tb;
         resume_edge[L] = launch + period;
       pause_seen[L] = tx_pause[L] === 1'b1;
       pause_known[L] = !$isunknown(tx_pause[L]);
-      if (sender_blocked[L] && !marker_expected[L] && rx_lrst_n[L] && core_rst_n && pause_known[L] && !pause_seen[L])
+      pause_history[L] = {pause_history[L][30:0], tx_pause[L] !== 1'b0};
+      if (pause_rise_time[L] < 0.0 && marker_expected[L] && checking && tx_pause[L] === 1'b1) begin
+        pause_rise_time[L] = launch;
+        if ((launch - reset_start[L]) / period > max_pause_rise[L])
+          max_pause_rise[L] = (launch - reset_start[L]) / period;
+      end
+      if (sender_blocked[L] && (!marker_expected[L] || eager_sender[L]) && rx_lrst_n[L] && core_rst_n && pause_known[L]
+          && !pause_seen[L])
         sender_blocked[L] = 0;
 
       if (checking && tx_valid[L] === 1'b1)
@@ -545,13 +581,18 @@ module dmu_tb;
 
   end
 
+  // a write lost in a core reset may have been performed, except one whose
+  // last beat reached the pins after the reset began
   function automatic void retire_lane(int lane);
+    retired[lane] += lane_open[lane].size();
     foreach (lane_open[lane].items[i])
-      if (lane_open[lane].items[i].code == CODE_WRITE_ACK && !marker_from_core[lane])
+      if (lane_open[lane].items[i].code == CODE_WRITE_ACK
+          && (!marker_from_core[lane] || lane_open[lane].items[i].issue >= reset_start[lane]))
         model.write_discarded(lane_open[lane].items[i].word, lane, lane_open[lane].items[i].seq);
     if (marker_from_core[lane])
       model.writes_lost(lane, core_release_time);
     lane_open[lane].clear();
+    lane_beats[lane].drop_data();
   endfunction
 
   function automatic void lane_reply(int lane, real launch);
@@ -568,6 +609,7 @@ module dmu_tb;
         if (!marker_expected[lane])
           fail($sformatf("tx%0d sent a reset marker with no reset", lane));
         markers[lane]++;
+        marker_time[lane] = launch;
         retire_lane(lane);
         marker_expected[lane] = 0;
         marker_must_lead[lane] = 0;
@@ -580,6 +622,11 @@ module dmu_tb;
       fail($sformatf("tx%0d reply before the reset marker of a core reset", lane));
       return;
     end
+    if (marker_expected[lane] && lane_open[lane].size() > 0 && lane_open[lane].items[0].issue >= reset_start[lane]) begin
+      fail($sformatf("tx%0d reply before the reset marker to request %0d, sent after the reset began", lane,
+                     lane_open[lane].items[0].seq));
+      return;
+    end
     if (no_lane_replies[lane])
       fail($sformatf("tx%0d reply while LANE%0d_EN is 0 and every earlier request has completed", lane, lane));
     if (lane_open[lane].size() == 0) begin
@@ -589,6 +636,8 @@ module dmu_tb;
 
     r = lane_open[lane].pop();
     replies[lane]++;
+    last_reply_time[lane] = launch;
+    last_reply_seq[lane] = r.seq;
     model.count_reply(lane, r.code);
     if (tx_ctl[lane]) begin
       if (r.code == CODE_READ_DATA || code != r.code)
@@ -607,9 +656,12 @@ module dmu_tb;
     latency = (launch - r.issue) / period;
     if (r.check_latency && latency > max_lane_latency[lane])
       max_lane_latency[lane] = latency;
-    if (r.check_latency && lane_pin_bound > 0.0 && latency > lane_pin_bound + 0.05)
+    if (r.check_latency && lane_pin_bound > 0.0 && latency > lane_pin_bound + 0.002)
       fail($sformatf("tx%0d reply %0.2f cycles after the pins took request %0d, bound %0.0f", lane, latency, r.seq,
                      lane_pin_bound));
+    if (r.check_latency && latency <= lane_pin_floor)
+      fail($sformatf("tx%0d reply %0.2f cycles after the pins took request %0d, sooner than its pointer edge allows",
+                     lane, latency, r.seq));
   endfunction
 
   // core side monitor
@@ -787,6 +839,8 @@ module dmu_tb;
       fail($sformatf("reg_ack %0d cycles after the access was taken, expected the second cycle", core_cycle - take_cycle));
     rdata = reg_rdata;
     effect_cycle = core_cycle - 1;
+    if (write && address[11:2] == REG_CONTROL[11:2])
+      control_effect(wdata[2:0], effect_cycle);
     @(negedge core_clk);
     reg_req = 0;
     reg_write = $urandom_range(1);
@@ -824,6 +878,23 @@ module dmu_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
   endtask
 
+  // called as soon as reg_ack shows the write's edge. the monitor may
+  // already have passed the next accepting edge, so that one is checked here.
+  function automatic void control_effect(bit [2:0] value, longint effect);
+    if (!value[2]) begin
+      if (last_accept_cycle > effect)
+        fail($sformatf("local port took a request %0d cycles after the write that cleared LOCAL_EN",
+                       last_accept_cycle - effect));
+      local_closed = 1;
+      local_closed_after = effect;
+    end
+    for (int l = 0; l < 2; l++)
+      if (!value[l]) begin
+        lane_disabled[l] = 1;
+        lane_disabled_from[l] = (effect + 1.5) * period;
+      end
+  endfunction
+
   // an enable is released before the access, because pause may fall at any
   // edge after the write takes effect
   task automatic control_write(bit [2:0] value);
@@ -836,15 +907,6 @@ module dmu_tb;
         lane_disabled[l] = 0;
     reg_access(1, REG_CONTROL, 32'(value), unused, effect);
     model.register_write(REG_CONTROL, 32'(value), 0);
-    if (!value[2]) begin
-      local_closed = 1;
-      local_closed_after = effect;
-    end
-    for (int l = 0; l < 2; l++)
-      if (!value[l]) begin
-        lane_disabled[l] = 1;
-        lane_disabled_from[l] = $realtime + 8 * period;
-      end
   endtask
 
   // run steps
@@ -963,38 +1025,77 @@ module dmu_tb;
       marker_from_core[l] = 1;
       marker_must_lead[l] = 1;
       pause_must_be_high[l] = 1;
-      pause_high_from[l] = 6 * period;
+      pause_high_from[l] = core_edge_after(0.0, 4);
+      reset_start[l] = 0.0;
     end
     core_rst_n = 0;
     core_reset_active = 1;
-    core_reset_from = 6 * period;
-    wait_cycles(6);
+    core_reset_start = 0.0;
+    core_reset_from = core_edge_after(0.0, 4);
+
+    // outputs are judged from the values that the fourth edge launches
+    wait_cycles(3);
+    #(period * 0.75);
     checking = 1;
-    wait_cycles(8);
-    #(period * 0.3);
+    wait_cycles(10);
+    #(period * 0.05);
     rx_lrst_n[0] = 1;
     #(period * 0.2);
-    core_rst_n = 1;
-    core_release_time = $realtime;
-    core_reset_active = 0;
-    pause_high_until[0] = $realtime + 16.0 * period;
-    #(period * 0.4);
-    rx_lrst_n[1] = 1;
-    pause_high_until[1] = $realtime + 16.0 * period;
+    fork
+      begin
+        core_rst_n = 1;
+        core_release_time = $realtime;
+        release_cycle = core_cycle + 1;
+        core_reset_active = 0;
+        pause_high_until[0] = $realtime + 16.0 * period;
+        #(period * 0.4);
+        rx_lrst_n[1] = 1;
+        pause_high_until[1] = $realtime + 16.0 * period;
+      end
+      check_status_after_reset(32'hD, 32'hFFFF_FFFF);
+    join
     wait (!sender_blocked[0] && !sender_blocked[1]);
     wait_cycles(4);
   endtask
 
+  // the first access after a core reset, raised before core_rst_n rises
+  task automatic check_status_after_reset(bit [31:0] value, bit [31:0] mask);
+    bit [31:0] data;
+    longint effect;
+    reg_access(0, REG_STATUS, 0, data, effect, 0);
+    if (effect > release_cycle + 4)
+      fail("register port took no access within 4 cycles of core_rst_n rising");
+    if ((data & mask) != (value & mask))
+      fail($sformatf("STATUS reads %h after core reset, expected %h (mask %h)", data, value, mask));
+  endtask
+
+  // a reset that comes before the marker of an earlier one keeps the earlier
+  // start, because pause must stay high through both
+  function automatic void reset_begins(int lane, real pause_from, bit from_core);
+    if (!marker_expected[lane]) begin
+      reset_start[lane] = $realtime;
+      marker_from_core[lane] = 0;
+      pause_rise_time[lane] = -1.0;
+    end
+    marker_from_core[lane] |= from_core;
+    if (!pause_must_be_high[lane])
+      pause_high_from[lane] = pause_from;
+    marker_expected[lane] = 1;
+    pause_must_be_high[lane] = 1;
+  endfunction
+
+  // a sender behind a link delay keeps streaming through the reset, and its
+  // beats are tracked as requests
   task automatic lane_reset(int lane, int cycles);
     rx_lrst_n[lane] = 0;
-    sender_blocked[lane] = 1;
-    lane_beats[lane].clear();
-    marker_expected[lane] = 1;
-    marker_from_core[lane] = 0;
-    pause_must_be_high[lane] = 1;
-    pause_high_from[lane] = $realtime + 4 * period;
+    model.clear_drops(lane);
+    reset_begins(lane, $realtime + 4 * period, 0);
+    if (link_delay[lane] == 0) begin
+      sender_blocked[lane] = 1;
+      lane_beats[lane].clear();
+    end
     wait_cycles(2);
-    junk[lane] = 1;
+    junk[lane] = link_delay[lane] == 0;
     wait_cycles(cycles - 4);
     junk[lane] = 0;
     wait_cycles(2);
@@ -1007,19 +1108,19 @@ module dmu_tb;
   task automatic core_reset(int cycles);
     core_rst_n = 0;
     core_reset_active = 1;
-    core_reset_from = $realtime + 4 * period;
+    core_reset_start = $realtime;
+    core_reset_from = core_edge_after($realtime, 4);
     for (int l = 0; l < 2; l++) begin
-      sender_blocked[l] = 1;
-      lane_beats[l].clear();
-      marker_expected[l] = 1;
-      marker_from_core[l] = 1;
+      reset_begins(l, core_reset_from, 1);
       marker_must_lead[l] = 1;
-      pause_must_be_high[l] = 1;
-      pause_high_from[l] = $realtime + 4 * period;
+      if (link_delay[l] == 0) begin
+        sender_blocked[l] = 1;
+        lane_beats[l].clear();
+      end
     end
     wait_cycles(2);
-    junk[0] = 1;
-    junk[1] = 1;
+    junk[0] = link_delay[0] == 0;
+    junk[1] = link_delay[1] == 0;
     wait_cycles(cycles - 4);
     junk[0] = 0;
     junk[1] = 0;
@@ -1042,6 +1143,156 @@ module dmu_tb;
     local_closed = 0;
     lane_disabled[0] = 0;
     lane_disabled[1] = 0;
+  endtask
+
+
+  task automatic wait_until_lane_quiet(int lane, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (lane_beats[lane].size() > 0 || lane_open[lane].size() > 0 || marker_expected[lane]) begin
+      wait_cycles(1);
+      if (++waited == limit) begin
+        fail($sformatf("lane %0d still has requests without a reply after %0d cycles", lane, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_known(bit [39:0] addresses[$]);
+    foreach (addresses[i])
+      local_queue.push(make_request(LOCAL, OP_WRITE, addresses[i], 0));
+    drain();
+  endtask
+
+  task automatic read_back(bit [39:0] addresses[$]);
+    foreach (addresses[i])
+      local_queue.push(make_request(LOCAL, OP_READ, addresses[i], 0));
+    drain();
+  endtask
+
+  // pause must hold for the marker while older reads are still queued. the
+  // reads go 5 cycles before the reset, so that they have left the buffer
+  // but not yet been served under the bank 0 load.
+  task automatic reset_behind_reads(int lane);
+    bit [39:0] addresses[$];
+    longint read_b;
+    int queued;
+    int waited;
+    traffic[lane].active = 0;
+    wait_until_lane_quiet(lane);
+    while (addresses.size() < 5) begin
+      bit [39:0] address;
+      address = pick_address(PICK_BANK_ZERO);
+      if (!(address inside {addresses}))
+        addresses.push_back(address);
+    end
+    foreach (addresses[i])
+      push_lane(lane, make_request(lane, OP_WRITE, addresses[i], 0));
+    wait_until_lane_quiet(lane);
+
+    for (int i = 0; i < 4; i++)
+      push_lane(lane, make_request(lane, OP_READ, addresses[i], 0));
+    while (lane_beats[lane].size() > 0)
+      wait_cycles(1);
+    wait_cycles(5);
+    queued = lane_open[lane].size();
+    eager_sender[lane] = 1;
+    lane_reset(lane, 8);
+
+    // read B goes on the first cycle that pause allows
+    read_b = next_seq[lane];
+    push_lane(lane, make_request(lane, OP_READ, addresses[4], 0));
+    waited = 0;
+    while (last_reply_seq[lane] < read_b && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    eager_sender[lane] = 0;
+    if (last_reply_seq[lane] != read_b)
+      fail($sformatf("lane %0d read sent after the reset got no reply", lane));
+    else if (last_reply_time[lane] <= marker_time[lane] || marker_time[lane] < reset_start[lane])
+      fail($sformatf("lane %0d read sent after the reset replied before the reset marker", lane));
+    $display("lane %0d reset behind %0d queued reads: marker %0.1f cycles after the reset began, pause low %0.1f, read B replied %0.1f",
+             lane, queued, (marker_time[lane] - reset_start[lane]) / period,
+             (resume_edge[lane] - period - reset_start[lane]) / period, (last_reply_time[lane] - reset_start[lane]) / period);
+    traffic[lane].active = 1;
+  endtask
+
+  // a sender 10 cycles behind pause streams reads and writes through a short
+  // reset. its beats after the reset began must all be lost, and the words
+  // are read back to show that none of its lost writes was performed.
+  task automatic late_sender_reset(int lane, bit core);
+    longint markers_before[2];
+    longint replies_before[2];
+    int retired_before[2];
+    int stale_before[2];
+    int waited;
+    drain();
+    make_pool(24);
+    write_known(pool);
+    for (int l = 0; l < 2; l++)
+      if (core || l == lane) begin
+        link_delay[l] = 10;
+        set_traffic(l, 1, 50, 0, 0, 0, PICK_POOL);
+      end
+    markers_before[0] = markers[0];
+    markers_before[1] = markers[1];
+    wait_cycles(100 + $urandom_range(20));
+    #(period * $urandom_range(5, 95) / 100.0);
+    if (core)
+      core_reset(8);
+    else
+      lane_reset(lane, 8);
+
+    for (int l = 0; l < 2; l++) begin
+      retired_before[l] = retired[l];
+      stale_before[l] = stale_beats[l];
+    end
+    waited = 0;
+    while ((markers[lane] == markers_before[lane] || core && markers[1 - lane] == markers_before[1 - lane])
+           && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    replies_before[0] = replies[0];
+    replies_before[1] = replies[1];
+    wait_cycles(150);
+    for (int l = 0; l < 2; l++)
+      if (core || l == lane) begin
+        if (replies[l] == replies_before[l])
+          fail($sformatf("lane %0d: no reply to requests sent after the reset marker", l));
+        $display("lane %0d late sender through a %s reset: %0d requests retired at the marker, %0d beats after it",
+                 l, core ? "core" : "lane", retired[l] - retired_before[l], stale_beats[l] - stale_before[l]);
+      end
+    drain();
+    link_delay[0] = 0;
+    link_delay[1] = 0;
+    read_back(pool);
+  endtask
+
+  // the front end holds a write header whose data beat the sender keeps back
+  // when the lane is reset
+  task automatic reset_inside_write(int lane);
+    bit [39:0] address[$];
+    request_t r;
+    bit [31:0] status;
+    drain();
+    address.push_back(pick_address(PICK_SHARD));
+    write_known(address);
+    r = make_request(lane, OP_WRITE, address[0], 0);
+    push_lane_request(lane, r, 0, 1000);
+    while (lane_open[lane].size() == 0)
+      wait_cycles(1);
+    wait_cycles(10);
+    reg_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("STATUS.IDLE is 1 while the front end holds a lane %0d write header", lane));
+    lane_reset(lane, 8 + $urandom_range(3));
+    push_lane(lane, make_request(lane, OP_READ, address[0], 0));
+    drain();
+    read_back(address);
+    reg_check(REG_FRAMING_ERRORS + 12'(4 * lane));
+    wait_idle();
   endtask
 
   // runs
@@ -1075,8 +1326,14 @@ module dmu_tb;
     rsp_ready_pct = 100;
     lane_pin_bound = 48 + 4;
     wait_cycles(5000);
+    reset_behind_reads(LANE0);
+    wait_cycles(300);
+    reset_behind_reads(LANE1);
+    wait_cycles(300);
     drain();
     $display("FIGURE one_bank_reply_cycles %0d", max_local_latency);
+    $display("FIGURE lane_one_bank_reply_cycles %0d",
+             $rtoi($ceil(max_lane_latency[0] > max_lane_latency[1] ? max_lane_latency[0] : max_lane_latency[1])));
     $display("lane pin latency max: lane0 %0.2f lane1 %0.2f", max_lane_latency[0], max_lane_latency[1]);
   endtask
 
@@ -1087,6 +1344,7 @@ module dmu_tb;
     local_bound = 9;
     local_exact = 1;
     lane_pin_bound = 6 + 4;
+    lane_pin_floor = 6;
     max_local_latency = 0;
     for (int i = 0; i < 40; i++) begin
       for (int s = 0; s < SOURCES; s++) begin
@@ -1314,12 +1572,10 @@ module dmu_tb;
 
     // control and its unused bits
     control_write(3'b101);
-    reg_access(1, REG_CONTROL | 12'h2, 32'hFFFF_FFF8 | 32'h3, unused, effect);
-    model.register_write(REG_CONTROL, 32'h3, 0);
-    local_closed = 1;
-    local_closed_after = effect;
     lane_disabled[0] = 0;
     lane_disabled[1] = 0;
+    reg_access(1, REG_CONTROL | 12'h2, 32'hFFFF_FFF8 | 32'h3, unused, effect);
+    model.register_write(REG_CONTROL, 32'h3, 0);
     reg_check(REG_CONTROL);
     control_write(7);
 
@@ -1507,12 +1763,14 @@ module dmu_tb;
         #(period * 0.1);
         lane_reset(lane, 10);
       end
-      model.clear_drops(lane);
       if (replies[1 - lane] == other_before || replies[LOCAL] == local_before)
         fail("the other sources stalled during a lane reset");
     end
     wait_cycles(800);
     drain();
+
+    late_sender_reset(lane, 0);
+    reset_inside_write(lane);
     if (markers[1 - lane] != 1)
       fail($sformatf("lane %0d sent %0d markers", 1 - lane, markers[1 - lane]));
     check_counters();
@@ -1557,7 +1815,7 @@ module dmu_tb;
       fail($sformatf("CONTROL reads %h after core reset", data));
     if (first_accept_cycle < 0 || first_accept_cycle > release_cycle + 3)
       fail("local port took no request within 4 cycles of core_rst_n rising");
-    reg_check(REG_STATUS);
+    reg_check(REG_STATUS, 32'hC, 32'hC);
     reg_check(REG_HASH_SEED);
     check_counters();
     wait_cycles(1500);
@@ -1573,7 +1831,6 @@ module dmu_tb;
         lane_reset(0, 14);
       end
     join
-    marker_from_core[0] = 1;
     if (first_accept_cycle < 0 || first_accept_cycle > release_cycle + 3)
       fail("local port took no request within 4 cycles of core_rst_n rising");
     wait_cycles(1000);
@@ -1581,6 +1838,9 @@ module dmu_tb;
     for (int l = 0; l < 2; l++)
       if (markers[l] != markers_before[l] + 1)
         fail($sformatf("tx%0d sent %0d markers for one core reset", l, markers[l] - markers_before[l]));
+    check_counters();
+
+    late_sender_reset(LANE0, 1);
     check_counters();
   endtask
 
@@ -1630,9 +1890,11 @@ module dmu_tb;
     local_bound = 0;
     local_exact = 0;
     lane_pin_bound = 0.0;
+    lane_pin_floor = 0.0;
     core_reset_active = 0;
     core_reset_from = 0.0;
     core_release_time = 0.0;
+    core_reset_start = 0.0;
     local_closed = 0;
     local_closed_after = 0;
     first_accept_cycle = 0;
@@ -1667,6 +1929,16 @@ module dmu_tb;
       overflow_kept[l] = 0;
       lane_disabled[l] = 0;
       lane_disabled_from[l] = 0.0;
+      link_delay[l] = 0;
+      pause_history[l] = '1;
+      eager_sender[l] = 0;
+      marker_time[l] = 0.0;
+      last_reply_time[l] = 0.0;
+      last_reply_seq[l] = -1;
+      pause_rise_time[l] = -1.0;
+      max_pause_rise[l] = 0.0;
+      stale_beats[l] = 0;
+      retired[l] = 0;
       no_lane_replies[l] = 0;
       lane_driven[l].kind = -1;
       lane_next_rise[l] = period_ns * $urandom_range(50, 950) / 1000.0;
