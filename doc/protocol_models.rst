@@ -291,9 +291,10 @@ Bypass past an older reply
 
 ``model_bypass_overtake.m`` is the pipeline model with the condition "no
 macro read is on its way out" removed from the head bypass. The verifier
-reports "reply released out of request order" after 10 edges. Local reads
-A, B and C to one bank are accepted at edges a, a+3 and a+5, with the lanes
-idle. A's reply enters the local reply register at edge a+5, and
+reports "reply released out of request order" after 10 edges. The trace
+that it prints can differ between runs with two threads, and one of them
+follows. Local reads A, B and C to one bank are accepted at edges a, a+3 and
+a+5, with the lanes idle. A's reply enters the local reply register at edge a+5, and
 lp_rsp_ready is low at edges a+6 to a+9. B's reply cannot bypass, is written
 to its slot at a+8 and is read into the macro read register at a+9, which
 makes C's slot the head while C's reply sits in the crossbar register. When
