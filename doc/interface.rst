@@ -276,8 +276,8 @@ txN_pause is high while any of these holds:
 
 The sender must obey pause. The edge that launches txN_pause high is followed
 by a first tx_fclkN rising edge at which the sender can sample it high. After
-that edge at most 2 beats may reach the rxN pins, and no beat may follow them
-until txN_pause is low again. The sender may start again at the first
+that edge at most 2 beats may reach the rxN pins, within the 2 rx_lclkN cycles
+that follow it, and no beat may follow them until txN_pause is low again. The sender may start again at the first
 tx_fclkN edge at which it sees txN_pause low. A sender that obeys this rule
 never fills the buffer, so no beat of it is ever dropped.
 
@@ -517,6 +517,9 @@ Core reset
   after core_rst_n falls until the reset ends.
 * After the reset, each transmit lane sends the reset marker as its first
   beat. txN_pause then falls under the rules of flow control.
+* The local requester shares core_rst_n. Every local request without a
+  reply when core_rst_n falls is lost, and so is a request taken in the
+  edges before the port goes quiet. The requester retires them all.
 * The local port takes requests again within 4 cycles of core_rst_n rising,
   and the register port too. The first local tag is 0.
 
@@ -533,12 +536,13 @@ Lane reset
 * LANEn_DROPS is cleared. The other lane, the local port, the register port
   and the bus are not affected.
 
-A requester retires, at the marker, every request of that lane that has no
-reply before it. Beats that reach the pins between the start of a reset and
+The marker is launched only after the core sees both sides of the lane out
+of reset. A requester retires, at the marker, every request of that lane that
+has no reply before it. Beats that reach the pins between the start of a reset and
 16 cycles after the core sees both sides out of reset are discarded, so a
 request still on the link when the reset began can never be performed after
-the marker. Resets that overlap, or that come before the marker of an earlier
-one was sent, yield one marker.
+the marker. Resets that overlap, or that the core sees before the marker of an
+earlier one was sent, yield one marker.
 
 Design-signal bus
 -----------------
