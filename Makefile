@@ -7,7 +7,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 KEYS := $(PHYS_DIR)/keys
 
-.PHONY: all floorplan pdn place_global place cts global_route route finish gds signoff check_floorplan check_floorplan_test early picture FORCE
+.PHONY: all floorplan pdn place_global place cts global_route route finish gds signoff check_floorplan check_floorplan_test early picture routed_picture FORCE
 all: place
 
 # stage keys
@@ -124,3 +124,13 @@ picture: $(PHYS_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PHYS_DIR)/picture.tcl
 
 include flow/checks.mk
+
+routed_picture: $(PHYS_DIR)/6_final.odb
+	printf '%s\n' 'read_db $(PHYS_DIR)/6_final.odb' \
+	  'gui::set_display_controls Nets/Power visible false' \
+	  'gui::set_display_controls Nets/Ground visible false' \
+	  'gui::set_display_controls Instances/Physical/* visible false' \
+	  'set die [[ord::get_db_block] getDieArea]' \
+	  'save_image -width 600 -area [list 0 0 [expr {[$$die xMax] / 1000.0}] [expr {[$$die yMax] / 1000.0}]] runs/routed.png' \
+	  > $(PHYS_DIR)/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PHYS_DIR)/routed_picture.tcl

@@ -4,11 +4,13 @@ source flow/tree_report.tcl
 read_db $phys_dir/5_2_route.odb
 
 # fill
-# every row is filled, so that each n-well reaches a tap; decaps go first
-# into the larger gaps
+# every row is filled, so that each n-well reaches a tap, and each gap takes
+# fill of its neighbours' threshold flavor
 set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${cell}_ASAP7_75t_R
+foreach flavor $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_cells
 global_connect
@@ -39,9 +41,13 @@ foreach corner {slow fast} {
 }
 
 # final timing
+# the transmit window and the scan_en paths are left to sign-off, which
+# times one corner at a time with scan_en held, as in the earlier stages
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {tx0_* tx1_*}]
+set_false_path -setup -from [get_ports scan_en]
 report_corner_slack final
 report_tree $report_dir/final_tree.rpt
 set report $report_dir/final.rpt

@@ -10,3 +10,6 @@ place-fda9b09-global,2026-12-22,place_global,-163.1,-13965.8,,,,,
 place-fda9b09-ideal,2026-12-22,place,-109.4,-9418.5,,,,5040.6,33831
 place-e7d7a08-latency,2026-12-22,place,-2.5,-2.5,,,,5031.6,33792
 place-3c62bd6,2026-12-22,place,-15.7,-15.7,,0.098,,5076.0,34157
+cts-a45ea07,2026-12-22,cts,-8.4,-10.6,5.0,,,5683.6,38615
+grt-a45ea07,2026-12-22,global_route,2.2,0.0,4.8,0,,5716.6,38942
+route-a45ea07,2026-12-22,route,,,,0,0,5716.6,38942
