@@ -3,13 +3,15 @@ CHECK_TIMEOUT ?= 1800
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 
 # timing of the routed block
-# signoff's extracted corners win over the flow's own SPEF, and
-# TIMING_SPEF=estimate times a placed database on placement estimates
+# signoff's extracted corners win over the flow's own SPEF when they are newer
+# than the database, and TIMING_SPEF=estimate times a placed database on
+# placement estimates
 TIMING_DB ?= $(PHYS_DIR)/6_final.odb
 SIGNOFF_PARASITICS ?= build/signoff_full/parasitics
 FINAL_SPEF ?= $(PHYS_DIR)/6_final.spef
-SPEF_SLOW ?= $(or $(TIMING_SPEF),$(wildcard $(SIGNOFF_PARASITICS)/slow.spef),$(FINAL_SPEF))
-SPEF_FAST ?= $(or $(TIMING_SPEF),$(wildcard $(SIGNOFF_PARASITICS)/fast.spef),$(FINAL_SPEF))
+newer_spef = $(shell test -f $(1) && test $(1) -nt $(TIMING_DB) && echo $(1))
+SPEF_SLOW ?= $(or $(TIMING_SPEF),$(call newer_spef,$(SIGNOFF_PARASITICS)/SS.spef),$(FINAL_SPEF))
+SPEF_FAST ?= $(or $(TIMING_SPEF),$(call newer_spef,$(SIGNOFF_PARASITICS)/FF.spef),$(FINAL_SPEF))
 
 .PHONY: lane_report lane_report_test clock_report clock_report_test
 
