@@ -134,3 +134,8 @@ routed_picture: $(PHYS_DIR)/6_final.odb
 	  'save_image -width 600 -area [list 0 0 [expr {[$$die xMax] / 1000.0}] [expr {[$$die yMax] / 1000.0}]] runs/routed.png' \
 	  > $(PHYS_DIR)/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(PHYS_DIR)/routed_picture.tcl
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	bash model/run.sh
