@@ -566,7 +566,7 @@ module dmu_tb;
       pause_seen[L] = tx_pause[L] === 1'b1;
       pause_known[L] = !$isunknown(tx_pause[L]);
       pause_history[L] = {pause_history[L][30:0], tx_pause[L] !== 1'b0};
-      if (pause_rise_time[L] < 0.0 && marker_expected[L] && checking && tx_pause[L] === 1'b1) begin
+      if (pause_rise_time[L] < 0.0 && marker_expected[L] && !marker_from_core[L] && checking && tx_pause[L] === 1'b1) begin
         pause_rise_time[L] = launch;
         if ((launch - reset_start[L]) / period > max_pause_rise[L])
           max_pause_rise[L] = (launch - reset_start[L]) / period;
@@ -1982,6 +1982,8 @@ module dmu_tb;
              core_cycle);
     $display("pause: lane0 %0d times, %0d with two late beats; lane1 %0d times, %0d with two late beats",
              pause_episodes[0], late_pairs[0], pause_episodes[1], late_pairs[1]);
+    $display("pause rose at most %0.2f (lane0) and %0.2f (lane1) cycles after a lane reset began", max_pause_rise[0],
+             max_pause_rise[1]);
     $display("reads checked: %0d against one value, %0d against several, %0d of unwritten words", model.reads_single,
              model.reads_several, model.reads_unwritten);
     if (errors == 0)
