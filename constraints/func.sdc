@@ -17,6 +17,10 @@ create_generated_clock -name tx_fclk1 -source [get_ports core_clk] -divide_by 1 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the mission mode holds scan_en low. The flow frees it again after reading
+# this file, so that the shift paths still get hold repair
+set_case_analysis 0 [get_ports scan_en]
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -75,7 +79,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports bus_out*]
 
 # scan
 # chain 0 runs on rx_lclk0, chain 1 on rx_lclk1 and chains 2 to 9 on core_clk.
-# scan_en is left free here, so that shift paths are timed and repaired for hold
+# the scan_en budget serves the flow, which frees scan_en for hold repair
 set lane0_outside [at_mean_arrival rx_lclk0]
 set lane1_outside [at_mean_arrival rx_lclk1]
 set scan_budget [expr {0.4 * $core_period}]

@@ -77,6 +77,69 @@ proc find_leaf_nets {} {
   }
 }
 
+# scan port leftovers
+# stitching moved each scan_out port onto its chain, but the tie and buffer
+# that held it low stayed on a net that still bears the port's name, which
+# the written netlist merges with the port
+foreach bterm [$block getBTerms] {
+  set old_net [$block findNet [$bterm getName]]
+  if {$old_net eq "NULL" || $old_net eq [$bterm getNet] || [llength [$old_net getBTerms]] > 0} {
+    continue
+  }
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set driver [net_driver $old_net]
+    if {$driver eq ""} {
+      break
+    }
+    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    puts "scan: removed [$driver getName] ([[$driver getMaster] getName]) left on [$old_net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net [expr {$input eq "" ? "NULL" : $input}]
+  }
+}
+
+# scan port buffers
+# buffer_ports ran before the chains were stitched, so the scan ports that
+# reach a flop directly get their buffer here
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master portbuf_$name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inner_net [odb::dbNet_create $block port_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: buffer on [$bterm getName]"
+}
+
 # macro clock pins off the tree
 # the tree builder gives macros a tree of their own, which clocked them well
 # ahead of the registers that drive them, so they are hung on the nearest
@@ -299,15 +362,15 @@ set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
 set early [dict create]
 dict for {pin corners} $arrivals {
   if {[dict get $corners slow] < $mean - 35e-12} {
-    dict lappend early [get_full_name [$pin net]] $pin
+    dict lappend early [sta::sta_to_db_net [$pin net]] $pin
   }
 }
 set index 0
-dict for {name pins} $early {
+dict for {early_net pins} $early {
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkbuf_early_$index]
   set net [odb::dbNet_create $block clknet_early_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm A] connect $early_net
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -316,18 +379,70 @@ dict for {name pins} $early {
   }
   $buffer setLocation {*}[[$iterm getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  puts "tree: [llength $pins] early registers on $name delayed"
+  puts "tree: [llength $pins] early registers on [$early_net getName] delayed"
   incr index
 }
+
+# late registers
+# a few registers sit far from the buffer that the tree gave them and come
+# over 35 ps after the mean, so each moves to the nearest net below the same
+# clock gate whose registers arrive near the mean
+proc gate_net {net} {
+  for {set level 0} {$level < 32} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set net_times [dict create]
+dict for {pin corners} $arrivals {
+  dict lappend net_times [sta::sta_to_db_net [$pin net]] [dict get $corners slow]
+}
+set on_time [dict create]
+dict for {net times} $net_times {
+  set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {abs($net_mean - $mean) < 15e-12} {
+    dict lappend on_time [gate_net $net] $net
+  }
+}
+dict for {pin corners} $arrivals {
+  if {[dict get $corners slow] < $mean + 35e-12} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set gate [gate_net [$iterm getNet]]
+  if {![dict exists $on_time $gate]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach net [dict get $on_time $gate] {
+    lassign [[net_driver $net] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  puts "tree: [[$iterm getInst] getName] moved from [[$iterm getNet] getName] to [$best getName]"
+  $iterm disconnect
+  $iterm connect $best
+}
+
 detailed_placement
 estimate_parasitics -placement
 
 # repair after the tree
 # the forwarded outputs were balanced above, and the timer would misjudge
 # them with both corners in one session, so repair leaves them alone.
-# scan_en is left free for the hold repair of shift paths, but both modes
-# hold it constant, so its own paths are not repaired
+# scan_en is freed for the hold repair of shift paths, but both modes hold
+# it constant, so its own paths are not repaired
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports {tx0_* tx1_*}]
 set_false_path -setup -from [get_ports scan_en]
 repair_design

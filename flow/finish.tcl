@@ -41,13 +41,11 @@ foreach corner {slow fast} {
 }
 
 # final timing
-# the transmit window and the scan_en paths are left to sign-off, which
-# times one corner at a time with scan_en held, as in the earlier stages
+# the transmit window is left to sign-off, which times one corner at a time
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_false_path -to [get_ports {tx0_* tx1_*}]
-set_false_path -setup -from [get_ports scan_en]
 report_corner_slack final
 report_tree $report_dir/final_tree.rpt
 set report $report_dir/final.rpt

@@ -10,6 +10,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_dont_use $dont_use_cells
 
   # the flow's own exceptions, as after the tree
+  unset_case_analysis [get_ports scan_en]
   set_false_path -to [get_ports {tx0_* tx1_*}]
   set_false_path -setup -from [get_ports scan_en]
 
@@ -17,12 +18,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
   pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_corner_slack global_route_before_repair
 
   # repair on global route parasitics
-  repair_design
+  # slew keeps a margin, because extraction read four pins just over the
+  # 320 ps limit at SS that the global route estimate had passed
+  repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
