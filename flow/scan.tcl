@@ -108,6 +108,34 @@ proc replace_scan_flops {} {
 # chains by domain and location
 # each chain runs west from its scan_in pin through the upper half of its
 # band and back east through the lower half to scan_out
+# a net that nothing reads goes, with the cells that only drive it and the
+# nets that then feed nothing (the tie-low and the port buffer that synthesis
+# put on scan_out), so no dead cell or second driver is left on the port
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] {
+      remove_dead_net $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 proc stitch_scan_chains {} {
   global chain_clocks
   set block [ord::get_db_block]
@@ -167,17 +195,7 @@ proc stitch_scan_chains {} {
     $port disconnect
     $port connect $previous
     if {$old_net ne "NULL"} {
-      set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {$loads eq ""} {
-        foreach iterm [$old_net getITerms] {
-          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-        }
-        if {[llength [$old_net getITerms]] == 0} {
-          odb::dbNet_destroy $old_net
-        }
-      }
+      remove_dead_net $old_net
     }
     puts "scan: chain $index on [lindex $chain_clocks $index], [llength $order] flops"
     incr index

@@ -24,14 +24,13 @@ module rx_lane_write (
   logic        ctl_captured;
   logic        valid_captured;
 
+  // no reset on any capture flop, so that every bit has the same input path and
+  // hold fixing keeps the lane's data-to-clock spread small; accept is clear for
+  // many cycles after a reset, so a stale valid is never written
   always_ff @(posedge rx_lclk) begin
-    data_captured <= rx_data;
-    ctl_captured  <= rx_ctl;
-  end
-
-  always_ff @(posedge rx_lclk) begin
-    if (rst) valid_captured <= 1'b0;
-    else     valid_captured <= rx_valid;
+    data_captured  <= rx_data;
+    ctl_captured   <= rx_ctl;
+    valid_captured <= rx_valid;
   end
 
   // crossings from the core
