@@ -277,6 +277,7 @@ module dmu_tb;
   real pause_rise_time[2];
   int stale_beats[2];
   int retired[2];
+  int retired_late[2];
   real max_pause_rise[2];
   bit lane_disabled[2];
   real lane_disabled_from[2];
@@ -585,6 +586,9 @@ module dmu_tb;
   // last beat reached the pins after the reset began
   function automatic void retire_lane(int lane);
     retired[lane] += lane_open[lane].size();
+    foreach (lane_open[lane].items[i])
+      if (lane_open[lane].items[i].issue >= reset_start[lane])
+        retired_late[lane]++;
     foreach (lane_open[lane].items[i])
       if (lane_open[lane].items[i].code == CODE_WRITE_ACK
           && (!marker_from_core[lane] || lane_open[lane].items[i].issue >= reset_start[lane]))
@@ -1225,6 +1229,7 @@ module dmu_tb;
     longint markers_before[2];
     longint replies_before[2];
     int retired_before[2];
+    int late_before[2];
     int stale_before[2];
     int waited;
     drain();
@@ -1246,6 +1251,7 @@ module dmu_tb;
 
     for (int l = 0; l < 2; l++) begin
       retired_before[l] = retired[l];
+      late_before[l] = retired_late[l];
       stale_before[l] = stale_beats[l];
     end
     waited = 0;
@@ -1261,8 +1267,9 @@ module dmu_tb;
       if (core || l == lane) begin
         if (replies[l] == replies_before[l])
           fail($sformatf("lane %0d: no reply to requests sent after the reset marker", l));
-        $display("lane %0d late sender through a %s reset: %0d requests retired at the marker, %0d beats after it",
-                 l, core ? "core" : "lane", retired[l] - retired_before[l], stale_beats[l] - stale_before[l]);
+        $display("lane %0d late sender through a %s reset: %0d requests retired at the marker (%0d sent after the reset began), %0d beats after it",
+                 l, core ? "core" : "lane", retired[l] - retired_before[l], retired_late[l] - late_before[l],
+                 stale_beats[l] - stale_before[l]);
       end
     drain();
     link_delay[0] = 0;
@@ -1939,6 +1946,7 @@ module dmu_tb;
       max_pause_rise[l] = 0.0;
       stale_beats[l] = 0;
       retired[l] = 0;
+      retired_late[l] = 0;
       no_lane_replies[l] = 0;
       lane_driven[l].kind = -1;
       lane_next_rise[l] = period_ns * $urandom_range(50, 950) / 1000.0;
