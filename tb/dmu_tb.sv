@@ -1149,7 +1149,6 @@ module dmu_tb;
     lane_disabled[1] = 0;
   endtask
 
-
   task automatic wait_until_lane_quiet(int lane, int limit = 2000);
     int waited;
     waited = 0;
@@ -1850,7 +1849,6 @@ module dmu_tb;
     late_sender_reset(LANE0, 1);
     check_counters();
   endtask
-
 
   // watchdog
   initial begin : watchdog
