@@ -353,6 +353,56 @@ foreach lane {0 1} {
 
 write_db $phys_dir/4_1_tree.odb
 
+# receive capture delay cells
+# repair delayed single capture bits for hold and spread the data-to-clock
+# arrival across a lane by 70 ps, so the bits are evened out first. Every bit
+# that arrives over 12 ps before the lane's latest gets a delay cell beside
+# its flop, grown one size at a time, which also meets their hold
+set delay_cells {}
+foreach size {1 2 3 4} {
+  lappend delay_cells [$db findMaster HB${size}xp67_ASAP7_75t_R]
+}
+foreach lane {0 1} {
+  set delays [dict create]
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set slacks {}
+    foreach path [find_timing_paths -from [get_ports rx${lane}_*] -path_delay min -corner slow -group_path_count 1000 -endpoint_path_count 1] {
+      lappend slacks [list [get_property $path slack] [sta::sta_to_db_pin [get_property $path endpoint]]]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $slacks {lindex $entry 0}]]
+    set early [lmap entry $slacks {expr {[lindex $entry 0] < $latest - 12 ? [lindex $entry 1] : [continue]}}]
+    if {$early eq ""} {
+      break
+    }
+    foreach iterm $early {
+      if {![dict exists $delays $iterm]} {
+        set index [dict size $delays]
+        set delay [odb::dbInst_create $block [lindex $delay_cells 0] rx${lane}_delay_$index]
+        set net [odb::dbNet_create $block rx${lane}_delayed_$index]
+        set data [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$delay findITerm A] connect $data
+        [$delay findITerm Y] connect $net
+        $delay setLocation {*}[[$iterm getInst] getLocation]
+        $delay setPlacementStatus PLACED
+        dict set delays $iterm [list $delay 0]
+      } else {
+        lassign [dict get $delays $iterm] delay size
+        if {$size < 3} {
+          incr size
+          $delay swapMaster [lindex $delay_cells $size]
+          dict set delays $iterm [list $delay $size]
+        }
+      }
+    }
+  }
+  puts "tree: lane $lane, [dict size $delays] capture flops behind delay cells"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # early registers
 # a few registers hang on upper tree levels, well ahead of the rest, and get
 # a buffer of their own to keep the skew within 80 ps
