@@ -272,6 +272,8 @@ module dmu_tb;
   bit [31:0] pause_history[2];
   bit eager_sender[2];
   real marker_time[2];
+  real reset_fall_time[2];
+  real reset_rise_time[2];
   real last_reply_time[2];
   longint last_reply_seq[2];
   real pause_rise_time[2];
@@ -461,7 +463,8 @@ module dmu_tb;
     if (!pause_known[lane])
       return 0;
     if (pause_seen[lane])
-      return capture <= pause_high_edge[lane] || beats_after_pause[lane] < 2;
+      return capture <= pause_high_edge[lane]
+             || beats_after_pause[lane] < 2 && capture <= pause_high_edge[lane] + 2.0 * lane_period[lane];
     return capture > resume_edge[lane];
   endfunction
 
@@ -615,6 +618,19 @@ module dmu_tb;
         markers[lane]++;
         marker_time[lane] = launch;
         retire_lane(lane);
+
+        // a reset that the core has not yet seen when the marker leaves
+        // needs a marker of its own
+        if (reset_fall_time[lane] <= launch
+            && !(reset_rise_time[lane] >= reset_fall_time[lane] && reset_rise_time[lane] <= launch)) begin
+          if (launch - reset_fall_time[lane] >= 4.0 * period)
+            fail($sformatf("tx%0d reset marker launched %0.1f cycles into a reset", lane,
+                           (launch - reset_fall_time[lane]) / period));
+          reset_start[lane] = reset_fall_time[lane];
+          return;
+        end
+        if (launch < core_edge_after(reset_rise_time[lane], 2) - 0.1 * period)
+          fail($sformatf("tx%0d reset marker launched before the core can see the lane out of reset", lane));
         marker_expected[lane] = 0;
         marker_must_lead[lane] = 0;
         pause_must_be_high[lane] = 0;
@@ -682,7 +698,7 @@ module dmu_tb;
     r.tag = local_tag;
     local_open.push(r);
     local_tag++;
-    if (local_open.size() > 64)
+    if (local_open.size() > 64 && !core_reset_active)
       fail("local port took a request with 64 requests already without a reply");
     if (first_accept_cycle < 0)
       first_accept_cycle = core_cycle;
@@ -758,7 +774,7 @@ module dmu_tb;
       if (rsp_waiting && !core_reset_active && (lp_rsp_valid !== 1'b1 || lp_rsp_data !== rsp_held))
         fail("local reply changed or withdrawn while lp_rsp_ready was low");
       rsp_waiting = 0;
-      if (lp_rsp_valid === 1'b1) begin
+      if (lp_rsp_valid === 1'b1 && !core_reset_active) begin
         if (local_open.size() == 0)
           fail($sformatf("local reply %h without a request", lp_rsp_data));
         else begin
@@ -1048,12 +1064,14 @@ module dmu_tb;
     fork
       begin
         core_rst_n = 1;
+        inputs_rise(0);
         core_release_time = $realtime;
         release_cycle = core_cycle + 1;
         core_reset_active = 0;
         pause_high_until[0] = $realtime + 16.0 * period;
         #(period * 0.4);
         rx_lrst_n[1] = 1;
+        inputs_rise(1);
         pause_high_until[1] = $realtime + 16.0 * period;
       end
       check_status_after_reset(32'hD, 32'hFFFF_FFFF);
@@ -1073,6 +1091,16 @@ module dmu_tb;
       fail($sformatf("STATUS reads %h after core reset, expected %h (mask %h)", data, value, mask));
   endtask
 
+  function automatic void inputs_fall(int lane);
+    if (rx_lrst_n[lane] && core_rst_n)
+      reset_fall_time[lane] = $realtime;
+  endfunction
+
+  function automatic void inputs_rise(int lane);
+    if (rx_lrst_n[lane] && core_rst_n)
+      reset_rise_time[lane] = $realtime;
+  endfunction
+
   // a reset that comes before the marker of an earlier one keeps the earlier
   // start, because pause must stay high through both
   function automatic void reset_begins(int lane, real pause_from, bit from_core);
@@ -1091,6 +1119,7 @@ module dmu_tb;
   // a sender behind a link delay keeps streaming through the reset, and its
   // beats are tracked as requests
   task automatic lane_reset(int lane, int cycles);
+    inputs_fall(lane);
     rx_lrst_n[lane] = 0;
     model.clear_drops(lane);
     reset_begins(lane, $realtime + 4 * period, 0);
@@ -1105,11 +1134,14 @@ module dmu_tb;
     wait_cycles(2);
     #(period * $urandom_range(10, 90) / 100.0);
     rx_lrst_n[lane] = 1;
+    inputs_rise(lane);
     if (core_rst_n)
       pause_high_until[lane] = $realtime + 16.0 * period;
   endtask
 
   task automatic core_reset(int cycles);
+    inputs_fall(0);
+    inputs_fall(1);
     core_rst_n = 0;
     core_reset_active = 1;
     core_reset_start = $realtime;
@@ -1131,6 +1163,8 @@ module dmu_tb;
     wait_cycles(2);
     #(period * $urandom_range(10, 40) / 100.0);
     core_rst_n = 1;
+    inputs_rise(0);
+    inputs_rise(1);
     core_release_time = $realtime;
     release_cycle = core_cycle + 1;
     for (int l = 0; l < 2; l++)
@@ -1938,6 +1972,8 @@ module dmu_tb;
       pause_history[l] = '1;
       eager_sender[l] = 0;
       marker_time[l] = 0.0;
+      reset_fall_time[l] = 0.0;
+      reset_rise_time[l] = -1.0;
       last_reply_time[l] = 0.0;
       last_reply_seq[l] = -1;
       pause_rise_time[l] = -1.0;
