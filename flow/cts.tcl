@@ -483,6 +483,57 @@ dict for {pin corners} $arrivals {
   $iterm connect $best
 }
 
+# long leaves
+# clock gate leaves of eight spread registers reached 71 ps of clock slew at
+# TT on the routed block, against a limit of 60, so each leaf whose slowest
+# clock pin passes 45 ps here is split, the far half of its registers taking
+# a second buffer of the same size beside them, in two rounds
+set index 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set slow_leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 45} {
+      dict set slow_leaves [sta::sta_to_db_net [$pin net]] 1
+    }
+  }
+  foreach net [dict keys $slow_leaves] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks [lsort -integer -index 0 -decreasing [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm
+    }]]
+    set far [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+    if {$far eq ""} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+    set split_net [odb::dbNet_create $block clknet_split_$index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign $entry distance x y iterm
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "tree: $index long leaves split"
+
 detailed_placement
 estimate_parasitics -placement
 
