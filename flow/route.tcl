@@ -23,9 +23,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_corner_slack global_route_before_repair
 
   # repair on global route parasitics
-  # slew keeps a margin, because extraction read four pins just over the
-  # 320 ps limit at SS that the global route estimate had passed
-  repair_design -slew_margin 10 -cap_margin 10
+  # slew keeps a wide margin, because a 91-load net read 250 ps here and
+  # 329 ps once extracted, against a limit of 320 ps at FF
+  repair_design -slew_margin 30 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
