@@ -409,23 +409,39 @@ A fakeram_256x64 is 16.72 by 42.00 µm and a fakeregfile_64x64 8.36 by
      - 3,979.36
      - 135.6
      - 162.8
-   * - first synthesis (to be filled in from the synthesis run)
-     - pending
-     - pending
+   * - synthesis at RTL freeze
+     - 4
+     - 4,257.1
      - 3,979.36
-     - pending
-     - pending
+     - 114.48
+     - 138.24
 
-The core size is an estimate until the second row holds the synthesis
-figures. The flow rounds both sides to 2.16 µm, the common multiple of the
-0.27 µm row and the 0.048 µm M4 pitch, which makes the estimate 136.08 by
-162.00 µm. QUEUE_DEPTH is fixed from the first synthesis, before the core is
+The flow rounds both sides to 2.16 µm, the common multiple of the 0.27 µm row
+and the 0.048 µm M4 pitch, and the die adds 2.16 µm on every side, so the die
+is 118.80 by 142.56 µm. The plan's estimate of 7,500 µm² of cells was 76%
+above the synthesized area. The synthesized netlist holds 29,143 standard
+cells, and the routed block 35,318 standard cells without taps or fill (the
+first whole sign-off run), against the 46,000 of the first estimate. No
+allowed depth reaches that count (depth 6 would route at about 41,500), and
+depths 5 and 6 break the one-bank bound of a lane request (One-bank load), so
+QUEUE_DEPTH is 4. The design is neither padded nor cut to reach a size.
+QUEUE_DEPTH is fixed from the first synthesis, before the core is
 sized, as the value of 2, 3 or 4 whose estimated placed instance count
 (standard cells without taps, fill or decaps) comes nearest 46,000. The
 synthesized area leaves out the clock tree, hold buffers and timing repair
 (Why Synthesis-Stage Timing Is Optimistic, section Missing Physical Effects at
 Synthesis), and the 48% left free at the start takes them. SLVT cells are
 held to 35% of all cells, and the clock tree uses LVT.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 143a93e with QUEUE_DEPTH 4. The synthesis of that
+RTL (``make synth``) gives 29,143 standard cells of 4,257.1 µm² and nine macros
+of 3,979.36 µm², which at 52% utilization and H = 1.2 W give the core of
+114.48 by 138.24 µm and the die of 118.80 by 142.56 µm in the table above. A
+later change of the RTL needs a reason from a report, a design-review finding
+or a failing test, named in its commit.
 
 Floorplan
 ---------
