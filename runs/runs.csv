@@ -13,3 +13,5 @@ place-3c62bd6,2026-12-22,place,-15.7,-15.7,,0.098,,5076.0,34157
 cts-a45ea07,2026-12-22,cts,-8.4,-10.6,5.0,,,5683.6,38615
 grt-a45ea07,2026-12-22,global_route,2.2,0.0,4.8,0,,5716.6,38942
 route-a45ea07,2026-12-22,route,,,,0,0,5716.6,38942
+signoff-6d456f8,2026-12-22,signoff,-331.5,-296900.0,-4.2,0,0,5603.7,35058
+signoff-90775d6,2026-12-22,signoff,-14.0,-151.4,1.1,0,0,5678.8,35318
