@@ -77,28 +77,6 @@ proc find_leaf_nets {} {
   }
 }
 
-# scan port leftovers
-# stitching moved each scan_out port onto its chain, but the tie and buffer
-# that held it low stayed on a net that still bears the port's name, which
-# the written netlist merges with the port
-foreach bterm [$block getBTerms] {
-  set old_net [$block findNet [$bterm getName]]
-  if {$old_net eq "NULL" || $old_net eq [$bterm getNet] || [llength [$old_net getBTerms]] > 0} {
-    continue
-  }
-  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-    set driver [net_driver $old_net]
-    if {$driver eq ""} {
-      break
-    }
-    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
-    puts "scan: removed [$driver getName] ([[$driver getMaster] getName]) left on [$old_net getName]"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
-    set old_net [expr {$input eq "" ? "NULL" : $input}]
-  }
-}
-
 # scan port buffers
 # buffer_ports ran before the chains were stitched, so the scan ports that
 # reach a flop directly get their buffer here
