@@ -1209,15 +1209,18 @@ module dmu_tb;
 
   // pause must hold for the marker while older reads are still queued. the
   // reads go 5 cycles before the reset, so that they have left the buffer
-  // but not yet been served under the bank 0 load.
-  task automatic reset_behind_reads(int lane);
+  // but not yet been served under the bank 0 load. a second reset, begun
+  // just after the first is released, must share its marker.
+  task automatic reset_behind_reads(int lane, int reads, bit twice);
     bit [39:0] addresses[$];
     longint read_b;
+    longint markers_before;
+    real second_start;
     int queued;
     int waited;
     traffic[lane].active = 0;
     wait_until_lane_quiet(lane);
-    while (addresses.size() < 5) begin
+    while (addresses.size() < reads + 1) begin
       bit [39:0] address;
       address = pick_address(PICK_BANK_ZERO);
       if (!(address inside {addresses}))
@@ -1227,18 +1230,25 @@ module dmu_tb;
       push_lane(lane, make_request(lane, OP_WRITE, addresses[i], 0));
     wait_until_lane_quiet(lane);
 
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < reads; i++)
       push_lane(lane, make_request(lane, OP_READ, addresses[i], 0));
     while (lane_beats[lane].size() > 0)
       wait_cycles(1);
     wait_cycles(5);
     queued = lane_open[lane].size();
+    markers_before = markers[lane];
     eager_sender[lane] = 1;
     lane_reset(lane, 8);
+    second_start = reset_start[lane];
+    if (twice) begin
+      #(period * 0.3);
+      second_start = $realtime;
+      lane_reset(lane, 8);
+    end
 
     // read B goes on the first cycle that pause allows
     read_b = next_seq[lane];
-    push_lane(lane, make_request(lane, OP_READ, addresses[4], 0));
+    push_lane(lane, make_request(lane, OP_READ, addresses[reads], 0));
     waited = 0;
     while (last_reply_seq[lane] < read_b && waited < 400) begin
       wait_cycles(1);
@@ -1249,9 +1259,10 @@ module dmu_tb;
       fail($sformatf("lane %0d read sent after the reset got no reply", lane));
     else if (last_reply_time[lane] <= marker_time[lane] || marker_time[lane] < reset_start[lane])
       fail($sformatf("lane %0d read sent after the reset replied before the reset marker", lane));
-    $display("lane %0d reset behind %0d queued reads: marker %0.1f cycles after the reset began, pause low %0.1f, read B replied %0.1f",
-             lane, queued, (marker_time[lane] - reset_start[lane]) / period,
-             (resume_edge[lane] - period - reset_start[lane]) / period, (last_reply_time[lane] - reset_start[lane]) / period);
+    $display("lane %0d %0s behind %0d queued reads: %0d marker, %0.1f cycles after the last reset began, pause low %0.1f, read B replied %0.1f",
+             lane, twice ? "two resets" : "reset", queued, markers[lane] - markers_before,
+             (marker_time[lane] - second_start) / period, (resume_edge[lane] - period - second_start) / period,
+             (last_reply_time[lane] - second_start) / period);
     traffic[lane].active = 1;
   endtask
 
@@ -1366,10 +1377,11 @@ module dmu_tb;
     rsp_ready_pct = 100;
     lane_pin_bound = 48 + 4;
     wait_cycles(5000);
-    reset_behind_reads(LANE0);
-    wait_cycles(300);
-    reset_behind_reads(LANE1);
-    wait_cycles(300);
+    for (int reads = 4; reads <= 6; reads++)
+      for (int lane = 0; lane < 2; lane++) begin
+        reset_behind_reads(lane, reads, reads > 4);
+        wait_cycles(300);
+      end
     drain();
     $display("FIGURE one_bank_reply_cycles %0d", max_local_latency);
     $display("FIGURE lane_one_bank_reply_cycles %0d",
