@@ -69,6 +69,40 @@ extracted. Setup repair at global route now keeps 20 ps of margin and slew
 repair 30%, and the tree stage splits each leaf whose slowest clock pin
 passes 45 ps on placement estimates.
 
+Third run
+---------
+
+The third run is on the RTL frozen at 143a93e and the flow at 633661b, which
+also adds the receive delay cells. The database is built by ``make gds``
+from synthesis, and the run is recorded in runs/signoff.csv. All checks
+but one pass, with the figures below from report.json.
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.009524 ns (at least 0), g_source[1].g_queue[0].u_queue.read_select[2]$_SDFFE_PN0P_/QN
+           to g_bank[0].u_bank.u_bank.u_sram/wd_in[39]; 5 of 16654 endpoints miss, by 0.02121 ns in all
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   SIGNOFF FAIL dmu (not signed off): 27 passed; failed: slack
+
+The remaining miss is on the write data of bank 0. Hold repair met the
+fakeram's 50 ps hold at FF with three HB4 cells in series on the path, which
+cost about 400 ps at SS. The global route estimate read -2.2 ps there and
+the extracted routes -9.5 ps. Hold at FF is met by only 0.3 ps. The row
+stands in signoff/pending. A hold repair that takes the delay from smaller
+cells beside the macro pins, or a setup repair on extracted parasitics after
+routing, is the next step.
+
+The project's own checks pass on the same database: the lane report (receive
+spread 15.2 and 13.4 ps at SS, transmit offset -38.7 to +28.9 ps, lane
+insertion 100 to 112 ps and lane skew 14 to 15 ps), the clock report (core
+insertion 314.8 ps and skew 73.2 ps at SS, port registers -26.8 to +19.7 ps
+from their mean), the scan shift through all ten chains, the four-state reset
+simulation and the SLVT share (9.5%).
+
 .. list-table::
    :header-rows: 1
 
@@ -90,3 +124,9 @@ passes 45 ps on placement estimates.
      - 52.1 / 36.7
      - 70.8
      - 3
+   * - third
+     - -9.5
+     - +0.3
+     - 65.6 / 51.6
+     - 55.4
+     - 1

@@ -15,3 +15,7 @@ grt-a45ea07,2026-12-22,global_route,2.2,0.0,4.8,0,,5716.6,38942
 route-a45ea07,2026-12-22,route,,,,0,0,5716.6,38942
 signoff-6d456f8,2026-12-22,signoff,-331.5,-296900.0,-4.2,0,0,5603.7,35058
 signoff-90775d6,2026-12-22,signoff,-14.0,-151.4,1.1,0,0,5678.8,35318
+cts-633661b,2026-12-22,cts,-8.8,-51.5,-4.6,,,5757.6,38861
+grt-633661b,2026-12-22,global_route,-2.2,-3.4,3.2,0,,5803.6,39305
+route-633661b,2026-12-22,route,,,,0,0,5803.6,39305
+signoff-633661b,2026-12-22,signoff,-9.5,-21.2,0.3,0,0,5690.7,35421
