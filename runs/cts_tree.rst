@@ -76,6 +76,30 @@ which alone set the skew. Registers more than 35 ps ahead of the mean now get
 a buffer of their own. The core skew at SS went from 86.0 to 68.0 ps after
 repair at the tree stage.
 
+Receive capture bits
+--------------------
+
+On the first routed block the hold repair had put a delay cell on some
+receive inputs and not on others, and the data-to-clock arrival spread across
+a lane's capture flops by 70 and 83 ps at SS, against 50 ps. The tree stage
+now evens the bits out before repair: every bit that arrives more than 12 ps
+ahead of the lane's latest gets an HB cell beside its flop, grown one size per
+round for up to five rounds. The same cells meet the receive hold, so repair
+adds nothing there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture bits
+     - spread lane 0, SS (ps)
+     - spread lane 1, SS (ps)
+   * - repair alone (first routed block)
+     - 70
+     - 83
+   * - evened out (routed at 633661b)
+     - 15.2
+     - 13.4
+
 Hold and scan enable
 --------------------
 
@@ -119,7 +143,6 @@ Results
      - -26.0 to +29.0
      - 11.5 and 15.8
 
-The lane trees reach their flops in 96 to 120 ps at SS. Not checked here:
-the receive spread and transmit offset on extracted parasitics, which the
-lane report measures on the routed block, and the write clock pins of the
-elastic buffers, which the register arrivals above leave out.
+The lane trees reach their flops in 96 to 120 ps at SS. The register
+arrivals above leave out the write clock pins of the elastic buffers, which
+the lane report includes in the lane skew (15 ps at SS on the routed block).
