@@ -79,13 +79,15 @@ repair at the tree stage.
 Receive capture bits
 --------------------
 
-On the first routed block the hold repair had put a delay cell on some
-receive inputs and not on others, and the data-to-clock arrival spread across
-a lane's capture flops by 70 and 83 ps at SS, against 50 ps. The tree stage
-now evens the bits out before repair: every bit that arrives more than 12 ps
-ahead of the lane's latest gets an HB cell beside its flop, grown one size per
-round for up to five rounds. The same cells meet the receive hold, so repair
-adds nothing there.
+The receive pins spread over half the west edge, so the wires from the pins
+to the compact capture cluster differ, and hold repair had delayed some bits
+and not others. The data-to-clock arrival must stay within 50 ps across a
+lane's capture flops. One HB2 cell on every bit still left 72 and 68 ps on
+the hold side at SS (placement estimates). The tree stage now evens the bits
+out before repair: every bit that arrives more than 12 ps ahead of the
+lane's latest gets an HB cell beside its flop, grown one size per round for
+up to five rounds. The same cells meet the receive hold, so repair adds
+nothing there.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +95,17 @@ adds nothing there.
    * - capture bits
      - spread lane 0, SS (ps)
      - spread lane 1, SS (ps)
-   * - repair alone (first routed block)
-     - 70
-     - 83
-   * - evened out (routed at 633661b)
+   * - one HB2 on every bit, placement estimates
+     - 72
+     - 68
+   * - evened out, placement estimates
+     - 36
+     - 33
+   * - evened out, routed and extracted (633661b)
      - 15.2
      - 13.4
+
+The estimates count the setup side too, which the extracted routes narrow.
 
 Hold and scan enable
 --------------------
