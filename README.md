@@ -79,7 +79,7 @@ The test command, which CI runs on every change:
 
     bash .ci/run
 
-It runs the sign-off checks of lock, design, testbench and mutants, the flow
+It runs the sign-off checks of lock, design, testbench, mutants and coverage, the flow
 through global placement, the early constraint and tap check on the placed
 database, and the floorplan and scan check.
 
