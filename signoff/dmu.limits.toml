@@ -79,3 +79,12 @@ max = 48
 [[goal]]
 figure = "bench_idle_reply_cycles"
 max = 9
+
+[[goal]]
+figure = "bench_lane_one_bank_reply_cycles"
+max = 48
+
+[[goal]]
+figure = "die_area_um2"
+min = 16600
+max = 16940
