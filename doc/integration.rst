@@ -1,0 +1,499 @@
+Integration Notes
+=================
+
+The unit ``dmu`` is delivered as one flat hard macro in ASAP7, 118.80 µm wide
+and 142.56 µm high, with four fakeram_256x64 and five fakeregfile_64x64
+macros inside. Signals are routed on M2 to M7 and the supply pins lie on M7,
+so M8 and M9 are free over the whole block. The behaviour at the ports is
+specified in Interface, and the structure, floorplan and clocking in Design
+Specification.
+
+The figures come from the third whole sign-off run, signoff-633661b
+(``make signoff`` on the flow at 633661b, RTL frozen at 143a93e), and from
+the project's own checks on the database of that run. The block is not
+signed off. The one open item of that run is setup at SS in the functional
+mode, −9.5 ps on five write-data endpoints of bank 0, which signoff/pending
+lists. The macros have typical-only timing and power models, so every figure
+on a path to or from a macro pin, and the power and IR drop, are estimates.
+
+Hand-off views
+--------------
+
+``make views`` builds the views below from the final database of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - rests on
+   * - GDS
+     - the routed block, with the standard cells as instances and the nine
+       macros as black boxes without layout
+     - DRC and LVS of the block, which took the macros as their LEF pins
+   * - LEF abstract
+     - outline, signal pins on M4 and M5, supply pins on M7, obstructions on
+       M1 to M7
+     - the final database
+   * - Liberty timing model
+     - the functional mode at SS, TT and FF
+     - the extracted parasitics of that corner, written from the constraints
+       without a driving cell on the ports
+   * - netlist
+     - the final netlist without fill, decap and tap cells
+     - the final database
+   * - SPEF
+     - SS and FF
+     - one set of extraction rules, which the kit provides for every corner,
+       so both files hold the same wire RC
+   * - SDC
+     - func and shift
+     - the block's constraints, with the references that at_mean_arrival
+       finds written out, so that they read without the sign-off command's
+       procedures
+   * - west-edge pin order
+     - every west-edge pin from south to north, with its layer and offset
+     - generated from the final database
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - relation
+     - clocks
+   * - core_clk
+     - east edge, middle
+     - 943 ps
+     -
+     - the core, the bus stages, the local and register ports and the
+       transmit flops
+   * - rx_lclk0, rx_lclk1
+     - west edge, in the middle of the lane's receive pins
+     - 943 ps ±100 ppm
+     - asynchronous to core_clk and to each other
+     - the capture flops and the write side of the lane's elastic buffer
+   * - tx_fclk0, tx_fclk1
+     - west edge, in the middle of the lane's transmit pins
+     - 943 ps
+     - generated from core_clk, divided by one
+     - output, the timing reference of txN_*
+
+A lane clock crosses into the core only through the Gray pointers and
+synchronizers of its elastic buffer, so the chip needs no phase or frequency
+relation between the lane clocks and core_clk beyond the ±100 ppm. In the
+shift mode all three input clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+     - run
+   * - core_clk insertion (ps)
+     - 350
+     - 314.8
+     - 197.6
+     - make clock_report on signoff-633661b
+   * - core_clk skew (ps)
+     - 80
+     - 73.2
+     - 55.9
+     - make clock_report on signoff-633661b
+   * - core_clk port registers from their mean (ps)
+     - ±30
+     - −26.8 to +19.7
+     - −15.7 to +17.5
+     - make clock_report on signoff-633661b
+   * - core_clk mean register arrival, the port reference (ps)
+     -
+     - 254.9
+     - 150.9
+     - signoff-633661b
+   * - core_clk slew at TT (ps)
+     - 60
+     - 55.4
+     -
+     - signoff-633661b
+   * - lane insertion, lane 0 and lane 1 (ps)
+     - 150
+     - 99.7 and 111.8
+     - 60.3 and 66.6
+     - make lane_report on signoff-633661b
+   * - lane skew, lane 0 and lane 1 (ps)
+     - 25
+     - 15.4 and 14.1
+     - 11.7 and 8.0
+     - make lane_report on signoff-633661b
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each tx_fclkN is core_clk taken from the clock leaf of the lane's transmit
+flops, through clock_forward and a few buffers, to its pin. Every bit of
+txN_data, txN_valid, txN_ctl and txN_pause changes within ±60 ps of the
+rising edge of tx_fclkN that launched it, at the block's pins. The receiving
+side must:
+
+* capture each beat with the tx_fclkN edge that left with it, delayed by
+  about half a period (for example its falling edge), and never with the
+  next rising edge, at which the following beat changes,
+* carry tx_fclkN and the 67 outputs of its lane to the PHY on routes of
+  matched delay, because the window holds at the block's pins only and any
+  mismatch of the chip's routes adds to it,
+* declare tx_fclkN in its constraints as a clock generated on the block's
+  output pin from core_clk, divided by one, and check it against the data
+  on the launching edge, as the hand-off SDC does (Design Specification,
+  Modes and constraints).
+
+The forwarded clock runs whenever core_clk runs, during reset and in the
+shift mode too. The ±60 ps window holds in the functional mode only, and in
+shift the transmit outputs are timed against core_clk. The lane report
+measures both directions of each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+     - run
+   * - transmit offset, lane 0 (ps)
+     - ±60
+     - −38.7 to +26.2
+     - −22.5 to +10.3
+     - make lane_report on signoff-633661b
+   * - transmit offset, lane 1 (ps)
+     - ±60
+     - −34.8 to +28.9
+     - −18.9 to +13.5
+     - make lane_report on signoff-633661b
+   * - worst output setup and hold slack, txN_* (ps)
+     - 0
+     - +3.2 and +13.2
+     - +18.5 and +29.5
+     - signoff-633661b
+   * - receive spread, lane 0 and lane 1 (ps)
+     - 50
+     - 15.2 and 13.4
+     - 12.6 and 9.8
+     - make lane_report on signoff-633661b
+   * - receive setup and hold slack, worst lane (ps)
+     - 0
+     - +500.6 and +32.4
+     - +524.8 and +35.4
+     - make lane_report on signoff-633661b
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - resets
+   * - core_rst_n
+     - east edge, just south of core_clk
+     - every core register, and both lane write sides through a synchronized
+       copy
+   * - rx_lrst0_n, rx_lrst1_n
+     - west edge, beside rx_lclkN
+     - the write side of lane N, and the lane's state in the core
+
+Each reset is asynchronous and active low, and enters every domain that it
+resets through a synchronizer of two plain flops, which asserts and releases
+it on that domain's clock. A reset therefore acts only while the clocks run,
+and the control outputs take their reset values some edges after the reset
+pin falls. The minimum reset length and those edge counts are given in
+Interface, Resets. At power-up all three resets are held low together with
+every clock running, which is the case that the four-state simulation
+checks.
+
+The resets may be asserted and released in any order, and may overlap.
+After a core reset the block comes out in this order:
+
+#. the core leaves reset, and the local port and the register port take
+   transfers again,
+#. each transmit lane sends the reset marker as its first beat,
+#. each lane's write side accepts beats again, after a handshake with the
+   core,
+#. txN_pause falls, and only then may the lane's sender start.
+
+A lane reset leaves the rest of the block running. Its lane sends the
+replies of the requests that it had taken and then the marker, and txN_pause
+falls only when the marker has been sent and the write side accepts beats
+again. The edge counts of each step are in Design Specification, Resets.
+The local requester must share core_rst_n, because every local request
+without a reply is lost in a core reset. The bus stages have no reset and
+carry on through every reset.
+
+The four-state simulation (``make reset_xsim``, on the synthesized netlist of
+signoff-633661b and on the RTL) found each of the nine control outputs known
+at all 313 checked cycles.
+
+Port budgets
+------------
+
+The budgets of the ports on core_clk count from the mean arrival of core_clk
+at the block's registers, not from the core_clk pin. The procedure
+at_mean_arrival of the sign-off command takes as reference the register
+clock pin nearest that mean, and the hand-off SDC has that reference written
+out. A chip whose registers next to the block are clocked at the same
+arrival has exactly the budget below outside the block. The receive and
+transmit budgets count from the lane's clock at the block's pins.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - reference
+     - input max and min (ps)
+     - output max and min (ps)
+   * - receive lane N
+     - rxN_data, rxN_valid, rxN_ctl
+     - rx_lclkN at its pin
+     - 380 and 80
+     -
+   * - transmit lane N
+     - txN_data, txN_valid, txN_ctl, txN_pause
+     - tx_fclkN at its pin, same edge
+     -
+     - −60 and +60
+   * - local port
+     - lp_*
+     - core_clk, mean register arrival
+     - 380 and 0
+     - 380 and 0
+   * - register port
+     - reg_*
+     - core_clk, mean register arrival
+     - 470 and 0
+     - 470 and 0
+   * - bus
+     - bus_in, bus_out
+     - core_clk, mean register arrival
+     - 470 and 0
+     - 470 and 0
+   * - scan, core chains
+     - scan_en, scan_in[9:2], scan_out[9:2]
+     - core_clk, mean register arrival
+     - 377.2 and 0
+     - 377.2 and 0
+   * - scan, lane chains
+     - scan_in[N], scan_out[N] for N = 0, 1
+     - rx_lclkN, mean register arrival
+     - 377.2 and 0
+     - 377.2 and 0
+   * - resets
+     - core_rst_n, rx_lrst0_n, rx_lrst1_n
+     - none
+     - at most 943 inside the block, clock latency ignored, no hold check
+     -
+
+scan_en is held at 0 in the functional mode. In the shift mode scan_en is
+held at 1, every other port except the resets has 4,000 ps (40% of the
+10 ns period) in and out with a minimum of 0, and the resets keep their
+943 ps bound. Shift budgets count from the mean register arrival of rx_lclk0
+for the lane 0 inputs and scan port 0, of rx_lclk1 for the lane 1 inputs and
+scan port 1, and of core_clk for every other port, the transmit outputs
+included. Both modes take 28 ps of setup and 8 ps of hold uncertainty, a
+BUFx4_ASAP7_75t_R driving every input and 10 fF on every output.
+
+Design-signal bus
+-----------------
+
+bus_out equals bus_in delayed by exactly two core_clk cycles, through two
+256-bit register stages that have no reset. The chip counts these two cycles
+in its own bus timing. In the shift mode the stage flops are on scan chains,
+so bus_out follows the chains and not bus_in. Each bit enters on the north
+edge and leaves on the south edge at the same x, and runs straight down the
+channel between the bank columns. The stages are fixed arrays in that
+channel, so that the input path, the stage-to-stage path and the output path
+each cross about a third of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rows, from the south edge (µm)
+     - run
+   * - 1
+     - 90.99 to 97.74
+     - signoff-633661b
+   * - 2
+     - 44.82 to 51.57
+     - signoff-633661b
+
+Pins
+----
+
+The west edge carries the two lanes on M4. Lane 1 takes the south half and
+lane 0 the north half. In each half the transmit pins lie at the outer end
+and the receive pins towards the middle, and each lane clock sits in the
+middle of its own data pins. Within each group the pins run from south to
+north in the order below, about 0.53 µm apart, each 0.2 µm by 0.024 µm.
+
+.. list-table:: West edge, from south to north
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - centres (µm from the south edge)
+   * - transmit lane 1
+     - tx1_data[0] to [31], tx_fclk1, tx1_data[32] to [63], tx1_valid,
+       tx1_ctl, tx1_pause
+     - 0.252 to 35.388, tx_fclk1 at 17.052
+   * - receive lane 1
+     - rx1_data[0] to [31], rx_lclk1, rx_lrst1_n, rx1_data[32] to [63],
+       rx1_valid, rx1_ctl
+     - 35.916 to 71.004, rx_lclk1 at 52.668
+   * - receive lane 0
+     - rx0_data[0] to [31], rx_lclk0, rx_lrst0_n, rx0_data[32] to [63],
+       rx0_valid, rx0_ctl
+     - 71.532 to 106.668, rx_lclk0 at 88.332
+   * - transmit lane 0
+     - tx0_data[0] to [31], tx_fclk0, tx0_data[32] to [63], tx0_valid,
+       tx0_ctl, tx0_pause
+     - 107.196 to 142.284, tx_fclk0 at 123.948
+
+The exact offsets are those of the pin order view. The other edges carry the
+following pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+   * - east, south half
+     - M4
+     - from the south corner, scan_out[0] to [9], scan_in[0] to [9],
+       scan_en, reg_rdata, reg_ack, reg_wdata, reg_addr, reg_write, reg_req,
+       core_rst_n
+   * - east, middle
+     - M4
+     - core_clk at 71.292 µm
+   * - east, north half
+     - M4
+     - from the middle, lp_rsp_valid, lp_rsp_ready, lp_rsp_data,
+       lp_req_valid, lp_req_ready, lp_req_data
+   * - north
+     - M5
+     - bus_in[0] to [255] from west to east, at x = 41.052 + 0.144·i µm
+   * - south
+     - M5
+     - bus_out[0] to [255], each below its bus_in bit
+
+Buses run from their least significant bit. The pin positions are those of
+signoff-633661b.
+
+Supply and IR drop
+------------------
+
+The block's supply pins are its M7 straps, which run north to south over
+the whole core. There are 11 VDD and 11 VSS straps, each 0.544 µm wide, from
+y = 2.151 µm to 140.409 µm. The VDD straps lie at x = 5.260 + 10.8·k µm and
+the VSS straps at x = 4.588 + 10.8·k µm (left edges, k = 0 to 10). The
+chip's grid must connect to every strap.
+
+The static IR drop of the block is measured from these pins with ideal
+supplies at 0.70 V. Because the drops of the levels add, the chip's own drop
+from its supply down to these pins must stay within the 3% per rail less the
+block's share below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - value
+     - run
+   * - static IR drop, VDD
+     - 3%
+     - 1.50% (10.5 mV), at the lane 1 elastic buffer
+     - signoff-633661b
+   * - static IR drop, VSS
+     - 3%
+     - 1.49% (10.5 mV), at the local reorder buffer
+     - signoff-633661b
+   * - power of the workload run at TT
+     -
+     - 76.5 mW, of which 58.9 mW in the macros
+     - signoff-633661b
+
+The macro power comes from their typical-only Liberty under the activity of
+the workload run (about 5.5 mW per fakeram_256x64 and 7.3 mW per
+fakeregfile_64x64), which is above the 2.5 mW and 1.5 mW per macro that the
+specification estimates, so the IR drop rests on more macro power than that
+estimate.
+
+Scan chains
+-----------
+
+Every flip-flop of the block is on one of ten chains, stitched by location
+after placement, so the order of the flops in a chain holds for this
+database only. A chain never mixes clock domains. Each scan flop drives the
+next through its inverting output, so a chain with an odd number of flops
+inverts. The scan ports lie on the east edge, and the lane chains shift on
+the lane clocks, so in test the chip must drive rx_lclk0 and rx_lclk1 at the
+shift rate as well as core_clk. Shift runs at 100 MHz with scan_en at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+     - flops
+     - inverts
+   * - 0
+     - rx_lclk0
+     - scan_in[0], scan_out[0]
+     - 195
+     - yes
+   * - 1
+     - rx_lclk1
+     - scan_in[1], scan_out[1]
+     - 195
+     - yes
+   * - 2 to 8
+     - core_clk
+     - scan_in[N], scan_out[N]
+     - 946 each
+     - no
+   * - 9
+     - core_clk
+     - scan_in[9], scan_out[9]
+     - 947
+     - yes
+
+The lengths come from ``make scan_shift`` on the final database of
+signoff-633661b, which shifted 256 bits through each of the ten chains.
+
+What was not run
+----------------
+
+* No figure in this document was read from the hand-off views, and the
+  Liberty model was not timed against the block in a chip context.
+* The duty cycle of tx_fclkN at its pin was not measured, although a
+  receiver that samples on the falling edge depends on it.
+* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,807 markers
+  lie in 14 rules that stock blocks break too and were not judged. The kit
+  has no LVS deck, so LVS traced the metal to the cell pins without device
+  extraction, and no antenna rules, so antennas were not checked.
+* The IR drop is static. No dynamic drop was analysed, and the power leaves
+  out glitches, because the activity comes from a simulation without cell
+  delays.
+* The crossings inside fakeregfile_64x64 are not seen by the crossing
+  check, and the shift mode was not searched for crossings.
+* The lane and clock reports run at SS and FF only. Sign-off checks the
+  transmit window at TT as well.
