@@ -685,8 +685,8 @@ The constraints hold these exceptions, each with its reason in the file.
      - the transmit data is timed against the forwarded clock at the pins
    * - multicycle 0 for setup and −1 for hold from core_clk to tx_fclkN
      - txN_* outputs
-     - data and clock leave on the same edge and are compared on it, within
-       ±60 ps
+     - the receiver takes each beat with the forwarded edge that left with
+       it, so setup and hold are both checked on that edge (below)
    * - set_max_delay of 943 ps with -ignore_clock_latency, and a hold false
        path, between core_clk and each rx_lclkN in both directions
      - Gray pointers, Gray drop counters, accept request and acknowledgement,
@@ -698,6 +698,59 @@ The constraints hold these exceptions, each with its reason in the file.
    * - the same bound from core_rst_n, rx_lrst0_n and rx_lrst1_n
      - reset synchronizer inputs
      - asynchronous inputs that only reset synchronizers sample
+
+The forwarded-clock multicycle follows from the way a beat and its edge
+leave the block. Edge N of core_clk reaches the transmit leaf of lane N,
+which clocks the lane's 67 transmit flops and its clock_forward buffer alike.
+From that leaf the flops launch beat N towards the txN_* pins, and the branch
+carries the same edge through clock_forward and its buffers to the tx_fclkN
+pin, where the generated clock names it edge N of tx_fclkN. The offset of a
+bit at the pins (Clocking, Forwarded clocks) is therefore the same for every
+N, and the tree above the leaf drops out of it. The receiver samples beat N
+with a delayed copy of edge N (Interface, Transmit lanes), so the ±60 ps of
+the Interface bound the offset of each bit from the edge that left with it.
+
+The output delays are −60 ps (max) and +60 ps (min) against tx_fclkN, and
+28 ps of setup and 8 ps of hold uncertainty come off the 60 ps. For data
+launched by core_clk edge N, with offset o and T = 943 ps, the timer checks
+these edges of tx_fclkN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - multicycle
+     - setup edge
+     - setup check
+     - hold edge
+     - hold check
+   * - none
+     - N + 1
+     - o ≤ T + 32 ps
+     - N
+     - o ≥ −52 ps
+   * - setup 0
+     - N
+     - o ≤ 32 ps
+     - N − 1
+     - o ≥ −T − 52 ps
+   * - setup 0, hold −1
+     - N
+     - o ≤ 32 ps
+     - N
+     - o ≥ −52 ps
+
+The default relation compares beat N with the next edge, which leaves the
+late side open by almost a period. Setup 0 moves the setup check to edge N.
+The default hold check lies one period before the setup check, so it moves
+with it to edge N − 1, and hold −1 brings it back to edge N. Only the last row
+bounds the offset on both sides, and it bounds it to the Interface's window
+less the uncertainty. signoff-633661b shows both checks on edge N. At SS its
+worst output setup slack is +3.2 ps, on tx1_data[4], and its worst output
+hold slack +13.2 ps, on tx0_data[51]. The lane report on the same database
+puts those bits at +28.9 and −38.7 ps from their edge, which gives
+32 − 28.9 = 3.1 ps and −38.7 + 52 = 13.3 ps, within 0.1 ps of sign-off.
+The shift constraints have no such exception, and time the transmit outputs
+against core_clk with the 40% budget of that mode.
 
 There are no clock groups and no full false paths, which would remove the
 bound on the crossings. The derates are 5% early and late on cells and nets,
