@@ -7,7 +7,7 @@ out=build/unit_lanes
 mkdir -p "$out"
 
 lane_files=(
-  tests/unit/lanes/kit_cells.sv
+  tests/unit/kit_cells.sv
   macros/fakeregfile_64x64.sv
   rtl/sync_bit.sv
   rtl/reset_sync.sv
@@ -22,7 +22,7 @@ lane_files=(
 
 verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt "${lane_files[@]}" --top-module rx_lane
 verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt "${lane_files[@]}" --top-module tx_lane
-verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt tests/unit/lanes/kit_cells.sv macros/fakeram_256x64.sv \
+verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt tests/unit/kit_cells.sv macros/fakeram_256x64.sv \
   rtl/sram_bank.sv --top-module sram_bank
 verilator --lint-only --quiet -Wall rtl/register_block.sv
 verilator --lint-only --quiet -Wall rtl/bus_stages.sv
