@@ -283,13 +283,14 @@ Counterexamples and testbench cases
 
 The models found no error in the design as specified with the decisions
 above. Three counterexamples were found on purpose or while the decisions
-were made, and each is kept under ``tests/cases/`` as a model that must fail.
-``model/run.sh tests/cases/model_*.m`` reports FAIL for all three.
+were made, and each is kept under ``tests/cases/`` as a patch on its model.
+``model/run.sh`` applies a patch to a copy of the model in ``build/model/``,
+and ``model/run.sh tests/cases/model_*.patch`` must report FAIL for all three.
 
 Bypass past an older reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model_bypass_overtake.m`` is the pipeline model with the condition "no
+``model_bypass_overtake.patch`` gives the pipeline model with the condition "no
 macro read is on its way out" removed from the head bypass. The verifier
 reports "reply released out of request order" after 10 edges. The trace
 that it prints can differ between runs with two threads, and one of them
@@ -312,7 +313,7 @@ one bank produces.
 Allowance beats after the reset window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model_late_grace.m`` is the message model in which the sender may spend
+``model_late_grace.patch`` gives the message model in which the sender may spend
 its two allowed beats at any time while pause stays high. The verifier
 reports "beat out of frame from an obeying sender" after 10 steps. The
 sender sends a write header, rx_lrst0_n falls and the write side empties its
@@ -336,7 +337,7 @@ The testbench's sender must spend its allowed beats within those 2 cycles.
 Marker sent during reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model_marker_in_reset.m`` is the message model in which the marker leaves
+``model_marker_in_reset.patch`` gives the message model in which the marker leaves
 as soon as it reaches the head, also while the lane is in reset. The verifier
 reports "beat out of frame from an obeying sender" after 12 steps.
 rx_lrst0_n falls, both sides enter reset, and the marker is allocated and

@@ -1,11 +1,12 @@
 #!/bin/sh
-# usage: model/run.sh [model.m ...]   (default: every model in model/)
+# usage: model/run.sh [model.m | case.patch ...]   (default: every model in model/)
+# a case is a unified diff on one model, applied to a copy in the output folder
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_OUT:-$root/build/model}
 limit=${MODEL_TIME_LIMIT:-300}
 
-for tool in rumur gcc timeout; do
+for tool in rumur gcc timeout patch; do
   if ! command -v $tool >/dev/null 2>&1; then
     echo "FAIL: $tool not found" >&2
     exit 2
@@ -20,7 +21,8 @@ mkdir -p "$out" || exit 2
 failed=0
 
 for model in "$@"; do
-  name=$(basename "$model" .m)
+  name=$(basename "$model")
+  name=${name%.*}
   log=$out/$name.log
 
   if [ ! -f "$model" ]; then
@@ -28,6 +30,19 @@ for model in "$@"; do
     failed=1
     continue
   fi
+
+  case $model in
+    *.patch)
+      base=$(sed -n 's/^--- \([^[:space:]]*\).*/\1/p' "$model" | head -n 1)
+      if [ -z "$base" ] || ! cp "$root/$base" "$out/$name.m" 2>"$log" \
+          || ! patch -s --fuzz=0 --no-backup-if-mismatch "$out/$name.m" "$model" >>"$log" 2>&1; then
+        echo "FAIL $name: the patch does not apply to ${base:-a model}, see $log"
+        failed=1
+        continue
+      fi
+      model=$out/$name.m
+      ;;
+  esac
 
   if ! rumur --threads 2 --pack-state off "$model" --output "$out/$name.c" >"$log" 2>&1; then
     echo "FAIL $name: rumur could not translate it, see $log"
