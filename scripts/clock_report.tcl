@@ -1,78 +1,11 @@
-proc cannot_run {message} {
-  puts "ERROR: clock_report: $message"
-  exit 2
-}
-
-foreach name {TIMING_DB TIMING_SPEF TIMING_CORNER SDC_FUNC FLOW_HOME} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    cannot_run "$name is not set"
-  }
-}
-set corner $::env(TIMING_CORNER)
-if {![dict exists {slow SS fast FF} $corner]} {
-  cannot_run "corner '$corner' is neither slow nor fast"
-}
-set spef $::env(TIMING_SPEF)
-foreach file [list $::env(TIMING_DB) $::env(SDC_FUNC) {*}[expr {$spef eq "estimate" ? "" : $spef}]] {
-  if {![file readable $file]} {
-    cannot_run "cannot read $file"
-  }
-}
+set check_name clock_report
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # limits of the requirements, in ps
 set insertion_limit 350
 set skew_limit 80
 set band_limit 30
 
-# one corner per session
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-suppress_message STA 1212
-set tag [dict get {slow SS fast FF} $corner]
-set libraries {}
-foreach flavor {RVT LVT SLVT} {
-  foreach file [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
-    # the 250407 respin repeats the library name of the 211120 file
-    if {![string match *_250407.* $file]} {
-      lappend libraries $file
-    }
-  }
-}
-if {[llength $libraries] != 15} {
-  cannot_run "found [llength $libraries] $tag libraries in $lib_dir, 15 expected"
-}
-foreach file $libraries {
-  read_liberty $file
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_db $::env(TIMING_DB)
-
-proc load_parasitics {} {
-  if {$::spef eq "estimate"} {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    return
-  }
-  # an extracted SPEF of a flat block may use '|' as divider, because '/' can be part of a name
-  if {![regexp -line {^\*DIVIDER\s+(\S)} [exec head -c 4096 $::spef] -> divider]} {
-    cannot_run "$::spef has no DIVIDER line"
-  }
-  sta::set_path_divider $divider
-  read_spef $::spef
-  sta::set_path_divider /
-}
-
-# constraints with propagated clocks
-# the SDC measures the mean register arrival, so the parasitics are read before
-# it and again after it, because a load set after that measurement is
-# otherwise timed on stale net models
-load_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-load_parasitics
 sta::worst_slack_cmd max
 
 # rising-edge arrival of a clock at a pin, late, in ps
@@ -98,12 +31,6 @@ proc edge_arrival {pin clock} {
 # core_clk sinks
 # clock gates are no sinks, and all_registers names only one clock pin of a
 # macro, so macro pins are taken from the clocks that reach them
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [sta::find_instance [$inst getName]]
-  }
-}
 set arrivals [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[$pin instance] ni $macros} {
@@ -192,13 +119,6 @@ foreach {group inputs outputs} $groups {
 }
 puts ""
 
-set misses 0
-proc verdict {ok text} {
-  puts "[expr {$ok ? "PASS" : "FAIL"}]: $::corner $text"
-  if {!$ok} {
-    incr ::misses
-  }
-}
 verdict [expr {$insertion <= $insertion_limit}] [format "core_clk insertion %.1f ps, at most %d" $insertion $insertion_limit]
 verdict [expr {$skew <= $skew_limit}] [format "core_clk skew %.1f ps, at most %d" $skew $skew_limit]
 verdict [expr {max(-$below, $above) <= $band_limit}] \

@@ -1,0 +1,86 @@
+proc cannot_run {message} {
+  puts "ERROR: $::check_name: $message"
+  exit 2
+}
+
+foreach name {TIMING_DB TIMING_SPEF TIMING_CORNER SDC_FUNC FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    cannot_run "$name is not set"
+  }
+}
+set corner $::env(TIMING_CORNER)
+if {![dict exists {slow SS fast FF} $corner]} {
+  cannot_run "corner '$corner' is neither slow nor fast"
+}
+set spef $::env(TIMING_SPEF)
+foreach file [list $::env(TIMING_DB) $::env(SDC_FUNC) {*}[expr {$spef eq "estimate" ? "" : $spef}]] {
+  if {![file readable $file]} {
+    cannot_run "cannot read $file"
+  }
+}
+
+# one corner per session
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+suppress_message STA 1212
+set tag [dict get {slow SS fast FF} $corner]
+set libraries {}
+foreach flavor {RVT LVT SLVT} {
+  foreach file [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
+    # the 250407 respin repeats the library name of the 211120 file
+    if {![string match *_250407.* $file]} {
+      lappend libraries $file
+    }
+  }
+}
+if {[llength $libraries] != 15} {
+  cannot_run "found [llength $libraries] $tag libraries in $lib_dir, 15 expected"
+}
+foreach file $libraries {
+  read_liberty $file
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_db $::env(TIMING_DB)
+
+proc load_parasitics {} {
+  if {$::spef eq "estimate"} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    return
+  }
+  # an extracted SPEF of a flat block may use '|' as divider, because '/' can be part of a name
+  if {![regexp -line {^\*DIVIDER\s+(\S)} [exec head -c 4096 $::spef] -> divider]} {
+    cannot_run "$::spef has no DIVIDER line"
+  }
+  sta::set_path_divider $divider
+  read_spef $::spef
+  sta::set_path_divider /
+}
+
+# constraints with propagated clocks
+# the SDC measures the mean register arrival, so the parasitics are read before
+# it and again after it, because a load set after that measurement is
+# otherwise timed on stale net models
+load_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+load_parasitics
+
+# macros
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [sta::find_instance [$inst getName]]
+  }
+}
+
+set misses 0
+proc verdict {ok text} {
+  puts "[expr {$ok ? "PASS" : "FAIL"}]: $::corner $text"
+  if {!$ok} {
+    incr ::misses
+  }
+}
