@@ -32,7 +32,7 @@ $(KEYS)/pdn: $(KEYS)/floorplan flow/pdn.tcl $(COMMON) FORCE
 $(PHYS_DIR)/2_pdn.odb: $(KEYS)/pdn | $(PHYS_DIR)/2_floorplan.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PHYS_DIR)/pdn.log
 
-$(KEYS)/global: $(KEYS)/pdn flow/place.tcl flow/scan.tcl $(SDC_FUNC) $(COMMON) FORCE
+$(KEYS)/global: $(KEYS)/pdn flow/place.tcl flow/scan.tcl flow/scan_chains.tcl $(SDC_FUNC) $(COMMON) FORCE
 	$(call stage_key,$(SDC_FUNC) $(PLACE_DENSITY))
 $(PHYS_DIR)/3_place_global.odb: $(KEYS)/global | $(PHYS_DIR)/2_pdn.odb
 	PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/global.log

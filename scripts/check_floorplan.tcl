@@ -81,38 +81,7 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set centre_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
 
-# clock port behind a pin
-proc clock_root {iterm} {
-  for {set level 0} {$level < 32} {incr level} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set next [$driver findITerm CLK]
-    if {$next eq "NULL"} {
-      set next [$driver findITerm A]
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set iterm $next
-  }
-  return ""
-}
+source flow/scan_chains.tcl
 
 # macros, keep-outs and orientation
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
@@ -277,9 +246,6 @@ foreach bterm [$block getBTerms] {
 result $top_ok "supply wires stay within M1 to M7"
 result [expr {[dict keys $supply_pin_layers] eq "M7"}] "supply pins are on M7 ([dict keys $supply_pin_layers])"
 
-# scan chains
-set chain_clocks {rx_lclk0 rx_lclk1 core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
-
 # next scan flop or scan_out port on a net, past buffers and inverters
 proc next_in_chain {net} {
   set nets [list $net]
@@ -313,34 +279,7 @@ proc next_in_chain {net} {
   return ""
 }
 
-proc first_sync_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] in {core_rst_n rx_lrst0_n rx_lrst1_n}}]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm A] getNet]
-      continue
-    }
-    set clock [$driver findITerm CLK]
-    if {$clock eq "NULL" || [[$driver getMaster] isBlock]} {
-      return 0
-    }
-    return [expr {[clock_root $clock] ne [clock_root [$inst findITerm CLK]]}]
-  }
-  return 0
-}
-
+# scan chains
 set on_chain [dict create]
 set lengths {}
 for {set index 0} {$index < 10} {incr index} {
