@@ -7,7 +7,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 KEYS := $(PHYS_DIR)/keys
 
-.PHONY: all floorplan pdn place_global place cts global_route route finish gds signoff check_floorplan check_floorplan_test early picture routed_picture FORCE
+.PHONY: all floorplan pdn place_global place cts global_route route eco finish gds signoff check_floorplan check_floorplan_test early picture routed_picture FORCE
 all: place
 
 # stage keys
@@ -20,10 +20,12 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-COMMON := flow/common.tcl flow/config.mk
+# settings enter the key of each stage that reads them, so that a new
+# setting reruns that stage and the ones after it
+COMMON := flow/common.tcl
 
 $(KEYS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) FORCE
-	$(call stage_key,$(NETLIST) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO))
+	$(call stage_key,$(NETLIST) $(NUM_THREADS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO))
 $(PHYS_DIR)/2_floorplan.odb: $(KEYS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PHYS_DIR)/floorplan.log
 
@@ -43,12 +45,12 @@ $(PHYS_DIR)/3_place.odb: $(KEYS)/place | $(PHYS_DIR)/3_place_global.odb
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/place.log
 
 $(KEYS)/cts: $(KEYS)/place flow/cts.tcl flow/tree_report.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
+	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(BANK_CLOCK_OFFSET_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PHYS_DIR)/cts.log
 
 $(KEYS)/global_route: $(KEYS)/cts flow/route.tcl FORCE
-	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT))
+	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS))
 $(PHYS_DIR)/5_1_grt.odb: $(KEYS)/global_route | $(PHYS_DIR)/4_cts.odb
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/global_route.log
 
@@ -57,9 +59,18 @@ $(KEYS)/route: $(KEYS)/global_route FORCE
 $(PHYS_DIR)/5_2_route.odb: $(KEYS)/route | $(PHYS_DIR)/5_1_grt.odb
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/route.log
 
-$(KEYS)/finish: $(KEYS)/route flow/finish.tcl FORCE
+# eco on the routed database
+# extraction runs in a session of its own, because it drops the router's
+# patches from the database in memory
+$(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
+	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(DETAILED_ROUTE_ITERATIONS))
+$(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
+	ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_extract.log
+	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco.log
+
+$(KEYS)/finish: $(KEYS)/eco flow/finish.tcl flow/extraction.tcl $(COMMON) FORCE
 	$(call stage_key)
-$(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_2_route.odb
+$(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_3_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYS_DIR)/finish.log
 
 $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
@@ -90,6 +101,7 @@ place: $(PHYS_DIR)/3_place.odb
 cts: $(PHYS_DIR)/4_cts.odb
 global_route: $(PHYS_DIR)/5_1_grt.odb
 route: $(PHYS_DIR)/5_2_route.odb
+eco: $(PHYS_DIR)/5_3_eco.odb
 finish: $(PHYS_DIR)/6_final.odb
 gds: $(PHYS_DIR)/6_final.gds
 
@@ -139,3 +151,4 @@ routed_picture: $(PHYS_DIR)/6_final.odb
 .PHONY: model
 model:
 	bash model/run.sh
+include flow/bench.mk

@@ -15,12 +15,31 @@ export PLACE_DENSITY = 0.62
 export SETUP_MARGIN_PS = 10
 
 # clock tree
+# the bank clocks arrive before the register mean, which gives the macros'
+# 50 ps hold to the tree rather than to delay cells on the write paths. The
+# offset is set on placement estimates, which put the routed bank clocks
+# about 20 ps further ahead of the mean, next to the earliest registers
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_MARGIN_PS = 5
+export BANK_CLOCK_OFFSET_PS = -10
+
+# global route repair
+# extracted routes read up to 16 ps worse at SS than the global route
+# estimate on the bank write paths, and hold at FF about 5 ps worse, so
+# each repair keeps that much and a little more
+export GRT_SETUP_MARGIN_PS = 20
+export GRT_HOLD_MARGIN_PS = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export ROUTING_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_ITERATIONS = 64
+
+# eco on extracted parasitics
+# the margins cover the 5% derate steps and the few ps between the flow's
+# extraction and sign-off's, and leave every mode and corner clearly positive
+export ECO_SETUP_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 5
+export ECO_SLEW_MARGIN_PCT = 10

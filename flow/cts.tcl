@@ -327,6 +327,32 @@ foreach lane {0 1} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
   }
+
+  # last branch buffer sized to center the data
+  # a whole buffer moves the data by 25 ps, and the last one's size moves it
+  # by a few, which evens out the late and early margins
+  if {$added == 0} {
+    continue
+  }
+  set best_margin -1e30
+  foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    $forward swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set margin 1e30
+    dict for {corner range} [transmit_window $lane clknet_tx$lane] {
+      lassign $range early late
+      set margin [expr {min($margin, $early + 52, 32 - $late)}]
+    }
+    puts [format "transmit lane %d, last branch buffer %s: %.1f ps of margin" $lane $size $margin]
+    if {$margin > $best_margin} {
+      set best_margin $margin
+      set best_size $size
+    }
+  }
+  $forward swapMaster [$db findMaster $best_size]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
 
 write_db $phys_dir/4_1_tree.odb
@@ -513,6 +539,70 @@ for {set round 0} {$round < 2} {incr round} {
 puts "tree: $index long leaves split"
 
 detailed_placement
+estimate_parasitics -placement
+
+# bank clocks ahead of the mean
+# the queue entries behind clock gates arrive about 30 ps before the mean, and
+# a bank clock 19 ps after it left the macro's 50 ps hold to delay cells that
+# also sat on the read-select setup path. Each bank clock buffer is fed from
+# one or two levels above the nearest leaf and sized so that the bank clock
+# arrives near BANK_CLOCK_OFFSET_PS from the register mean at SS, but no
+# earlier than the earliest register, to keep the skew
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set slow_times [lmap {pin corners} $arrivals {dict get $corners slow}]
+set mean [expr {[tcl::mathop::+ {*}$slow_times] / [llength $slow_times]}]
+set earliest [tcl::mathfunc::min {*}$slow_times]
+set target [expr {max($mean + $::env(BANK_CLOCK_OFFSET_PS) * 1e-12, $earliest + 3e-12)}]
+puts [format "tree: register mean %.1f ps, earliest %.1f ps, bank clock target %.1f ps" \
+  [expr {$mean * 1e12}] [expr {$earliest * 1e12}] [expr {$target * 1e12}]]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set clock_net [[$inst findITerm clk] getNet]
+  set buffer [net_driver $clock_net]
+  set feed [[$buffer findITerm A] getNet]
+  set upper_feed [[[net_driver $feed] findITerm A] getNet]
+  lappend banks [list $inst $buffer $feed $upper_feed]
+}
+set candidates {}
+foreach level {0 1} {
+  foreach size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    lappend candidates [list $level [$db findMaster $size]]
+  }
+}
+set best [dict create]
+foreach candidate $candidates {
+  lassign $candidate level master
+  foreach bank $banks {
+    lassign $bank inst buffer feed upper_feed
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [expr {$level == 0 ? $feed : $upper_feed}]
+    $buffer swapMaster $master
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach bank $banks {
+    lassign $bank inst buffer
+    set arrival [lindex [arrival_range [get_pins [$inst getName]/clk] slow] 1]
+    set error [expr {abs($arrival * 1e-12 - $target)}]
+    if {![dict exists $best $inst] || $error < [lindex [dict get $best $inst] 0]} {
+      dict set best $inst [list $error $candidate $arrival]
+    }
+  }
+}
+foreach bank $banks {
+  lassign $bank inst buffer feed upper_feed
+  lassign [dict get $best $inst] error candidate arrival
+  lassign $candidate level master
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [expr {$level == 0 ? $feed : $upper_feed}]
+  $buffer swapMaster $master
+  puts [format "tree: [$inst getName] clock from %s through %s, %.1f ps at SS" \
+    [expr {$level == 0 ? [$feed getName] : [$upper_feed getName]}] [$master getName] $arrival]
+}
 estimate_parasitics -placement
 
 # repair after the tree

@@ -1,7 +1,8 @@
 source flow/common.tcl
 source flow/tree_report.tcl
+source flow/extraction.tcl
 
-read_db $phys_dir/5_2_route.odb
+read_db $phys_dir/5_3_eco.odb
 
 # fill
 # every row is filled, so that each n-well reaches a tap, and each gap takes
@@ -33,6 +34,7 @@ write_verilog -remove_cells $physical_only $phys_dir/6_final.v
 
 # parasitics
 # the kit has one set of extraction rules, which serves both corners
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $phys_dir/6_final.spef

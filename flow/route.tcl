@@ -30,12 +30,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-  # setup keeps a margin, because the extracted routes of the first run read
-  # 16 ps worse at SS than this estimate
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 20 -repair_tns 100
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -setup_margin 0
   set_dont_use $dont_use_cells
   global_route -start_incremental
   detailed_placement

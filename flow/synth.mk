@@ -6,8 +6,11 @@ SYNTH_DEPTHS ?= 2 3 4 5 6
 
 # the key file is rewritten only when the content of the sources or the depth
 # changes, so a new date alone remakes nothing
-SYNTH_SOURCES := flow/synth.tcl flow/abc.script design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_KEY := $(shell cat $(SYNTH_SOURCES) | sha256sum | cut -c1-32) QUEUE_DEPTH=$(QUEUE_DEPTH)
+# design.json enters with its list of RTL files only, so that a new bench
+# run does not synthesize again
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SOURCES := flow/synth.tcl flow/abc.script $(RTL_FILES)
+SYNTH_KEY := $(shell { echo $(RTL_FILES); cat $(SYNTH_SOURCES); } | sha256sum | cut -c1-32) QUEUE_DEPTH=$(QUEUE_DEPTH)
 
 .PHONY: synth synth-timing synth-sweep synth-check-test synth-key-refresh
 

@@ -1,0 +1,118 @@
+source flow/common.tcl
+source flow/tree_report.tcl
+source flow/extraction.tcl
+
+read_db $phys_dir/5_2_route.odb
+set block [ord::get_db_block]
+
+# extraction
+# extract_parasitics drops the router's patches from the database in memory,
+# so it runs in a session of its own that writes only the SPEF. The kit has
+# one set of extraction rules, so SS and FF read the same SPEF
+if {$::env(ECO_STEP) eq "extract"} {
+  set_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $phys_dir/5_2_route.spef
+  exit
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# the flow's own exceptions, as after the tree
+unset_case_analysis [get_ports scan_en]
+set_false_path -to [get_ports {tx0_* tx1_*}]
+set_false_path -setup -from [get_ports scan_en]
+
+# extracted parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $phys_dir/5_2_route.spef
+}
+report_corner_slack eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report_dir/eco_before.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report_dir/eco_before.rpt
+
+# cells and net sizes before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set net_sizes [dict create]
+foreach net [$block getNets] {
+  dict set net_sizes [$net getName] [llength [$net getITerms]]
+}
+
+# repair on extracted parasitics
+# nets that repair adds are estimated from placement, because they have no
+# extracted wires yet
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
+set_dont_use $dont_use_cells
+
+# legal places for new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# wires of the nets on changed cells, and of nets that gained or lost a pin,
+# are routed again
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_sizes $name] || [dict get $net_sizes $name] != [llength [$net getITerms]]} {
+    dict set rerouted $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -output_maze $phys_dir/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+
+report_design_area
+write_db $phys_dir/5_3_eco.odb
