@@ -44,7 +44,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=one_bank", "+test=idle", "+test=errors", "+test=registers",
                  "+test=shard_fill", "+test=ppm_fast", "+test=ppm_slow", "+test=reset_core",
-                 "+test=reset_lane0", "+test=reset_lane1"]
+                 "+test=reset_lane0", "+test=reset_lane1", "+test=protocol_cases"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dmu_model.sv",

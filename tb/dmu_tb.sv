@@ -285,6 +285,16 @@ module dmu_tb;
   real lane_disabled_from[2];
   bit no_lane_replies[2];
 
+  // directed protocol cases
+  bit keep_sender[2];
+  bit allowance_data[2];
+  real header_taken[2];
+  real data_taken[2];
+  longint watched_seq[2];
+  real watched_reply[2];
+  bit watch_marker[2];
+  real first_marker[2];
+
   // core side
   bit core_reset_active;
   longint release_cycle;
@@ -468,6 +478,13 @@ module dmu_tb;
     return capture > resume_edge[lane];
   endfunction
 
+  // a data beat held for the last edge of the allowance
+  function automatic bit held_for_allowance(int lane, real capture);
+    if (!allowance_data[lane] || lane_beats[lane].size() == 0 || lane_beats[lane].items[0].kind != BEAT_DATA)
+      return 0;
+    return !(pause_seen[lane] && capture > pause_high_edge[lane] + lane_period[lane]);
+  endfunction
+
   for (genvar L = 0; L < 2; L++) begin : lane_side
 
     always @(negedge rx_lclk[L]) begin
@@ -483,7 +500,8 @@ module dmu_tb;
       end else if (!sender_blocked[L]) begin
         if (lane_beats[L].size() == 0)
           lane_refill(L);
-        if (!lane_beats[L].waiting() && lane_beats[L].size() > 0 && sender_may_send(L, capture)) begin
+        if (!lane_beats[L].waiting() && lane_beats[L].size() > 0 && sender_may_send(L, capture)
+            && !held_for_allowance(L, capture)) begin
           beat = lane_beats[L].pop();
           rx_valid[L] = 1;
           rx_ctl[L] = beat.ctl;
@@ -513,11 +531,14 @@ module dmu_tb;
           case (lane_driven[L].kind)
             BEAT_HEADER: begin
               r = lane_driven[L].request;
+              if (r.is_write)
+                header_taken[L] = $realtime;
               r.seq = next_seq[L]++;
               r.issue = $realtime;
               lane_open[L].push(r);
             end
             BEAT_DATA: begin
+              data_taken[L] = $realtime;
               if (lane_open[L].size() == 0)
                 fail($sformatf("lane %0d bench sent a data beat with no open write", L));
               else begin
@@ -617,6 +638,10 @@ module dmu_tb;
           fail($sformatf("tx%0d sent a reset marker with no reset", lane));
         markers[lane]++;
         marker_time[lane] = launch;
+        if (watch_marker[lane]) begin
+          first_marker[lane] = launch;
+          watch_marker[lane] = 0;
+        end
         retire_lane(lane);
 
         // a reset that the core has not yet seen when the marker leaves
@@ -656,6 +681,8 @@ module dmu_tb;
 
     r = lane_open[lane].pop();
     replies[lane]++;
+    if (r.seq == watched_seq[lane])
+      watched_reply[lane] = launch;
     last_reply_time[lane] = launch;
     last_reply_seq[lane] = r.seq;
     model.count_reply(lane, r.code);
@@ -1116,19 +1143,19 @@ module dmu_tb;
     pause_must_be_high[lane] = 1;
   endfunction
 
-  // a sender behind a link delay keeps streaming through the reset, and its
-  // beats are tracked as requests
+  // a sender behind a link delay, or one kept on by a directed case, keeps
+  // sending through the reset, and its beats are tracked as requests
   task automatic lane_reset(int lane, int cycles);
     inputs_fall(lane);
     rx_lrst_n[lane] = 0;
     model.clear_drops(lane);
     reset_begins(lane, $realtime + 4 * period, 0);
-    if (link_delay[lane] == 0) begin
+    if (link_delay[lane] == 0 && !keep_sender[lane]) begin
       sender_blocked[lane] = 1;
       lane_beats[lane].clear();
     end
     wait_cycles(2);
-    junk[lane] = link_delay[lane] == 0;
+    junk[lane] = link_delay[lane] == 0 && !keep_sender[lane];
     wait_cycles(cycles - 4);
     junk[lane] = 0;
     wait_cycles(2);
@@ -1896,6 +1923,294 @@ module dmu_tb;
     check_counters();
   endtask
 
+  // protocol cases
+
+  function automatic void distinct_addresses(int count, int pick, ref bit [39:0] addresses[$]);
+    addresses.delete();
+    while (addresses.size() < count) begin
+      bit [39:0] address;
+      address = pick_address(pick);
+      if (!(address inside {addresses}))
+        addresses.push_back(address);
+    end
+  endfunction
+
+  // three reads fill the local reply register and its two skid entries, so
+  // that read B is written to its slot. lp_rsp_ready then rises while read C
+  // is on its way, and C must not pass B or be lost behind its slot read.
+  task automatic held_reads(bit [39:0] addresses[$], int gap_b, int gap_c, int hold, output bit passed);
+    int errors_before;
+    longint replies_before;
+    int waited;
+    errors_before = errors;
+    replies_before = replies[LOCAL];
+    rsp_ready_pct = 0;
+    wait_cycles(1);
+    #(period * 0.1);
+    fork
+      begin
+        for (int i = 0; i < 3; i++) begin
+          local_queue.push(make_request(LOCAL, OP_READ, addresses[i], 0));
+          wait_cycles(1);
+          #(period * 0.1);
+        end
+        wait_cycles(gap_b - 1);
+        #(period * 0.1);
+        local_queue.push(make_request(LOCAL, OP_READ, addresses[3], 0));
+        wait_cycles(gap_c);
+        #(period * 0.1);
+        local_queue.push(make_request(LOCAL, OP_READ, addresses[4], 0));
+      end
+      begin
+        do
+          @(core_strobe);
+        while (lp_rsp_valid !== 1'b1);
+        repeat (hold - 1)
+          @(core_strobe);
+        rsp_ready_pct = 100;
+      end
+    join
+    waited = 0;
+    while ((replies[LOCAL] < replies_before + 5 || local_open.size() > 0) && waited < 80) begin
+      wait_cycles(1);
+      waited++;
+    end
+    passed = errors == errors_before && replies[LOCAL] == replies_before + 5 && local_open.size() == 0;
+    local_open.clear();
+    wait_cycles(3);
+  endtask
+
+  task automatic run_bypass_overtake();
+    bit [39:0] addresses[$];
+    bit passed;
+    int combinations;
+    drain();
+    distinct_addresses(5, PICK_BANK_ZERO, addresses);
+    write_known(addresses);
+    combinations = 0;
+    for (int gap_b = 1; gap_b <= 4; gap_b++)
+      for (int gap_c = 1; gap_c <= 4; gap_c++)
+        for (int hold = 1; hold <= 8; hold++) begin
+          held_reads(addresses, gap_b, gap_c, hold, passed);
+          combinations++;
+          if (!passed)
+            fail($sformatf("bypass_overtake: local replies lost or out of order, read B %0d and read C %0d cycles later, lp_rsp_ready low for %0d edges",
+                           gap_b, gap_c, hold));
+        end
+    rsp_ready_pct = 100;
+    drain();
+    $display("bypass_overtake: %0d combinations of read spacing and lp_rsp_ready hold", combinations);
+  endtask
+
+  // a write whose header reaches the pins at a given offset from a lane reset,
+  // up to the first edge of the allowance, and whose data beat takes the last
+  // edge of the allowance. read A goes 8 cycles before the reset and read Q at
+  // the first edge at which pause is low again.
+  task automatic split_write(int lane, int offset, output bit header_at_edge, output bit data_at_edge);
+    bit [39:0] addresses[$];
+    bit [31:0] framing_before;
+    bit [31:0] framing_after;
+    int errors_before;
+    longint markers_before;
+    longint read_q;
+    real reset_time;
+    int waited;
+    string problem;
+    distinct_addresses(3, PICK_SHARD, addresses);
+    wait_until_lane_quiet(lane);
+    waited = 0;
+    while (!(pause_known[lane] && !pause_seen[lane]) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(4);
+    reg_read(REG_FRAMING_ERRORS + 12'(4 * lane), framing_before);
+    errors_before = errors;
+    markers_before = markers[lane];
+    keep_sender[lane] = 1;
+    allowance_data[lane] = 1;
+    watched_reply[lane] = 0.0;
+    header_taken[lane] = 0.0;
+    data_taken[lane] = 0.0;
+
+    wait_cycles(1);
+    #(period * 0.05);
+    watched_seq[lane] = next_seq[lane];
+    push_lane(lane, make_request(lane, OP_READ, addresses[0], 0));
+    fork
+      begin
+        wait_cycles(8);
+        #(period * 0.3);
+        reset_time = $realtime;
+        lane_reset(lane, 8);
+      end
+      begin
+        wait_cycles(8 + offset);
+        #(period * 0.05);
+        push_lane(lane, make_request(lane, OP_WRITE, addresses[1], 0));
+      end
+    join
+
+    waited = 0;
+    while (markers[lane] == markers_before && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    allowance_data[lane] = 0;
+    read_q = next_seq[lane];
+    push_lane(lane, make_request(lane, OP_READ, addresses[2], 0));
+    waited = 0;
+    while (last_reply_seq[lane] < read_q && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    keep_sender[lane] = 0;
+    wait_cycles(4);
+    reg_read(REG_FRAMING_ERRORS + 12'(4 * lane), framing_after);
+
+    header_at_edge = header_taken[lane] > pause_high_edge[lane] - lane_period[lane]
+                     && header_taken[lane] <= pause_high_edge[lane];
+    data_at_edge = data_taken[lane] > pause_high_edge[lane] + lane_period[lane]
+                   && data_taken[lane] <= pause_high_edge[lane] + 2.0 * lane_period[lane];
+    problem = "";
+    if (markers[lane] != markers_before + 1)
+      problem = $sformatf("%s, %0d markers", problem, markers[lane] - markers_before);
+    if (watched_reply[lane] == 0.0 || watched_reply[lane] > marker_time[lane])
+      problem = {problem, ", read A not replied before the marker"};
+    if (last_reply_seq[lane] < read_q)
+      problem = {problem, ", read Q not replied"};
+    if (framing_after != framing_before)
+      problem = $sformatf("%s, FRAMING_ERRORS from %0d to %0d", problem, framing_before, framing_after);
+    if (errors != errors_before)
+      problem = $sformatf("%s, %0d errors", problem, errors - errors_before);
+    if (problem != "")
+      fail($sformatf("late_allowance: lane %0d write split by a reset, header %0.2f and data beat %0.2f cycles from the reset%s",
+                     lane, (header_taken[lane] - reset_time) / period, (data_taken[lane] - reset_time) / period, problem));
+    watched_seq[lane] = -1;
+  endtask
+
+  task automatic run_late_allowance(int lane);
+    bit header_at_edge;
+    bit data_at_edge;
+    int header_edges;
+    int data_edges;
+    drain();
+    header_edges = 0;
+    data_edges = 0;
+    for (int offset = -7; offset <= 3; offset++) begin
+      split_write(lane, offset, header_at_edge, data_at_edge);
+      header_edges += header_at_edge;
+      data_edges += data_at_edge;
+    end
+    if (header_edges == 0)
+      fail($sformatf("late_allowance: no lane %0d write header reached the pins at the last edge before pause", lane));
+    $display("late_allowance: lane %0d, 11 writes split by a reset, header at the last edge before pause in %0d, data beat at the last edge of the allowance in %0d",
+             lane, header_edges, data_edges);
+  endtask
+
+  // the second reset begins once the core has placed the marker behind the
+  // lane's queued reads, and lasts until they are all replied
+  task automatic reset_twice_behind_queue(int lane);
+    longint markers_before;
+    longint replies_held;
+    longint first_after;
+    int in_second;
+    real second_fall;
+    int waited;
+    wait_cycles(100 + $urandom_range(20));
+    #(period * $urandom_range(5, 95) / 100.0);
+    markers_before = markers[lane];
+    watch_marker[lane] = 1;
+    lane_reset(lane, 8);
+    wait_cycles(2);
+    #(period * 0.1);
+    second_fall = $realtime;
+    fork
+      lane_reset(lane, 20);
+      begin
+        wait_cycles(3);
+        replies_held = replies[lane];
+      end
+    join
+    in_second = int'(replies[lane] - replies_held);
+
+    waited = 0;
+    while (markers[lane] == markers_before && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    first_after = next_seq[lane];
+    waited = 0;
+    while ((last_reply_seq[lane] < first_after || marker_expected[lane]) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    watch_marker[lane] = 0;
+
+    if (markers[lane] != markers_before + 1)
+      fail($sformatf("marker_in_reset: lane %0d sent %0d markers for two resets, expected one", lane,
+                     markers[lane] - markers_before));
+    if (first_marker[lane] > second_fall && first_marker[lane] < core_edge_after(reset_rise_time[lane], 2) - 0.1 * period)
+      fail($sformatf("marker_in_reset: tx%0d reset marker launched %0.1f cycles into the second reset, before the core could see rx_lrst%0d_n high",
+                     lane, (first_marker[lane] - second_fall) / period, lane));
+    if (first_marker[lane] <= pause_high_edge[lane] + 2.0 * period)
+      fail($sformatf("marker_in_reset: tx%0d reset marker within 2 cycles of the first edge with pause high", lane));
+    if (in_second == 0)
+      fail($sformatf("marker_in_reset: lane %0d had no reply during the second reset, so the marker was never held", lane));
+    if (last_reply_seq[lane] < first_after)
+      fail($sformatf("marker_in_reset: lane %0d request sent when pause fell got no reply", lane));
+    $display("marker_in_reset: lane %0d two resets, %0d replies during the second, marker %0.1f cycles after it began",
+             lane, in_second, (first_marker[lane] - second_fall) / period);
+  endtask
+
+  task automatic run_marker_in_reset();
+    longint markers_before[2];
+    longint first_after[2];
+    int waited;
+    drain();
+    set_traffic(LANE0, 1, 100, 0, 0, 0, PICK_BANK_ZERO);
+    set_traffic(LANE1, 1, 100, 0, 0, 0, PICK_BANK_ZERO);
+    set_traffic(LOCAL, 1, 50, 0, 0, 0, PICK_BANK_ZERO);
+    rsp_ready_pct = 100;
+    for (int lane = 0; lane < 2; lane++)
+      reset_twice_behind_queue(lane);
+
+    // core reset
+    wait_cycles(100 + $urandom_range(20));
+    #(period * $urandom_range(5, 95) / 100.0);
+    for (int l = 0; l < 2; l++) begin
+      markers_before[l] = markers[l];
+      watch_marker[l] = 1;
+    end
+    core_reset(8);
+    waited = 0;
+    while ((markers[0] == markers_before[0] || markers[1] == markers_before[1]) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int l = 0; l < 2; l++)
+      first_after[l] = next_seq[l];
+    waited = 0;
+    while ((last_reply_seq[0] < first_after[0] || last_reply_seq[1] < first_after[1]) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int l = 0; l < 2; l++) begin
+      watch_marker[l] = 0;
+      if (markers[l] != markers_before[l] + 1)
+        fail($sformatf("marker_in_reset: tx%0d sent %0d markers for a core reset", l, markers[l] - markers_before[l]));
+      if (first_marker[l] < core_edge_after(core_release_time, 2) - 0.1 * period)
+        fail($sformatf("marker_in_reset: tx%0d reset marker launched before the core could see core_rst_n high", l));
+      if (first_marker[l] <= pause_high_edge[l] + 2.0 * period)
+        fail($sformatf("marker_in_reset: tx%0d reset marker within 2 cycles of the first edge with pause high", l));
+      if (last_reply_seq[l] < first_after[l])
+        fail($sformatf("marker_in_reset: lane %0d request sent when pause fell after the core reset got no reply", l));
+    end
+    $display("marker_in_reset: core reset, markers %0.1f and %0.1f cycles after core_rst_n rose",
+             (first_marker[0] - core_release_time) / period, (first_marker[1] - core_release_time) / period);
+    drain();
+  endtask
+
   // watchdog
   initial begin : watchdog
     #300_000;
@@ -1994,6 +2309,14 @@ module dmu_tb;
       retired[l] = 0;
       retired_late[l] = 0;
       no_lane_replies[l] = 0;
+      keep_sender[l] = 0;
+      allowance_data[l] = 0;
+      header_taken[l] = 0.0;
+      data_taken[l] = 0.0;
+      watched_seq[l] = -1;
+      watched_reply[l] = 0.0;
+      watch_marker[l] = 0;
+      first_marker[l] = 0.0;
       lane_driven[l].kind = -1;
       lane_next_rise[l] = period_ns * $urandom_range(50, 950) / 1000.0;
     end
@@ -2021,6 +2344,14 @@ module dmu_tb;
       "reset_core": run_reset_core();
       "reset_lane0": run_reset_lane(0);
       "reset_lane1": run_reset_lane(1);
+      "bypass_overtake": run_bypass_overtake();
+      "late_allowance": run_late_allowance(0);
+      "marker_in_reset": run_marker_in_reset();
+      "protocol_cases": begin
+        run_bypass_overtake();
+        run_late_allowance(0);
+        run_marker_in_reset();
+      end
       "ppm_fast", "ppm_slow": begin
         run_mixed(20000);
         check_counters();
