@@ -154,3 +154,9 @@ reset_xsim_test: $(CELL_MODELS)
 	grep -q '^FAIL: tx1_pause unknown' $(CHECKS_DIR)/reset_faults.log
 	test $$(grep -c '^PASS: ' $(CHECKS_DIR)/reset_faults.log) -eq 7
 	@echo "reset_xsim finds the two unknown flops and passes the other seven outputs"
+
+# bank macro input and read paths, per bank and pin class
+.PHONY: bank_report
+
+bank_report:
+	$(timing_sessions)
