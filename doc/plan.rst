@@ -560,9 +560,10 @@ The power grid uses M1 and M2 rails along the rows, M5 and M6 straps over the
 core and an M7 top grid with the block's supply pins on M7. Over the macros
 the M5 straps cross and reach the macros' M4 supply stripes. Vias between M6
 and M7 use a cut pitch that meets the V6 spacing rule. The static IR drop is
-held to 3% per rail at the M7 pins, with 2.5 mW for each fakeram_256x64 and
-1.5 mW for each fakeregfile_64x64 (17.5 mW of macros, estimates) and the cell
-power from the workload run's activity. The chip's grid adds its drop
+held to 3% per rail at the M7 pins. Sign-off takes the macro power from the
+macros' typical Liberty under the workload run's activity (about 5.5 mW for
+each fakeram_256x64 and 7.3 mW for each fakeregfile_64x64, 58.9 mW in all in
+signoff-633661b, estimates) and the cell power from the same activity. The chip's grid adds its drop
 above the block's pins.
 
 Clocking
@@ -586,8 +587,9 @@ buffering at the macro inputs.
 
 Every core_clk register on a port path (local port, register port, bus stages,
 transmit flops) arrives within ±25 ps of one common target at every corner.
-Sign-off holds the registers on port paths to 30 ps of their mean, which is
-much tighter than the 80 ps skew budget of the tree. The east groups sit near
+The clock report holds the registers on port paths to 30 ps of their mean,
+and sign-off to 5% of the period (47 ps), both much tighter than the 80 ps
+skew budget of the tree. The east groups sit near
 the root and the transmit flops at the far end, so the flow delays the east
 groups to the target. Note that ±25 ps of a target keeps each register within
 30 ps of the mean only while the mean lies within 5 ps of the target, so the
@@ -664,7 +666,8 @@ whose test enable is scan_en.
      - core flops, balanced by length
 
 Chains never mix clock domains, so they need no lockup latches. ASAP7 scan
-flops have only QN, so each chain inverts. Chains are stitched by location
+flops have only QN, so a chain of an odd number of flops inverts (chains 0, 1
+and 9). Chains are stitched by location
 after global placement, and no chain ends on the first stage of a
 synchronizer.
 
@@ -901,15 +904,21 @@ and that no control output is unknown after reset.
    * - accesses_per_kcycle
      - ≥ 2700
      - maximal matching at QUEUE_DEPTH 4
-     - pending
+     - 2869
    * - one_bank_reply_cycles
      - ≤ 48
      - ≤ 21
-     - pending
+     - 22
    * - idle_reply_cycles
      - ≤ 9
      - 6
-     - pending
+     - 6
+   * - lane_one_bank_reply_cycles
+     - ≤ 48
+     - ≤ 44 (47 at the crossing allowance)
+     - 42
+
+The measured figures are those of the testbench in signoff-633661b.
 
 The lane flow control, the reset marker and the ordering through queues,
 allocator, bypass and reorder buffers are model-checked, as described in
@@ -937,5 +946,5 @@ does not measure.
      - utilization within one point of 52% at the floorplan, keep-outs, pin
        sides, macro orientations, chains by domain, routing on M1 to M7
 
-No figure in this document has been measured yet. Those marked pending come
-from the testbench and flow runs recorded in runs/.
+The figures of the flow and sign-off runs are recorded in runs/, each under
+the name of its run.
