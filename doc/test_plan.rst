@@ -1,0 +1,363 @@
+Test Plan
+=========
+
+The top-level testbench ``tb/dmu_tb.sv`` drives every port of ``dmu`` and
+judges every output against the reference model ``model/dmu_model.sv``. Each
+run is chosen with ``+test=NAME`` and ends with the line BENCH PASS or BENCH
+FAIL. The bench stops after 20 errors, and a watchdog ends a run that has not
+finished after 300 us. The runs named in design.json are the bench that
+signoff builds with Verilator and runs for the bench, coverage, mutant and
+gate-level checks, so the twelve runs that signoff allows are all in use.
+
+The receive senders obey pause as Interface, Flow control states it, and
+spend their two allowed beats within the two lane cycles after the first edge
+at which they can see pause. The lane clocks start at a random phase against
+core_clk. The local requester and the register port follow Interface, Local
+port and Register port. Each read is checked against every value that the
+writes of all sources can have left in its word at that time.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - check
+   * - receive and transmit lanes
+     - Each reply matches the oldest open request of its lane, in kind, status
+       code and data. txN_data and txN_ctl are 0 while txN_valid is low, and
+       no control output is unknown.
+   * - pause
+     - txN_pause is high from 4 cycles after a reset begins until its
+       marker, for 16 cycles after the reset is released, and while the
+       lane's enable is 0.
+   * - reset marker
+     - A marker comes only after a reset, once the core can see the lane out
+       of reset. A marker launched during a later reset must leave within 4
+       cycles of its start, and that reset then needs a marker of its own. No
+       request sent after a reset began is replied to before its marker.
+   * - local port
+     - Replies carry consecutive slot tags from 0 after a core reset. A held
+       reply does not change, lp_req_ready does not follow lp_req_valid in the
+       same cycle, and no more than 64 requests are open.
+   * - register port
+     - reg_ack is high for exactly one cycle, in the second cycle after the
+       access is taken, and reg_rdata is 0 while reg_ack is low.
+   * - resets
+     - No port is active from the fourth edge of a core reset until it ends.
+   * - design-signal bus
+     - bus_out equals bus_in of two cycles before.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks and prints
+   * - workload
+     - Evenly hashed traffic from all three sources, lane reads and half
+       local reads, 6,000 measured cycles.
+     - FIGURE accesses_per_kcycle, and the longest lane and local reply.
+   * - one_bank
+     - All three sources on bank 0 for 5,000 cycles. Each lane is then reset
+       behind 4, 5 and 6 queued reads, twice in a row for 5 and 6.
+     - No lane reply later than 52 cycles after the pins take its request.
+       One marker for two resets, and a read sent when pause falls is
+       replied to after the marker. FIGURE one_bank_reply_cycles and
+       lane_one_bank_reply_cycles.
+   * - idle
+     - One request at a time from each source in turn, 120 in all.
+     - Local latency exactly 6, lane replies more than 6 and at most 10
+       cycles after the pins take the request. FIGURE idle_reply_cycles.
+   * - errors
+     - Every error kind mixed with good requests, the order in which errors
+       apply together, and a sender that ignores pause until the buffer
+       drops beats.
+     - Status codes, the error counters and their clears, LANEn_DROPS, and
+       the pause bits of STATUS.
+   * - registers
+     - Every register and unlisted addresses, guarded writes with sources
+       enabled, disabled and busy, seed writes during traffic, 64 open local
+       requests, and enables cleared under load.
+     - Reset values, access rules, CONFIG_IGNORED, IDLE timing, and no
+       request taken after its source is disabled.
+   * - shard_fill
+     - Every word of the shard written and read back through all sources, at
+       SHARD_BITS 0 and 4, with misses mixed in.
+     - The hash maps the shard one to one, and every word reads back.
+   * - ppm_fast, ppm_slow
+     - Mixed traffic with 5% errors for 20,000 cycles, lane clocks 100 ppm
+       fast or slow.
+     - The common checks across the drifting crossings.
+   * - reset_core
+     - A core reset in mid-traffic, one that overlaps a lane reset, and a
+       sender 10 cycles behind pause through a core reset.
+     - Ports active again within 4 cycles, one marker per lane for the
+       overlapping resets, and none of the late sender's beats performed.
+   * - reset_lane0, reset_lane1
+     - Drops before a reset, three lane resets in mid-traffic with the last
+       one repeated at once, a sender 10 cycles behind pause, and a reset
+       while the front end holds a write header.
+     - The other sources keep running, each lost write stays unperformed,
+       LANEn_DROPS is cleared, and the other lane sends no marker.
+   * - protocol_cases
+     - The three directed cases below, in order.
+     - The figures that each case prints.
+
+Every run also prints its reply counts, how often pause rose and how often the
+sender used both allowed beats, and how soon pause rose after a lane reset.
+
+The figures below come from run bench-c0fc0d2, which is ``signoff run
+signoff/dmu.toml --only lock,design,bench`` on commit c0fc0d2. Every run
+passed. The eleven earlier runs gave the same cycles and figures as in the
+whole sign-off run signoff-633661b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - replies
+     - simulation time
+     - figure
+   * - workload
+     - 7,242
+     - 20,076
+     - 0.106 s
+     - 2,869 accesses per 1,000 cycles
+   * - one_bank
+     - 7,765
+     - 7,548
+     - 0.087 s
+     - 22 (local), 42 (lane)
+   * - idle
+     - 5,295
+     - 120
+     - 0.053 s
+     - 6
+   * - errors
+     - 1,886
+     - 1,077
+     - 0.021 s
+     -
+   * - registers
+     - 3,179
+     - 897
+     - 0.034 s
+     -
+   * - shard_fill
+     - 2,681
+     - 4,224
+     - 0.033 s
+     -
+   * - ppm_fast
+     - 20,333
+     - 33,313
+     - 0.255 s
+     -
+   * - ppm_slow
+     - 20,329
+     - 33,327
+     - 0.263 s
+     -
+   * - reset_core
+     - 4,894
+     - 8,013
+     - 0.061 s
+     -
+   * - reset_lane0
+     - 4,757
+     - 7,214
+     - 0.058 s
+     -
+   * - reset_lane1
+     - 4,833
+     - 7,362
+     - 0.059 s
+     -
+   * - protocol_cases
+     - 4,255
+     - 1,195
+     - 0.044 s
+     -
+
+The twelve runs take 1.07 s of simulation together. The bench check of run
+bench-c0fc0d2 took 183 s, nearly all of it to build the bench.
+
+Directed protocol cases
+-----------------------
+
+Each case turns one counterexample of Protocol Models, Counterexamples and
+testbench cases into a bench sequence. Each can also be run alone, as
+``+test=bypass_overtake``, ``+test=late_allowance`` or
+``+test=marker_in_reset``.
+
+Bypass past an older local reply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five words of bank 0 are written first. Three local reads of them go on
+consecutive cycles, read B follows 1 to 4 cycles after the third and read C 1
+to 4 cycles after B. lp_rsp_ready is low from the first edge at which the
+first reply is valid, for 1 to 8 edges. The three leading replies fill the
+local reply register and its two skid entries, so B is written to its slot,
+and C reaches the crossbar register near the edge at which B is read from its
+slot. Each of the 128 combinations must return all five replies in order with
+consecutive tags and the written data. The message is ``bypass_overtake:
+local replies lost or out of order`` with the spacing and the hold.
+
+Allowance beats at a lane reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sender sends read A 8 cycles before a lane 0 reset of 8 cycles, and a
+write header at an offset of -7 to +3 cycles from the fall of rx_lrst0_n. It
+keeps the write's data beat until the last lane edge of the allowance. The
+header thus reaches the pins at every edge up to the last one before pause and
+at the first edge of the allowance, and the data beat always at the last edge
+of the allowance. After the
+marker, read Q goes at the first edge at which pause is low. For each offset,
+read A must be replied to before the marker, read Q must get its reply, the
+write must get none, and FRAMING_ERRORS of lane 0 must not change. The case
+also fails when no header reached the pins at the last edge before pause. The
+message is ``late_allowance: lane 0 write split by a reset`` with the times of
+both beats.
+
+In run bench-c0fc0d2 the header was at the last edge before pause in 1 of
+the 11 writes, and the data beat at the last edge of the allowance in all 11.
+
+Marker timing during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three sources load bank 0. Each lane is reset for 8 cycles, and 2 cycles
+after rx_lrstN_n rises it is reset again for 20 cycles. By then the core has
+placed the marker behind the lane's queued reads, and those reads are replied
+to during the second reset. A core reset of 8 cycles follows. For each reset
+the lane must send exactly one marker, launched after the core can see
+rx_lrstN_n or core_rst_n high and more than 2 cycles after the first edge at
+which pause is high, and the first request sent when pause falls must get its
+reply. The case also fails when no reply came during the second reset, since
+the marker would then not have been held. The message is ``marker_in_reset:
+txN reset marker launched ... into the second reset`` when the marker leaves
+too early.
+
+In run bench-c0fc0d2 each lane replied to 2 reads during the second reset
+and sent its marker 23.4 cycles after that reset began. After the core reset
+both markers left 4.4 cycles after core_rst_n rose.
+
+Cases on faulty copies
+----------------------
+
+``make bench_faults`` builds the bench with Verilator 5.046 and the warnings,
+defines and x settings that signoff uses, on a copy of the RTL under
+``build/bench_faults/``, first unchanged and then once per fault, with the
+patch from ``tests/cases/`` applied. Each case must pass on the unchanged copy.
+On its faulty copy it must end in BENCH FAIL with its own message. The target
+fails when Verilator is missing, a patch does not apply, a build fails, or a
+run crashes or passes the 300 s limit. The results below are from ``make
+bench_faults`` on commit e00eca6, which took 12 minutes, nearly all of it in
+the four builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - patch
+     - fault
+     - result
+   * - bypass_overtake
+     - bypass_overtake.patch
+     - The reorder buffer bypass also fires while a slot read is on its way
+       out, so C is lost behind B.
+     - 12 of 128 combinations fail, those with read C 2 to 4 cycles after B
+       and lp_rsp_ready low for one edge less than the two gaps together.
+   * - late_allowance
+     - late_allowance.patch
+     - The front end keeps a write header that waits for its data beat
+       through a lane reset, so read Q is cut as a framing error.
+     - The 4 offsets whose header reached the pins 3.35 cycles or more
+       before the reset fail, with FRAMING_ERRORS rising by one each.
+   * - marker_in_reset
+     - marker_in_reset.patch
+     - The reorder buffer releases the marker at its head while the lane is
+       in reset.
+     - Each lane sends its marker 8.4 and 7.4 cycles into the second reset
+       and a second one after it.
+
+Note that the sender's allowance beats reach the pins while the write side is
+in reset. This follows from the 8-cycle minimum reset and from pause rising
+2.2 to 2.7 cycles after a lane reset begins in run bench-c0fc0d2. A write
+header sent at the last edge before pause is therefore discarded by the write
+side together with its data beat, and no fault at the pins was found that the case sees there. The
+patch takes the place where a write split by a reset can still go wrong in
+the RTL, the header that the front end already holds.
+
+Coverage
+--------
+
+Run coverage-e00eca6 is ``signoff run signoff/dmu.toml --only coverage`` on
+commit e00eca6. All twelve runs together reached 412 of 412 lines and 204 of
+204 branches of the RTL, in 233 s.
+
+Gate level
+----------
+
+Run gatesim-e00eca6 is ``signoff run signoff/dmu.toml --only gatesim`` on
+commit e00eca6. All twelve runs passed on the synthesized netlist and on the
+netlist of the routed database that the flow had last written, each from
+three random starts and from all ones, in 478 s. That database is a later one
+than that of run signoff-633661b.
+
+Mutants
+-------
+
+Run mutants-e00eca6 is ``signoff run signoff/dmu.toml --only mutants`` on
+commit e00eca6, with protocol_cases in the bench. It took 303 s and gave the
+same result as the whole sign-off run signoff-633661b before it. The benches
+caught 30 of 30 mutants of the first draw, with 2 proved equivalent, and 18 of
+20 of the control draw, with 1 set aside by signoff's rule for a RAM's idle
+pins. The two survivors of the control draw are listed below. No test within the
+specification can see either of them, and the RTL keeps both lines as they
+are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason that no test sees it
+   * - 100
+     - rx_lane_read.sv line 184, lane 1, rst stuck at 0 in
+       ``rst || !accept_request``
+     - Pause then rises one core_clk edge later at a lane reset, when
+       accept_request falls, and so still within 4 cycles of rx_lrst1_n
+       falling. The sender's two allowed beats still reach the pins inside
+       the 8-cycle minimum reset, where the write side discards them in
+       either case. STATUS.LANE1_PAUSE is one cycle late as well, but the
+       specification gives that bit no cycle against the reset.
+   * - 110
+     - rx_lane_write.sv line 88, lane 0, ctl_bits write enable stuck at 1
+     - The control bit of the entry at the write pointer is written at every
+       lane edge. That entry is free when the buffer is not full, because its
+       beat was released 64 writes earlier. When the buffer is full it holds
+       the oldest beat that the front end has not taken, which the read side
+       has already copied into its output or skid register. The read side
+       never reads the control bit of an entry that the synchronized write
+       pointer does not show, so no output changes.
+
+Both changes were also made by hand, on both lanes, in copies of the RTL under
+``build/bench_faults/``, and the bench was run on each with seed 1. All twelve
+runs passed on both copies. With mutant 100, pause rose at most 3.71 cycles
+after a lane reset began in run reset_lane1, against 2.71 on the RTL.
+
+Not run
+-------
+
+* The lane form of the bypass fault, with mixed local and lane traffic on one
+  bank, has no directed case. The patch changes the lanes' reorder buffers as
+  well, but only the local case is run on it.
+* The faulty copies are run with seed 1 only, and the RTL cases under make
+  bench_faults likewise. Other seeds of protocol_cases ran only in run
+  gatesim-e00eca6.
