@@ -152,3 +152,4 @@ routed_picture: $(PHYS_DIR)/6_final.odb
 model:
 	bash model/run.sh
 include flow/bench.mk
+include flow/views.mk

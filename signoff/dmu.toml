@@ -58,3 +58,7 @@ reason = "A lane reset enters its lane domain and the core through a two-flop re
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "The register port ignores address bits 1 and 0 because every register is a 32-bit word."
+
+[[rebuilt]]
+committed = "views/dmu_west_pins.txt"
+built = "build/views/dmu_west_pins.txt"
