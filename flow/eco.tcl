@@ -108,11 +108,34 @@ dict for {name net} $rerouted {
 puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -output_maze $phys_dir/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  -verbose 1
+# the router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, next to a new cell. That instance's nets lose their
+# wires too, and the route runs again, at most four times
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -output_maze $phys_dir/eco_maze.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: wires of [$net getName] removed for the pin access of $name/$pin"
+    }
+  }
+}
 
 report_design_area
 write_db $phys_dir/5_3_eco.odb
