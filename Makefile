@@ -80,7 +80,7 @@ $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
 # the project's own checks run after the command, each one even when
 # another fails, and a check that is not defined counts as failed
 SIGNOFF_OUT ?= build/signoff_full
-PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share
+PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share check_floorplan views_check bank_report
 
 signoff: $(PHYS_DIR)/6_final.gds
 	@status=0; \
