@@ -19,3 +19,8 @@ cts-633661b,2026-12-22,cts,-8.8,-51.5,-4.6,,,5757.6,38861
 grt-633661b,2026-12-22,global_route,-2.2,-3.4,3.2,0,,5803.6,39305
 route-633661b,2026-12-22,route,,,,0,0,5803.6,39305
 signoff-633661b,2026-12-22,signoff,-9.5,-21.2,0.3,0,0,5690.7,35421
+timing-bank25,2026-12-22,signoff timing,3.6,0.0,4.7,0,,,
+cts-7cb1493,2026-12-22,cts,7.1,0.0,3.5,,,,
+grt-7cb1493,2026-12-22,global_route,19.1,0.0,9.4,0,,,
+eco-7cb1493,2026-12-22,eco,28.3,0.0,5.1,0,0,,
+signoff-7cb1493,2026-12-22,signoff,2.8,0.0,4.7,0,0,5762.8,36118
