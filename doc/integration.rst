@@ -8,18 +8,20 @@ so M8 and M9 are free over the whole block. The behaviour at the ports is
 specified in Interface, and the structure, floorplan and clocking in Design
 Specification.
 
-The figures come from the third whole sign-off run, signoff-633661b
-(``make signoff`` on the flow at 633661b, RTL frozen at 143a93e), and from
-the project's own checks on the database of that run. The block is not
-signed off. The one open item of that run is setup at SS in the functional
-mode, −9.5 ps on five write-data endpoints of bank 0, which signoff/pending
-lists. The macros have typical-only timing and power models, so every figure
-on a path to or from a macro pin, and the power and IR drop, are estimates.
+The figures come from the fourth whole sign-off run, signoff-7cb1493
+(``signoff run`` on the database that ``make gds`` built with the flow at
+7cb1493, RTL frozen at 143a93e), and from the project's own checks on the
+database of that run. The block is signed off. The run ends in SIGNOFF PASS
+and signoff/pending is empty. The macros have typical-only timing and power
+models, so every figure on a path to or from a macro pin, and the power and
+IR drop, are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below from the final database of the block.
+``make views`` builds the views below into build/views from the final
+database of the block, and ``make views_check`` compares them with the
+extracted netlist. Both ran on the database of signoff-7cb1493.
 
 .. list-table::
    :header-rows: 1
@@ -28,32 +30,73 @@ Hand-off views
      - contents
      - rests on
    * - GDS
-     - the routed block, with the standard cells as instances and the nine
-       macros as black boxes without layout
+     - dmu.gds, the routed block, with the standard cells as instances and
+       the nine macros as black boxes without layout
      - DRC and LVS of the block, which took the macros as their LEF pins
    * - LEF abstract
-     - outline, signal pins on M4 and M5, supply pins on M7, obstructions on
-       M1 to M7
+     - dmu.lef, the outline, signal pins on M4 and M5, the 11 VDD and 11 VSS
+       straps on M7 as supply pins, and M1 to M7 and the threshold-voltage
+       layers obstructed over the whole outline
      - the final database
-   * - Liberty timing model
-     - the functional mode at SS, TT and FF
-     - the extracted parasitics of that corner, written from the constraints
-       without a driving cell on the ports
+   * - Liberty timing models
+     - dmu_SS_max.lib and dmu_SS_min.lib, and the same pair at TT and FF,
+       all in the functional mode
+     - the extracted parasitics with the cell libraries of one corner per
+       session, and the functional constraints without driving cells, port
+       delays, loads, derates and forwarded clocks
    * - netlist
-     - the final netlist without fill, decap and tap cells
+     - dmu.v, the final netlist without fill, decap and tap cells
      - the final database
    * - SPEF
-     - SS and FF
+     - dmu_SS.spef and dmu_FF.spef
      - one set of extraction rules, which the kit provides for every corner,
        so both files hold the same wire RC
    * - SDC
-     - func and shift
+     - dmu_func.sdc and dmu_shift.sdc
      - the block's constraints, with the references that at_mean_arrival
-       finds written out, so that they read without the sign-off command's
-       procedures
+       finds written out, so that they read in plain OpenSTA without the
+       sign-off command's procedures
    * - west-edge pin order
-     - every west-edge pin from south to north, with its layer and offset
-     - generated from the final database
+     - dmu_west_pins.txt, every west-edge pin from south to north, with its
+       layer and offset
+     - generated from the final database, and held by sign-off to the copy
+       in the repository
+
+The max library of a corner holds the latest arcs and the min library the
+earliest, so the top must read the min libraries for hold. The models
+contain no forwarded clocks. A generated clock on an output port would make
+that port a clock pin of the model with arcs only to itself, so tx_fclk0 and
+tx_fclk1 are deleted before the model is written, and each pin keeps its arc
+from core_clk. The top must create both clocks again on the model's
+tx_fclk0 and tx_fclk1 pins, generated from core_clk and divided by one, as
+the hand-off SDC does on the block's ports.
+
+``make views_check`` times the extracted netlist at each corner and compares
+every setup, hold and clock-to-output arc of both libraries with it. It also
+compares the pins of the LEF and of every library with the netlist's ports,
+and the LEF's supply pins and obstructions with the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - TT
+     - FF
+     - run
+   * - arcs compared, per library
+     -
+     - 3,240
+     - 3,240
+     - 3,240
+     - make views_check on signoff-7cb1493
+   * - worst arc difference, model against netlist (ps)
+     - 5
+     - 0.4
+     - 0.3
+     - 0.2
+     - make views_check on signoff-7cb1493
 
 Clocks
 ------
@@ -98,39 +141,39 @@ shift mode all three input clocks run at 10 ns.
      - run
    * - core_clk insertion (ps)
      - 350
-     - 314.8
-     - 197.6
-     - make clock_report on signoff-633661b
+     - 317.7
+     - 196.5
+     - make clock_report on signoff-7cb1493
    * - core_clk skew (ps)
      - 80
-     - 73.2
-     - 55.9
-     - make clock_report on signoff-633661b
+     - 71.2
+     - 51.7
+     - make clock_report on signoff-7cb1493
    * - core_clk port registers from their mean (ps)
      - ±30
-     - −26.8 to +19.7
-     - −15.7 to +17.5
-     - make clock_report on signoff-633661b
+     - −26.4 to +18.3
+     - −14.8 to +17.5
+     - make clock_report on signoff-7cb1493
    * - core_clk mean register arrival, the port reference (ps)
      -
-     - 254.9
-     - 150.9
-     - signoff-633661b
+     - 260.0
+     - 153.4
+     - signoff-7cb1493
    * - core_clk slew at TT (ps)
      - 60
-     - 55.4
+     - 50.3
      -
-     - signoff-633661b
+     - signoff-7cb1493
    * - lane insertion, lane 0 and lane 1 (ps)
      - 150
-     - 99.7 and 111.8
-     - 60.3 and 66.6
-     - make lane_report on signoff-633661b
+     - 99.4 and 113.2
+     - 60.0 and 67.5
+     - make lane_report on signoff-7cb1493
    * - lane skew, lane 0 and lane 1 (ps)
      - 25
-     - 15.4 and 14.1
-     - 11.7 and 8.0
-     - make lane_report on signoff-633661b
+     - 15.1 and 15.2
+     - 11.5 and 8.6
+     - make lane_report on signoff-7cb1493
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -150,7 +193,8 @@ side must:
 * declare tx_fclkN in its constraints as a clock generated on the block's
   output pin from core_clk, divided by one, and check it against the data
   on the launching edge, as the hand-off SDC does (Design Specification,
-  Modes and constraints).
+  Modes and constraints). With the Liberty models that pin is the model's
+  tx_fclkN pin.
 
 The forwarded clock runs whenever core_clk runs, during reset and in the
 shift mode too. The ±60 ps window holds in the functional mode only, and in
@@ -167,29 +211,29 @@ measures both directions of each lane.
      - run
    * - transmit offset, lane 0 (ps)
      - ±60
-     - −38.7 to +26.2
-     - −22.5 to +10.3
-     - make lane_report on signoff-633661b
+     - −38.8 to +26.5
+     - −22.6 to +10.6
+     - make lane_report on signoff-7cb1493
    * - transmit offset, lane 1 (ps)
      - ±60
-     - −34.8 to +28.9
-     - −18.9 to +13.5
-     - make lane_report on signoff-633661b
+     - −34.0 to +29.2
+     - −18.8 to +13.7
+     - make lane_report on signoff-7cb1493
    * - worst output setup and hold slack, txN_* (ps)
      - 0
-     - +3.2 and +13.2
-     - +18.5 and +29.5
-     - signoff-633661b
+     - +2.8 and +13.1
+     - +18.3 and +29.4
+     - signoff-7cb1493
    * - receive spread, lane 0 and lane 1 (ps)
      - 50
-     - 15.2 and 13.4
-     - 12.6 and 9.8
-     - make lane_report on signoff-633661b
+     - 15.9 and 11.9
+     - 12.5 and 9.0
+     - make lane_report on signoff-7cb1493
    * - receive setup and hold slack, worst lane (ps)
      - 0
-     - +500.6 and +32.4
-     - +524.8 and +35.4
-     - make lane_report on signoff-633661b
+     - +499.2 and +31.9
+     - +524.7 and +35.1
+     - make lane_report on signoff-7cb1493
 
 Resets
 ------
@@ -236,7 +280,7 @@ without a reply is lost in a core reset. The bus stages have no reset and
 carry on through every reset.
 
 The four-state simulation (``make reset_xsim``, on the synthesized netlist of
-signoff-633661b and on the RTL) found each of the nine control outputs known
+signoff-7cb1493 and on the RTL) found each of the nine control outputs known
 at all 313 checked cycles.
 
 Port budgets
@@ -328,10 +372,10 @@ each cross about a third of the block.
      - run
    * - 1
      - 90.99 to 97.74
-     - signoff-633661b
+     - signoff-7cb1493
    * - 2
      - 44.82 to 51.57
-     - signoff-633661b
+     - signoff-7cb1493
 
 Pins
 ----
@@ -394,7 +438,7 @@ following pins.
      - bus_out[0] to [255], each below its bus_in bit
 
 Buses run from their least significant bit. The pin positions are those of
-signoff-633661b.
+signoff-7cb1493.
 
 Supply and IR drop
 ------------------
@@ -420,21 +464,22 @@ block's share below.
    * - static IR drop, VDD
      - 3%
      - 1.50% (10.5 mV), at the lane 1 elastic buffer
-     - signoff-633661b
+     - signoff-7cb1493
    * - static IR drop, VSS
      - 3%
      - 1.49% (10.5 mV), at the local reorder buffer
-     - signoff-633661b
+     - signoff-7cb1493
    * - power of the workload run at TT
      -
      - 76.5 mW, of which 58.9 mW in the macros
-     - signoff-633661b
+     - signoff-7cb1493
 
-The macro power comes from their typical-only Liberty under the activity of
-the workload run (about 5.5 mW per fakeram_256x64 and 7.3 mW per
-fakeregfile_64x64), which is above the 2.5 mW and 1.5 mW per macro that the
-specification estimates, so the IR drop rests on more macro power than that
-estimate.
+Sign-off takes the macro power from the macros' typical-only Liberty under
+the activity of the workload run (3.0 to 3.1 mW per fakeram_256x64 and 5.8
+to 5.9 mW per fakeregfile_64x64) and adds to each instance the
+specification's estimate of 2.5 mW and 1.5 mW, about 5.5 mW and 7.3 mW per
+macro in all. The IR drop therefore rests on more macro power than either
+source gives alone.
 
 Scan chains
 -----------
@@ -477,16 +522,16 @@ shift rate as well as core_clk. Shift runs at 100 MHz with scan_en at 1.
      - yes
 
 The lengths come from ``make scan_shift`` on the final database of
-signoff-633661b, which shifted 256 bits through each of the ten chains.
+signoff-7cb1493, which shifted 256 bits through each of the ten chains.
 
 What was not run
 ----------------
 
-* No figure in this document was read from the hand-off views, and the
-  Liberty model was not timed against the block in a chip context.
+* The hand-off views were checked against the block's own netlist only,
+  and no chip-level timing run has read the Liberty models or the SDC.
 * The duty cycle of tx_fclkN at its pin was not measured, although a
   receiver that samples on the falling edge depends on it.
-* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,807 markers
+* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,808 markers
   lie in 14 rules that stock blocks break too and were not judged. The kit
   has no LVS deck, so LVS traced the metal to the cell pins without device
   extraction, and no antenna rules, so antennas were not checked.
