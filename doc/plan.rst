@@ -561,9 +561,10 @@ core and an M7 top grid with the block's supply pins on M7. Over the macros
 the M5 straps cross and reach the macros' M4 supply stripes. Vias between M6
 and M7 use a cut pitch that meets the V6 spacing rule. The static IR drop is
 held to 3% per rail at the M7 pins. Sign-off takes the macro power from the
-macros' typical Liberty under the workload run's activity (about 5.5 mW for
-each fakeram_256x64 and 7.3 mW for each fakeregfile_64x64, 58.9 mW in all in
-signoff-633661b, estimates) and the cell power from the same activity. The chip's grid adds its drop
+macros' typical Liberty under the workload run's activity (41.4 mW for the
+nine) and adds 2.5 mW for each fakeram_256x64 and 1.5 mW for each
+fakeregfile_64x64 (17.5 mW), 58.9 mW in all in signoff-7cb1493, all of it an
+estimate. The cell power comes from the same activity. The chip's grid adds its drop
 above the block's pins.
 
 Clocking
