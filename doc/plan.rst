@@ -420,8 +420,9 @@ The flow rounds both sides to 2.16 µm, the common multiple of the 0.27 µm row
 and the 0.048 µm M4 pitch, and the die adds 2.16 µm on every side, so the die
 is 118.80 by 142.56 µm. The plan's estimate of 7,500 µm² of cells was 76%
 above the synthesized area. The synthesized netlist holds 29,143 standard
-cells, and the routed block 35,318 standard cells without taps or fill (the
-first whole sign-off run), against the 46,000 of the first estimate. No
+cells by Yosys's count (29,134 in sign-off's count), and the routed block
+36,118 placed standard cells in signoff-7cb1493, against the 46,000 of the
+first estimate. No
 allowed depth reaches that count (depth 6 would route at about 41,500), and
 depths 5 and 6 break the one-bank bound of a lane request (One-bank load), so
 QUEUE_DEPTH is 4. The design is neither padded nor cut to reach a size.
