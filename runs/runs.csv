@@ -24,3 +24,4 @@ cts-7cb1493,2026-12-22,cts,7.1,0.0,3.5,,,,
 grt-7cb1493,2026-12-22,global_route,19.1,0.0,9.4,0,,,
 eco-7cb1493,2026-12-22,eco,28.3,0.0,5.1,0,0,,
 signoff-7cb1493,2026-12-22,signoff,2.8,0.0,4.7,0,0,5762.8,36118
+release-13f8965,2026-12-22,signoff,2.8,0.0,4.7,0,0,5762.8,36118

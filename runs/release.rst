@@ -1,0 +1,34 @@
+Release 1.0
+===========
+
+Release 1.0 was built by ``make signoff`` from a clean checkout of commit
+13f8965 into an empty build folder, at eight threads: synthesis, the flow to
+GDS with the ECO stage, the hand-off views, ``signoff run
+signoff/dmu.toml`` and the project's own checks took 44 minutes to GDS and 38
+more for the rest. The commits between 13f8965 and the release tag change
+only documents and run records, so the release commit builds the same
+database.
+
+The run ended in SIGNOFF PASS with 30 checks passed, the record check among
+them (the 20 main figures within 2% of runs/signoff.csv), and four checks
+with nothing to judge:
+
+::
+
+   PASS  slack        36 of 36 items passed, 107 s
+   PASS  clocks       22 of 22 items passed, 690 s
+   PASS  drc          3 of 3 items passed, 1073 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed: lane_report, clock_report, scan_shift, reset_xsim,
+slvt_share, check_floorplan and views_check, and bank_report wrote its
+tables. The synthesized netlist, the final netlist and the final DEF are
+byte for byte those of the run signoff-7cb1493, which the README's table
+names, and every figure in that table was read again from this run and found
+equal. ``signoff run signoff/dmu.toml --release`` on the same database, with
+nothing pending, also ended in SIGNOFF PASS (30 passed).
+
+Not run for the release: the protocol models (``make model``) and the
+directed fault cases (``make bench_faults``), which ran earlier on the same
+RTL and testbench, and any timing of the hand-off views at a chip level.

@@ -28,6 +28,11 @@ that run). signoff/pending is empty. The project's own checks pass on the same
 database. Figures at the SRAM macros rest on their typical-only timing and
 power views and are estimates.
 
+This is release 1.0, tagged v1.0. Its `make signoff` from a clean checkout
+(run release-13f8965, runs/release.rst) rebuilt the same netlists and DEF,
+ended in SIGNOFF PASS with every own check passing and gave every figure
+below again; `signoff run --release` on that database passed as well.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +2.8 ps worst (transmit outputs), +25.8 ps on register paths; positive at SS, TT and FF in func and shift | signoff-7cb1493 |
