@@ -2,26 +2,6 @@ set check_name bank_report
 source [file join [file dirname [info script]] timing_session.tcl]
 sta::worst_slack_cmd max
 
-# late rising arrival of core_clk at a pin, in ps
-proc edge_arrival {pin} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$found eq "" || $time > $found} {
-        set found $time
-      }
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    cannot_run "core_clk has no propagated arrival at [get_full_name $pin]"
-  }
-  return $found
-}
-
 # worst slack over some pins and the number of hold delay cells on that path
 proc worst_path {pins delay} {
   set worst ""
@@ -46,7 +26,7 @@ proc worst_path {pins delay} {
 set times {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[$pin instance] ni $macros} {
-    lappend times [edge_arrival $pin]
+    lappend times [late_arrival $pin core_clk]
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -58,7 +38,7 @@ puts [format "register mean arrival %.1f ps, earliest %.1f ps, latest %.1f ps" $
 puts [format "%-5s %9s %-8s %10s %6s %10s %6s  %s" bank "clock ps" pins "setup ps" cells "hold ps" cells "worst hold from"]
 foreach inst [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {get_full_name $cell}]] {
   regexp {g_bank\[(\d+)\]} $inst -> bank
-  set offset [expr {[edge_arrival [get_pins $inst/clk]] - $mean}]
+  set offset [expr {[late_arrival [get_pins $inst/clk] core_clk] - $mean}]
   foreach class {wd_in addr_in we_in ce_in} {
     set pins [get_pins $inst/$class*]
     lassign [worst_path $pins max] setup setup_cells

@@ -8,33 +8,13 @@ set band_limit 30
 
 sta::worst_slack_cmd max
 
-# rising-edge arrival of a clock at a pin, late, in ps
-proc edge_arrival {pin clock} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$found eq "" || $time > $found} {
-        set found $time
-      }
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    cannot_run "$clock has no propagated arrival at [get_full_name $pin]"
-  }
-  return $found
-}
-
 # core_clk sinks
 # clock gates are no sinks, and all_registers names only one clock pin of a
 # macro, so macro pins are taken from the clocks that reach them
 set arrivals [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[$pin instance] ni $macros} {
-    dict set arrivals [get_full_name [$pin instance]] [get_full_name $pin] [edge_arrival $pin core_clk]
+    dict set arrivals [get_full_name [$pin instance]] [get_full_name $pin] [late_arrival $pin core_clk]
   }
 }
 foreach inst $macros {
@@ -42,7 +22,7 @@ foreach inst $macros {
   while {[$pins has_next]} {
     set pin [$pins next]
     if {[$pin is_load] && "core_clk" in [lmap item [get_property $pin clocks] {get_name $item}]} {
-      dict set arrivals [get_full_name $inst] [get_full_name $pin] [edge_arrival $pin core_clk]
+      dict set arrivals [get_full_name $inst] [get_full_name $pin] [late_arrival $pin core_clk]
     }
   }
   $pins finish

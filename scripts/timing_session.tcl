@@ -84,3 +84,23 @@ proc verdict {ok text} {
     incr ::misses
   }
 }
+
+# rising-edge arrival of a clock at a pin, late, in ps
+proc late_arrival {pin clock} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    cannot_run "$clock has no propagated arrival at [get_full_name $pin]"
+  }
+  return $found
+}
