@@ -160,3 +160,35 @@ reset_xsim_test: $(CELL_MODELS)
 
 bank_report:
 	$(timing_sessions)
+
+# power by class of sign-off's workload run
+POWER_DB ?= $(PHYS_DIR)/6_final.odb
+SIGNOFF_LIMITS ?= signoff/dmu.limits.toml
+POWER_CASES := $(CHECKS_DIR)/power_classes_cases
+power_session = POWER_DB=$(POWER_DB) POWER_INSTANCES=$(1) SIGNOFF_REPORT=$(2) SIGNOFF_LIMITS=$(SIGNOFF_LIMITS) \
+  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/power_classes.tcl
+
+.PHONY: power_classes power_classes_test
+
+power_classes:
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
+	@mkdir -p $(CHECKS_DIR)
+	$(call power_session,$(SIGNOFF_OUT)/power/instances.tsv,$(SIGNOFF_OUT)/report.json) 2>&1 | tee $(CHECKS_DIR)/power_classes.rpt
+
+# a truncated table, a short one, one instance at 1 mW and a missing report
+power_classes_test:
+	@test -f $(SIGNOFF_OUT)/power/instances.tsv || { echo "$@: $(SIGNOFF_OUT)/power/instances.tsv is missing, run make signoff first"; exit 2; }
+	@mkdir -p $(POWER_CASES)
+	$(call power_session,tests/cases/power_classes_truncated.tsv,$(SIGNOFF_OUT)/report.json) > $(POWER_CASES)/truncated.log; test $$? -eq 2
+	grep -q '^ERROR: power_classes: .*power_classes_truncated.tsv line 22 has 5 fields, 6 expected' $(POWER_CASES)/truncated.log
+	head -n 40000 $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_CASES)/short.tsv
+	$(call power_session,$(POWER_CASES)/short.tsv,$(SIGNOFF_OUT)/report.json) > $(POWER_CASES)/short.log; test $$? -eq 2
+	grep -q '^ERROR: power_classes: .*short.tsv lacks [0-9]* instances of the database' $(POWER_CASES)/short.log
+	sed -f tests/cases/power_classes_sum.sed $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_CASES)/sum.tsv
+	! cmp -s $(SIGNOFF_OUT)/power/instances.tsv $(POWER_CASES)/sum.tsv
+	$(call power_session,$(POWER_CASES)/sum.tsv,$(SIGNOFF_OUT)/report.json) > $(POWER_CASES)/sum.log; test $$? -eq 1
+	grep -q '^FAIL: the classes add up to ' $(POWER_CASES)/sum.log
+	grep -q '^PASS: the macro row holds ' $(POWER_CASES)/sum.log
+	$(call power_session,$(SIGNOFF_OUT)/power/instances.tsv,$(POWER_CASES)/missing.json) > $(POWER_CASES)/missing.log; test $$? -eq 2
+	grep -q '^ERROR: power_classes: cannot read .*missing.json' $(POWER_CASES)/missing.log
+	@echo "power_classes rejects the truncated and the short table, the table 1 mW above the run's total and the missing report"
