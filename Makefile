@@ -120,6 +120,8 @@ check_floorplan_test: $(CHECKED_DB)
 	grep -q '^FAIL: bank .* has its pins on the' $(PHYS_DIR)/faulty.log
 	grep -q '^FAIL: 1070 ports on their edges, misplaced: bus_in.7.' $(PHYS_DIR)/faulty.log
 	grep -q '^FAIL: chain 5 runs' $(PHYS_DIR)/faulty.log
+	grep -q '^pass: chain 0 runs from scan_in.0. through [0-9]* flops' $(PHYS_DIR)/faulty.log
+	grep -q '^FAIL: chain 0 does not end on a first synchronizer stage (g_lane.0..u_rx.u_write.g_read_pointer.1..u_sync.stage.0.' $(PHYS_DIR)/faulty.log
 	@echo "check_floorplan rejects the faulty layout"
 
 early: $(PHYS_DIR)/3_place.odb

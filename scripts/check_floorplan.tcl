@@ -246,10 +246,11 @@ foreach bterm [$block getBTerms] {
 result $top_ok "supply wires stay within M1 to M7"
 result [expr {[dict keys $supply_pin_layers] eq "M7"}] "supply pins are on M7 ([dict keys $supply_pin_layers])"
 
-# next scan flop or scan_out port on a net, past buffers and inverters
+# next scan flop or scan_out port on a net, past buffers, inverters and
+# hold delay cells
 proc next_in_chain {net} {
   set nets [list $net]
-  for {set level 0} {$level < 6 && $nets ne ""} {incr level} {
+  for {set level 0} {$level < 16 && $nets ne ""} {incr level} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
@@ -265,7 +266,7 @@ proc next_in_chain {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB[1-4]x)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -278,6 +279,37 @@ proc next_in_chain {net} {
   }
   return ""
 }
+
+# first synchronizer stages from the rtl
+# they are found by name, bit 0 of the wrappers' stage register, because the
+# synchronous reset of sync_bit puts a gate before that flop's D pin, which
+# hides the other clock's register from a walk over buffers
+set wrappers {}
+set shifting {}
+foreach file [lsort [glob rtl/*.sv]] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {[regexp {module\s+(sync_bit|reset_sync)\M} $text -> module] &&
+      [regexp {stage\s*<=\s*\{\s*stage\[[^\]]+\]\s*,\s*\w+\s*\}} $text]} {
+    lappend shifting $module
+  }
+  foreach {match name} [regexp -all -inline -line {^\s*(?:sync_bit|reset_sync)\s+(?:#\s*\(.*\)\s*)?(\w+)\s*\(} $text] {
+    lappend wrappers $name
+  }
+}
+set wrappers [lsort -unique $wrappers]
+set first_stages [dict create]
+set unmatched $wrappers
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {(?:^|\.)(\w+)\.stage\[0\](?:\$|$)} $name -> wrapper] && $wrapper in $wrappers} {
+    dict set first_stages $inst 1
+    set unmatched [lsearch -all -inline -not -exact $unmatched $wrapper]
+  }
+}
+result [expr {[lsort $shifting] eq {reset_sync sync_bit} && [llength $wrappers] > 0 && $unmatched eq ""}] \
+  "[dict size $first_stages] first synchronizer stages under the [llength $wrappers] synchronizer instance names of the RTL[expr {$unmatched ne "" ? ", none for [join $unmatched {, }]" : ""}]"
 
 # scan chains
 set on_chain [dict create]
@@ -312,7 +344,9 @@ for {set index 0} {$index < 10} {incr index} {
   lappend lengths $length
   result [expr {$ended && $length > 0}] "chain $index runs from scan_in\[$index\] through $length flops to scan_out\[$index\]"
   result [expr {$wrong_clock == 0}] "chain $index holds only [lindex $chain_clocks $index] flops ($wrong_clock others)"
-  result [expr {$last ne "" && ![first_sync_stage $last]}] "chain $index does not end on a first synchronizer stage"
+  set tail [expr {!$ended ? "scan_out not reached" : $last eq "" ? "no flop" : [string map {\\ {}} [$last getName]]}]
+  result [expr {$ended && $last ne "" && ![dict exists $first_stages $last]}] \
+    "chain $index does not end on a first synchronizer stage ($tail)"
 }
 set core_lengths [lrange $lengths 2 end]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]

@@ -19,17 +19,58 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - 200}] 60000 [$die xMax] 60024
 
+# scan input behind a net, past buffers, inverters and hold delay cells
+proc scan_load {net} {
+  set start [$net getName]
+  set nets [list $net]
+  for {set level 0} {$level < 16 && $nets ne ""} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB[1-4]x)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  error "no scan input behind $start"
+}
+
 # chain 5 cut after its first flop
-set first ""
-foreach iterm [[[$block findBTerm {scan_in[5]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
-  }
+set first [[scan_load [[$block findBTerm {scan_in[5]}] getNet]] getInst]
+[scan_load [[$first findITerm QN] getNet]] disconnect
+
+# chain 0 ending on the first stage of a read pointer synchronizer
+# the stage leaves its place in the chain and is put between the last flop
+# and scan_out, so the chain keeps its length and its clock
+set stage [$block findInst {g_lane\[0\].u_rx.u_write.g_read_pointer\[1\].u_sync.stage\[0\]$_DFF_P_}]
+if {$stage eq "NULL"} {
+  error "no read pointer synchronizer in lane 0"
 }
-foreach iterm [[[$first findITerm QN] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-  }
-}
+set input [$stage findITerm SI]
+set output [[$stage findITerm QN] getNet]
+set successor [scan_load $output]
+set source [$input getNet]
+$successor disconnect
+$successor connect $source
+
+set port [$block findBTerm {scan_out[0]}]
+set end [$port getNet]
+$port disconnect
+$input disconnect
+$input connect $end
+$port connect $output
 
 write_db $::env(FAULTY_DB)
