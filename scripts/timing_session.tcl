@@ -36,8 +36,30 @@ foreach flavor {RVT LVT SLVT} {
 if {[llength $libraries] != 15} {
   cannot_run "found [llength $libraries] $tag libraries in $lib_dir, 15 expected"
 }
+# a clock gate held open by scan_en in shift passes no rising edge in the
+# timer, because the condition on its falling-only arc disables the default
+# arc, so the sequential libraries are read from a copy without it
 foreach file $libraries {
-  read_liberty $file
+  if {[string match *_SEQ_* $file]} {
+    set input [open $file rb]
+    set text [read $input]
+    close $input
+    if {[string match *.gz $file]} {
+      set text [zlib gunzip $text]
+    }
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+      cannot_run "[file tail $file] has no clock gate arc to open"
+    }
+    set output [file tempfile copy [file rootname [file tail $file]]]
+    fconfigure $output -translation binary
+    puts -nonewline $output $text
+    close $output
+    read_liberty $copy
+    file delete $copy
+  } else {
+    read_liberty $file
+  }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
