@@ -44,8 +44,8 @@ $(KEYS)/place: $(KEYS)/global FORCE
 $(PHYS_DIR)/3_place.odb: $(KEYS)/place | $(PHYS_DIR)/3_place_global.odb
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/place.log
 
-$(KEYS)/cts: $(KEYS)/place flow/cts.tcl flow/tree_report.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(BANK_CLOCK_OFFSET_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(KEYS)/cts: $(KEYS)/place flow/cts.tcl flow/tree_report.tcl flow/scan_order.tcl flow/scan_chains.tcl $(SDC_FUNC) $(COMMON) FORCE
+	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(BANK_CLOCK_OFFSET_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PHYS_DIR)/cts.log
 
@@ -63,7 +63,7 @@ $(PHYS_DIR)/5_2_route.odb: $(KEYS)/route | $(PHYS_DIR)/5_1_grt.odb
 # extraction runs in a session of its own, because it drops the router's
 # patches from the database in memory
 $(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(DETAILED_ROUTE_ITERATIONS))
+	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_POWER_SETUP_MARGIN_PS) $(DETAILED_ROUTE_ITERATIONS))
 $(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_extract.log
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco.log

@@ -22,6 +22,7 @@ export SETUP_MARGIN_PS = 10
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_MARGIN_PS = 5
+export SCAN_HOLD_MARGIN_PS = 15
 export BANK_CLOCK_OFFSET_PS = -10
 
 # global route repair
@@ -43,3 +44,7 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SLEW_MARGIN_PCT = 10
+
+# power recovery keeps more setup than repair, so that no path into a register
+# ends thinner than the 30 ps that release 1.0 left there on this extraction
+export ECO_POWER_SETUP_MARGIN_PS = 30

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_order.tcl
 
 read_db $phys_dir/3_place.odb
 read_sdc $::env(SDC_FUNC)
@@ -605,6 +606,9 @@ foreach bank $banks {
 }
 estimate_parasitics -placement
 
+reorder_scan_chains
+estimate_parasitics -placement
+
 # repair after the tree
 # the forwarded outputs were balanced above, and the timer would misjudge
 # them with both corners in one session, so repair leaves them alone.
@@ -616,6 +620,7 @@ set_false_path -to [get_ports {tx0_* tx1_*}]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_scan_hold $::env(SCAN_HOLD_MARGIN_PS)
 # hold delay cells are freed for this step only, since the fakeram inputs
 # need about 50 ps at every corner
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
