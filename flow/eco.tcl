@@ -54,15 +54,31 @@ set_wire_rc -clock -layer M5
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
+
+# power recovery
+# cells on paths with room are sized down or moved to a slower flavor, which
+# keeps ECO_POWER_SETUP_MARGIN_PS of setup on every path they touch
+repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_SETUP_MARGIN_PS) -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
 set_dont_use $dont_use_cells
 
 # legal places for new and resized cells only
+# a cell moved to another flavor keeps its footprint, pins and wires
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} size
+  return $size
+}
 set changed {}
+set flavors 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master
+      && [footprint [lindex [dict get $before $name] 0]] eq [footprint $master]} {
+    incr flavors
+  }
+  if {[dict exists $before $name] && [footprint [lindex [dict get $before $name] 0]] eq [footprint $master]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -105,7 +121,7 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
+puts "eco: $flavors cells moved to another flavor, [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # the router can stop on a pin without an access point (DRT-1231) on a net
