@@ -241,6 +241,7 @@ module dmu #(
   local_port u_local (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .local_enable   (local_enable),
     .lp_req_valid   (lp_req_valid),
     .lp_req_ready   (lp_req_ready),
@@ -277,6 +278,7 @@ module dmu #(
     ) u_front_end (
       .clk            (core_clk),
       .rst            (core_rst),
+      .scan_en        (scan_en),
       .shard_base     (shard_base),
       .shard_bits     (shard_bits),
       .shard_id       (shard_id),
@@ -330,6 +332,7 @@ module dmu #(
     reply_crossbar u_crossbar (
       .clk          (core_clk),
       .rst          (core_rst),
+      .scan_en      (scan_en),
       .grant        (grant[source]),
       .head         (queue_head[source]),
       .read_data    (bank_data),

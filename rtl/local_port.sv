@@ -3,6 +3,7 @@ module local_port
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  local_enable,
 
   // port
@@ -36,6 +37,9 @@ module local_port
   logic [107:0] request_skid;
   logic         accept;
   logic         request_pop;
+  logic         request_fill;
+  logic         request_clk;
+  logic         skid_clk;
 
   assign accept        = lp_req_valid && lp_req_ready;
   assign request_pop   = request_valid && request_ready;
@@ -47,12 +51,30 @@ module local_port
     else     request_count <= request_count_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && (request_count == 2'd0 || (request_count == 2'd1 && request_pop)))
-      request_data <= lp_req_data;
-    else if (request_pop)
-      request_data <= request_skid;
-    if (accept) request_skid <= lp_req_data;
+  // request payload, clocked only when it loads
+  assign request_fill = accept && (request_count == 2'd0 || (request_count == 2'd1 && request_pop));
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_fill || request_pop),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (request_fill) request_data <= lp_req_data;
+    else              request_data <= request_skid;
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    request_skid <= lp_req_data;
   end
 
   // outstanding requests, counted until their reply is taken
@@ -103,12 +125,38 @@ module local_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < REPLY_DEPTH - 1; index++) begin
-      if (reply_valid && fill_index == 2'(index)) reply_entry[index] <= reply_word;
-      else if (reply_taken)                       reply_entry[index] <= reply_entry[index + 1];
+  // each entry clocked only when it loads
+  for (genvar index = 0; index < REPLY_DEPTH; index++) begin : g_reply_entry
+    logic        fill;
+    logic        load;
+    logic        entry_clk;
+    logic [71:0] value;
+
+    assign fill = reply_valid && fill_index == 2'(index);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (index < REPLY_DEPTH - 1) begin : g_shift
+      assign load = fill || reply_taken;
+
+      always_ff @(posedge entry_clk) begin
+        if (fill) value <= reply_word;
+        else      value <= reply_entry[index + 1];
+      end
+    end else begin : g_last
+      assign load = fill;
+
+      always_ff @(posedge entry_clk) begin
+        value <= reply_word;
+      end
     end
-    if (reply_valid && fill_index == 2'(REPLY_DEPTH - 1)) reply_entry[REPLY_DEPTH - 1] <= reply_word;
+
+    assign reply_entry[index] = value;
   end
 
   assign lp_rsp_data    = reply_entry[0];
