@@ -37,9 +37,6 @@ module local_port
   logic [107:0] request_skid;
   logic         accept;
   logic         request_pop;
-  logic         request_fill;
-  logic         request_clk;
-  logic         skid_clk;
 
   assign accept        = lp_req_valid && lp_req_ready;
   assign request_pop   = request_valid && request_ready;
@@ -51,30 +48,12 @@ module local_port
     else     request_count <= request_count_next;
   end
 
-  // request payload, clocked only when it loads
-  assign request_fill = accept && (request_count == 2'd0 || (request_count == 2'd1 && request_pop));
-
-  clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (request_fill || request_pop),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    if (request_fill) request_data <= lp_req_data;
-    else              request_data <= request_skid;
-  end
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    request_skid <= lp_req_data;
+  always_ff @(posedge clk) begin
+    if (accept && (request_count == 2'd0 || (request_count == 2'd1 && request_pop)))
+      request_data <= lp_req_data;
+    else if (request_pop)
+      request_data <= request_skid;
+    if (accept) request_skid <= lp_req_data;
   end
 
   // outstanding requests, counted until their reply is taken
@@ -125,31 +104,31 @@ module local_port
     end
   end
 
-  // each entry clocked only when it loads
+  // reply entries
+  // the last entry loads only on a fill and is clocked only then. The first
+  // two stay on the free clock, because they shift on nearly every cycle under
+  // load and entry 0 is the port register of lp_rsp_data, which must stay
+  // beside the mean clock arrival
   for (genvar index = 0; index < REPLY_DEPTH; index++) begin : g_reply_entry
     logic        fill;
-    logic        load;
-    logic        entry_clk;
     logic [71:0] value;
 
     assign fill = reply_valid && fill_index == 2'(index);
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
     if (index < REPLY_DEPTH - 1) begin : g_shift
-      assign load = fill || reply_taken;
-
-      always_ff @(posedge entry_clk) begin
-        if (fill) value <= reply_word;
-        else      value <= reply_entry[index + 1];
+      always_ff @(posedge clk) begin
+        if (fill)             value <= reply_word;
+        else if (reply_taken) value <= reply_entry[index + 1];
       end
     end else begin : g_last
-      assign load = fill;
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (fill),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
       always_ff @(posedge entry_clk) begin
         value <= reply_word;
