@@ -3,6 +3,7 @@ module local_port
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  local_enable,
 
   // port
@@ -103,12 +104,38 @@ module local_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < REPLY_DEPTH - 1; index++) begin
-      if (reply_valid && fill_index == 2'(index)) reply_entry[index] <= reply_word;
-      else if (reply_taken)                       reply_entry[index] <= reply_entry[index + 1];
+  // reply entries
+  // the last entry loads only on a fill and is clocked only then. The first
+  // two stay on the free clock, because they shift on nearly every cycle under
+  // load and entry 0 is the port register of lp_rsp_data, which must stay
+  // beside the mean clock arrival
+  for (genvar index = 0; index < REPLY_DEPTH; index++) begin : g_reply_entry
+    logic        fill;
+    logic [71:0] value;
+
+    assign fill = reply_valid && fill_index == 2'(index);
+
+    if (index < REPLY_DEPTH - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (fill)             value <= reply_word;
+        else if (reply_taken) value <= reply_entry[index + 1];
+      end
+    end else begin : g_last
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (fill),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= reply_word;
+      end
     end
-    if (reply_valid && fill_index == 2'(REPLY_DEPTH - 1)) reply_entry[REPLY_DEPTH - 1] <= reply_word;
+
+    assign reply_entry[index] = value;
   end
 
   assign lp_rsp_data    = reply_entry[0];
