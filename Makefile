@@ -25,7 +25,7 @@ endef
 COMMON := flow/common.tcl
 
 $(KEYS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) FORCE
-	$(call stage_key,$(NETLIST) $(NUM_THREADS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO))
+	$(call stage_key,$(NETLIST) $(NUM_THREADS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_WIDTH) $(CORE_HEIGHT))
 $(PHYS_DIR)/2_floorplan.odb: $(KEYS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PHYS_DIR)/floorplan.log
 
@@ -78,7 +78,9 @@ $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
 
 # whole sign-off
 # the project's own checks run after the command, each one even when
-# another fails, and a check that is not defined counts as failed
+# another fails, and a check that is not defined counts as failed. The
+# floorplan check reads the routed database, whose chains were ordered again
+# after the clock tree
 SIGNOFF_OUT ?= build/signoff_full
 PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share check_floorplan views_check bank_report
 
@@ -89,7 +91,7 @@ signoff: $(PHYS_DIR)/6_final.gds
 	  if $(MAKE) -q $$check > /dev/null 2>&1; test $$? -eq 2; then \
 	    echo "signoff: no target $$check"; status=1; \
 	  else \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	    $(MAKE) --no-print-directory $$check CHECKED_DB=$(PHYS_DIR)/6_final.odb || status=1; \
 	  fi; \
 	done; \
 	exit $$status

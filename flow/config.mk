@@ -9,6 +9,9 @@ export SDC_FUNC ?= constraints/func.sdc
 # floorplan
 export CORE_UTILIZATION = 0.52
 export CORE_ASPECT_RATIO = 1.2
+# core of release 1.0, frozen with its outline and pins
+export CORE_WIDTH = 114.48
+export CORE_HEIGHT = 138.24
 
 # placement
 export PLACE_DENSITY = 0.62

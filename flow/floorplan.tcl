@@ -34,6 +34,18 @@ set grid 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area / $aspect) / $grid) * $grid}]
 set core_height [expr {round($core_area / $core_width / $grid) * $grid}]
+
+# the outline is frozen with the RTL, so that pins and pin order stay put
+# for the top. A later netlist keeps it while its utilization stays within a
+# point of the target
+if {$::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  set frozen [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($frozen - $utilization) > 0.01} {
+    error [format "the frozen outline gives %.1f%% utilization, over a point from %.0f%%" [expr {100 * $frozen}] [expr {100 * $utilization}]]
+  }
+}
 set margin $grid
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
