@@ -55,7 +55,8 @@ extracted netlist. Both ran on the database of signoff-7cb1493.
      - dmu_func.sdc and dmu_shift.sdc
      - the block's constraints, with the references that at_mean_arrival
        finds written out, so that they read in plain OpenSTA without the
-       sign-off command's procedures
+       sign-off command's procedures, and in the shift mode scan_en held at
+       the scan flops rather than at its port (Unconstrained endpoints)
    * - west-edge pin order
      - dmu_west_pins.txt, every west-edge pin from south to north, with its
        layer and offset
@@ -351,6 +352,62 @@ for the lane 0 inputs and scan port 0, of rx_lclk1 for the lane 1 inputs and
 scan port 1, and of core_clk for every other port, the transmit outputs
 included. Both modes take 28 ps of setup and 8 ps of hold uncertainty, a
 BUFx4_ASAP7_75t_R driving every input and 10 fF on every output.
+
+Unconstrained endpoints
+-----------------------
+
+OpenSTA's check_setup, run on the netlist with either hand-off SDC, lists
+the endpoints below as unconstrained. ``make views`` runs the same check as
+it reads each SDC back, and stops on any endpoint outside these two classes.
+The counts are those of the database of signoff-7cb1493.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - functional
+     - shift
+     - reason
+   * - forwarded clock outputs
+     - tx_fclk0, tx_fclk1
+     - 2
+     - 2
+     - Each port is the source of the generated clock of the same name and
+       carries no data, so it has no output delay. The transmit outputs are
+       timed against it (Forwarded clocks).
+   * - reset synchronizer inputs
+     - the D pin of the first flop of u_core_reset, and of
+       u_core_rst_in_lane, u_lane_rst_in_core and u_lane_rst_in_lane in
+       each lane
+     - 7
+     - 7
+     - The resets are asynchronous, so their ports have no input delay and
+       no clocked arrival reaches these pins. set_max_delay bounds every
+       path from the reset ports to 943 ps without a hold check (Port
+       budgets), and report_checks times these paths against that bound.
+
+For the same reasons check_setup reports the three reset ports as inputs
+without an input delay, and tx_fclk0 and tx_fclk1 as outputs without an
+output delay.
+
+The block's own shift constraints hold scan_en at 1 at its port. scan_en is
+also the test enable of the 50 clock gates (ICGx1_ASAP7_75t_L), whose
+Liberty model carries the rising edge from CLK to GCLK only on an arc
+without a condition. OpenSTA drops such an arc when another arc between the
+same pins is enabled by a constant, as it is with the test enable at 1, so
+the 4,018 registers behind the gates see only the falling edge of core_clk
+and launch nothing. With scan_en held at the port, the shift mode has 4,027
+unconstrained endpoints, which are the 9 above and the 4,018 chain links
+that those registers drive (4,017 scan inputs and scan_out[2]). The
+hand-off shift SDC therefore holds scan_en at 1 at the SE pins of the 7,959
+scan flops and leaves the gates' test enables free. scan_en then has an
+input delay of 4,000 ps max and 0 min from the mean register arrival of
+core_clk, which times it into the gates. A chip-level
+shift analysis in OpenSTA that holds scan_en at a port will lose the same
+edges, and must hold it at the block's scan flops instead. In the
+functional mode scan_en is 0, the gates keep their rising arc, and the same
+scan paths are timed for hold.
 
 Design-signal bus
 -----------------

@@ -20,7 +20,7 @@ VIEWS := $(VIEWS_DIR)/dmu.gds $(VIEWS_DIR)/dmu.v $(VIEWS_DIR)/dmu_SS.spef $(VIEW
   $(VIEWS_DIR)/dmu.lef $(VIEWS_DIR)/dmu_west_pins.txt $(VIEWS_DIR)/dmu_func.sdc $(VIEWS_DIR)/dmu_shift.sdc \
   $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/dmu_$(corner)_max.lib $(VIEWS_DIR)/dmu_$(corner)_min.lib)
 
-.PHONY: views views_check views_check_test
+.PHONY: views views_check views_check_test views_sdc_test
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -64,7 +64,24 @@ $(VIEWS_DIR)/dmu_%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_DIR)/dmu.v flow/vi
 	  sta -no_init -threads $(VIEWS_THREADS) -exit flow/views_sdc_read.tcl > $(VIEWS_WORK)/sdc_$*_read.log 2>&1
 	! grep -E '^(Warning|Error)' $(VIEWS_WORK)/sdc_$*_read.log
 	grep -q '^read .* in full' $(VIEWS_WORK)/sdc_$*_read.log
+	! grep '^FAIL' $(VIEWS_WORK)/sdc_$*_read.log
+	grep -q '^unconstrained endpoints: ' $(VIEWS_WORK)/sdc_$*_read.log
 	mv $(VIEWS_WORK)/dmu_$*.sdc $@
+
+# shift constraints with scan_en held at the port, which leaves the registers
+# behind the clock gates unclocked, and with a false path from core_rst_n
+views_sdc_test:
+	@test -f $(VIEWS_DIR)/dmu_shift.sdc || { echo "$@: $(VIEWS_DIR)/dmu_shift.sdc is missing, run make views first"; exit 2; }
+	@mkdir -p $(VIEWS_WORK)
+	sed -f tests/cases/views_sdc_faults.sed $(VIEWS_DIR)/dmu_shift.sdc > $(VIEWS_WORK)/faulty_shift.sdc
+	! cmp -s $(VIEWS_DIR)/dmu_shift.sdc $(VIEWS_WORK)/faulty_shift.sdc
+	VIEWS_NETLIST=$(VIEWS_DIR)/dmu.v VIEWS_SDC=$(VIEWS_WORK)/faulty_shift.sdc \
+	  sta -no_init -threads $(VIEWS_THREADS) -exit flow/views_sdc_read.tcl > $(VIEWS_WORK)/sdc_faults.log 2>&1
+	grep -q '^FAIL: g_source\[0\]\.g_queue\[0\]\.u_queue\.g_entry\[0\]\.value\[0\]\$$_DFF_P_/SI is unconstrained' $(VIEWS_WORK)/sdc_faults.log
+	grep -q '^FAIL: u_core_reset\.stage\[0\]\$$_DFF_P_/D is unconstrained' $(VIEWS_WORK)/sdc_faults.log
+	! grep -q '^FAIL: tx_fclk' $(VIEWS_WORK)/sdc_faults.log
+	grep -q '^unconstrained endpoints: ' $(VIEWS_WORK)/sdc_faults.log
+	@echo "views_sdc_read finds the registers behind the clock gates and the core reset synchronizer unconstrained"
 
 # timing models of the functional mode
 # write_timing_model counts a clock port's driving cell into every arc, and
