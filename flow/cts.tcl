@@ -606,37 +606,8 @@ foreach bank $banks {
 }
 estimate_parasitics -placement
 
+# scan chains in tree order
+# the chains move in a session of their own, because repair in the same
+# session met pins of the removed buffers (ORD-2018)
 reorder_scan_chains
-estimate_parasitics -placement
-
-# repair after the tree
-# the forwarded outputs were balanced above, and the timer would misjudge
-# them with both corners in one session, so repair leaves them alone.
-# scan_en is freed for the hold repair of shift paths, but both modes hold
-# it constant, so its own paths are not repaired
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-set_false_path -to [get_ports {tx0_* tx1_*}]
-set_false_path -setup -from [get_ports scan_en]
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_scan_hold $::env(SCAN_HOLD_MARGIN_PS)
-# hold delay cells are freed for this step only, since the fakeram inputs
-# need about 50 ps at every corner
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0
-set_dont_use $dont_use_cells
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-source flow/tree_report.tcl
-report_tree $report_dir/cts_tree.rpt
-set report $report_dir/cts.rpt
-report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end > $report
-report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_corner_slack cts
-report_design_area
-
-write_db $phys_dir/4_cts.odb
+write_db $phys_dir/4_2_chains.odb
