@@ -192,3 +192,48 @@ power_classes_test:
 	$(call power_session,$(SIGNOFF_OUT)/power/instances.tsv,$(POWER_CASES)/missing.json) > $(POWER_CASES)/missing.log; test $$? -eq 2
 	grep -q '^ERROR: power_classes: cannot read .*missing.json' $(POWER_CASES)/missing.log
 	@echo "power_classes rejects the truncated and the short table, the table 1 mW above the run's total and the missing report"
+
+# hold delay cells off the scan links, and the scan links in shift
+# the slow session takes its endpoints and cells from the fast table, so both
+# corners give the same rows, and the two tables are then joined with hold
+# at both corners and setup at slow
+HOLD_CELLS_SDC ?= constraints/func.sdc
+SCAN_LINKS_SDC ?= constraints/shift.sdc
+HOLD_CELLS := $(CHECKS_DIR)/hold_cells
+
+.PHONY: hold_cells scan_links
+
+# one session: report name, corner, SPEF, script, environment
+define report_session
+	@set -o pipefail; \
+	$(5) TIMING_DB=$(TIMING_DB) TIMING_CORNER=$(2) TIMING_SPEF=$(3) \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/$(4).tcl 2>&1 | tee $(CHECKS_DIR)/$(1).rpt; \
+	status=$$?; \
+	[ $$status -eq 124 ] && echo "$@: the $(2) session timed out after $(CHECK_TIMEOUT) s"; \
+	[ $$status -gt 2 ] && echo "$@: the $(2) session stopped with status $$status"; \
+	exit $$status
+endef
+
+hold_cells:
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(HOLD_CELLS)_fast.tsv $(HOLD_CELLS)_slow.tsv $(HOLD_CELLS).tsv
+	$(call report_session,hold_cells_fast,fast,$(SPEF_FAST),hold_cells,SDC_FUNC=$(HOLD_CELLS_SDC) HOLD_CELLS_TABLE=$(HOLD_CELLS)_fast.tsv)
+	$(call report_session,hold_cells_slow,slow,$(SPEF_SLOW),hold_cells,SDC_FUNC=$(HOLD_CELLS_SDC) HOLD_CELLS_GROUPS=$(HOLD_CELLS)_fast.tsv HOLD_CELLS_TABLE=$(HOLD_CELLS)_slow.tsv)
+	@paste $(HOLD_CELLS)_fast.tsv $(HOLD_CELLS)_slow.tsv | awk -F '\t' -v OFS='\t' -v report=$(HOLD_CELLS).rpt ' \
+	  NF != 30 || $$1 != $$16 || $$4 != $$19 { print "$@: the fast and slow tables differ at line " NR > "/dev/stderr"; failed = 1; exit 2 } \
+	  NR == 1 { print $$1, $$2, $$3, $$4, $$5, $$6, "fast_" $$7, "fast_" $$9, "fast_" $$10, "fast_" $$11, "fast_" $$12, "fast_" $$13, \
+	    "slow_" $$22, "slow_" $$24, "slow_" $$27, "slow_" $$28, "slow_" $$23, $$14, "slow_" $$30; next } \
+	  { print $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$9, $$10, $$11, $$12, $$13, $$22, $$24, $$27, $$28, $$23, $$14, $$30 } \
+	  $$2 != "untimed" { endpoints++; if ($$13 > 0 || $$28 > 0) needed++; if ($$30 >= 100) roomy++ } \
+	  END { if (failed) exit 2; \
+	    printf "hold_cells: %d endpoints, %d whose cells are needed at fast or slow, %d with at least 100 ps of setup slack at slow at the chain input\n", \
+	      endpoints, needed, roomy > report }' > $(HOLD_CELLS).tsv.part
+	@mv $(HOLD_CELLS).tsv.part $(HOLD_CELLS).tsv
+	@cat $(HOLD_CELLS).rpt
+
+scan_links:
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/scan_links_fast.tsv
+	$(call report_session,scan_links_fast,fast,$(SPEF_FAST),scan_links,SDC_FUNC=$(SCAN_LINKS_SDC) SCAN_LINKS_TABLE=$(CHECKS_DIR)/scan_links_fast.tsv)
