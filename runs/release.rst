@@ -5,9 +5,9 @@ Release 1.0 was built by ``make signoff`` from a clean checkout of commit
 13f8965 into an empty build folder, at eight threads: synthesis, the flow to
 GDS with the ECO stage, the hand-off views, ``signoff run
 signoff/dmu.toml`` and the project's own checks took 44 minutes to GDS and 38
-more for the rest. The commits between 13f8965 and the release tag change
-only documents and run records, so the release commit builds the same
-database.
+more for the rest. Release 1.0 is commit 9ac8b40. The commits between
+13f8965 and 9ac8b40 change only documents and run records, so the release
+commit builds the same database. No tag names the release in the repository.
 
 The run ended in SIGNOFF PASS with 30 checks passed, the record check among
 them (the 20 main figures within 2% of runs/signoff.csv), and four checks
