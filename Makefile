@@ -51,7 +51,7 @@ $(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(PHYS_DIR)/cts_repair.log
 
 $(KEYS)/global_route: $(KEYS)/cts flow/route.tcl FORCE
-	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS))
+	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(POWER_SETUP_MARGIN_PS))
 $(PHYS_DIR)/5_1_grt.odb: $(KEYS)/global_route | $(PHYS_DIR)/4_cts.odb
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/global_route.log
 
@@ -64,7 +64,7 @@ $(PHYS_DIR)/5_2_route.odb: $(KEYS)/route | $(PHYS_DIR)/5_1_grt.odb
 # extraction runs in a session of its own, because it drops the router's
 # patches from the database in memory
 $(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_POWER_SETUP_MARGIN_PS) $(DETAILED_ROUTE_ITERATIONS))
+	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(DETAILED_ROUTE_ITERATIONS))
 $(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_extract.log
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco.log
@@ -83,7 +83,7 @@ $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
 # floorplan check reads the routed database, whose chains were ordered again
 # after the clock tree
 SIGNOFF_OUT ?= build/signoff_full
-PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share check_floorplan views_check bank_report
+PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share check_floorplan views_check bank_report scan_links hold_cells power_classes
 
 signoff: $(PHYS_DIR)/6_final.gds
 	@status=0; \

@@ -541,9 +541,9 @@ source gives alone.
 Scan chains
 -----------
 
-Every flip-flop of the block is on one of ten chains, stitched by location
-after placement, so the order of the flops in a chain holds for this
-database only. A chain never mixes clock domains. Each scan flop drives the
+Every flip-flop of the block is on one of ten chains, ordered along the
+clock tree after it is built, so the order of the flops in a chain holds for
+this database only. A chain never mixes clock domains. Each scan flop drives the
 next through its inverting output, so a chain with an odd number of flops
 inverts. The scan ports lie on the east edge, and the lane chains shift on
 the lane clocks, so in test the chip must drive rx_lclk0 and rx_lclk1 at the

@@ -669,9 +669,16 @@ whose test enable is scan_en.
 
 Chains never mix clock domains, so they need no lockup latches. ASAP7 scan
 flops have only QN, so a chain of an odd number of flops inverts (chains 0, 1
-and 9). Chains are stitched by location
-after global placement, and no chain ends on the first stage of a
-synchronizer.
+and 9). Chains are stitched by location after global placement, so that
+the flow can time them, and ordered again once the clock tree exists. Each
+domain's flops are then taken in a walk of its tree, every branch and every
+leaf in order of rising arrival at FF, so that neighbours share a leaf buffer
+and each link between two leaves runs from the later flop to the earlier.
+The core walk is cut into eight chains of equal length, each given to the
+scan ports nearest its flops. No chain ends on the first stage of a
+synchronizer, whether that flop samples another clock's register directly or
+behind a synchronous reset gate. A scan input that still misses hold gets the
+smallest delay cell that covers it, since shift leaves it 10 ns of setup.
 
 The constraints hold these exceptions, each with its reason in the file.
 

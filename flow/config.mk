@@ -34,6 +34,9 @@ export BANK_CLOCK_OFFSET_PS = -10
 # each repair keeps that much and a little more
 export GRT_SETUP_MARGIN_PS = 20
 export GRT_HOLD_MARGIN_PS = 10
+# setup repair after power recovery keeps 10 ps more than the repair before
+# it, because release 1.0 ended at +25.8 ps on register paths from 20 ps here
+export POWER_SETUP_MARGIN_PS = 30
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -47,7 +50,3 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SLEW_MARGIN_PCT = 10
-
-# power recovery keeps more setup than repair, so that no path into a register
-# ends thinner than the 30 ps that release 1.0 left there on this extraction
-export ECO_POWER_SETUP_MARGIN_PS = 30

@@ -54,11 +54,6 @@ set_wire_rc -clock -layer M5
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
-
-# power recovery
-# cells on paths with room are sized down or moved to a slower flavor, which
-# keeps ECO_POWER_SETUP_MARGIN_PS of setup on every path they touch
-repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_SETUP_MARGIN_PS) -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
 set_dont_use $dont_use_cells

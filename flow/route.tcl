@@ -32,6 +32,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
+
+  # power recovery
+  # cells on paths with room are sized down or moved to a slower flavor,
+  # before detailed routing, because the 2,533 flavor swaps and 300 resized
+  # cells of a recovery in the ECO stage left the router's incremental run at
+  # 8,976 violations. Recovery takes no setup margin and leaves paths at about
+  # 11 ps, so setup is repaired again to POWER_SETUP_MARGIN_PS after it
+  repair_timing -recover_power 100
+  repair_timing -setup -setup_margin $::env(POWER_SETUP_MARGIN_PS) -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -setup_margin 0
   set_dont_use $dont_use_cells
