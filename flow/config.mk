@@ -45,8 +45,11 @@ export ROUTING_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_ITERATIONS = 64
 
 # eco on extracted parasitics
-# the margins cover the 5% derate steps and the few ps between the flow's
-# extraction and sign-off's, and leave every mode and corner clearly positive
-export ECO_SETUP_MARGIN_PS = 5
+# setup keeps 30 ps, because the cells that power recovery sized down read up
+# to 15 ps slower once extracted than on the global route, and paths into
+# registers must keep the +25.8 ps of release 1.0. Hold keeps 5 ps, which
+# ended at +4.7 ps in shift at FF in release 1.0, the difference being that
+# between the flow's extraction and sign-off's
+export ECO_SETUP_MARGIN_PS = 30
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SLEW_MARGIN_PCT = 10
