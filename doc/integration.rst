@@ -567,16 +567,16 @@ shift rate as well as core_clk. Shift runs at 100 MHz with scan_en at 1.
      - scan_in[1], scan_out[1]
      - 195
      - yes
-   * - 2 to 8
+   * - 2
+     - core_clk
+     - scan_in[2], scan_out[2]
+     - 947
+     - yes
+   * - 3 to 9
      - core_clk
      - scan_in[N], scan_out[N]
      - 946 each
      - no
-   * - 9
-     - core_clk
-     - scan_in[9], scan_out[9]
-     - 947
-     - yes
 
 The lengths come from ``make scan_shift`` on the final database of
 signoff-7cb1493, which shifted 256 bits through each of the ten chains.

@@ -669,7 +669,7 @@ whose test enable is scan_en.
 
 Chains never mix clock domains, so they need no lockup latches. ASAP7 scan
 flops have only QN, so a chain of an odd number of flops inverts (chains 0, 1
-and 9). Chains are stitched by location after global placement, so that
+and 2). Chains are stitched by location after global placement, so that
 the flow can time them, and ordered again once the clock tree exists. Each
 domain's flops are then taken in a walk of its tree, every branch and every
 leaf in order of rising arrival at FF, so that neighbours share a leaf buffer

@@ -39,7 +39,32 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # cells of a recovery in the ECO stage left the router's incremental run at
   # 8,976 violations. Recovery takes no setup margin and leaves paths at about
   # 11 ps, so setup is repaired again to POWER_SETUP_MARGIN_PS after it
+  # the transmit paths are false paths here, which recovery reads as
+  # unlimited room, so their cells are held as they are
+  set transmit_cells {}
+  foreach port [get_ports {tx0_* tx1_*}] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    for {set level 0} {$level < 8} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      lappend transmit_cells [$driver getName]
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set transmit_cells [get_cells [lsort -unique $transmit_cells]]
+  set_dont_touch $transmit_cells
   repair_timing -recover_power 100
+  unset_dont_touch $transmit_cells
   repair_timing -setup -setup_margin $::env(POWER_SETUP_MARGIN_PS) -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -setup_margin 0

@@ -106,15 +106,25 @@ proc chain_head {index} {
   error "scan_in\[$index\] reaches no scan input"
 }
 
-# input of the buffer that drives scan_out
-proc chain_tail {index} {
-  set net [[[ord::get_db_block] findBTerm scan_out\[$index\]] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] findITerm A]
-    }
-  }
-  error "scan_out\[$index\] has no port buffer"
+# scan_out on a net and buffer of its own
+# repair can leave functional loads on the net of the scan_out port, which
+# still carries the old last flop, so the port moves to a new net driven
+# from the new last flop, and the old net keeps its loads under a new name
+proc move_scan_out {index last_net} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_out\[$index\]]
+  set old_net [$port getNet]
+  $port disconnect
+  $old_net rename scan_chain${index}_old_out
+  set net [odb::dbNet_create $block scan_out\[$index\]]
+  $port connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $last_net
+  [$buffer findITerm Y] connect $net
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$old_net getName]
 }
 
 # buffers and nets left without a load after the chains moved, and the
@@ -235,15 +245,13 @@ proc reorder_scan_chains {} {
   }
 
   set heads {}
-  set tails {}
   for {set index 0} {$index < [llength $chains]} {incr index} {
     lappend heads [chain_head $index]
-    lappend tails [chain_tail $index]
   }
 
   set touched {}
   set index 0
-  foreach order $chains head $heads end $tails {
+  foreach order $chains head $heads {
     # no chain may end on a first synchronizer stage, which scan_out would
     # then expose
     set position [expr {[llength $order] - 1}]
@@ -267,9 +275,7 @@ proc reorder_scan_chains {} {
         [$flop findITerm QN] connect $previous
       }
     }
-    lappend touched [[$end getNet] getName]
-    $end disconnect
-    $end connect $previous
+    lappend touched [move_scan_out $index $previous]
     puts "scan: chain $index on [lindex $chain_clocks $index] in tree order, [llength $order] flops"
     incr index
   }
