@@ -352,6 +352,30 @@ Both changes were also made by hand, on both lanes, in copies of the RTL under
 runs passed on both copies. With mutant 100, pause rose at most 3.71 cycles
 after a lane reset began in run reset_lane1, against 2.71 on the RTL.
 
+The clock gates of release 1.1 (reply_data, the front-end stage payload and
+the last local reply entry) move the control draw. In the mutants check of
+the whole run on commit 55eeb08 the benches caught 30 of 30 mutants of the
+first draw and 18 of 20 of the control draw. The lane 1 pause mutant above is
+now number 101, mutant 110 is no longer drawn, and one new mutant survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason that no test sees it
+   * - 92
+     - local_port.sv line 116, ``fill_index == 2'(index)`` stuck at 1 in the
+       fill of reply entry 2
+     - The gate of the last reply entry then opens on every reply, not only
+       on a fill at index 2. Entry 2 is read only when three replies are
+       held, and it was then filled by the third of them. A reply written
+       there earlier is always overwritten before it is read, and in a cycle
+       where entry 1 takes entry 2's value, entry 1 is no longer valid. No
+       output changes, but sign-off's proof did not finish within its time,
+       so the mutant stays a survivor. It was not made by hand in a copy of
+       the RTL.
+
 Not run
 -------
 

@@ -81,6 +81,10 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# new and resized cells keep a site from their neighbours: a cell that
+# abutted a scan flop left its SE pin without an access point (DRT-1231), and
+# the router's second attempt then stayed at 1,166 violations
+set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

@@ -1,0 +1,114 @@
+Hold cells, scan order and power
+================================
+
+Release 1.0 spent 4,627 delay cells (4,495 HB4, about 460 µm², 8% of the
+cell area) on hold, and 17.66 mW of the workload's power in the standard
+cells. This record gives the measurements on that release, the causes, the
+fixes of release 1.1 and the figures before and after.
+
+Scan links of release 1.0
+-------------------------
+
+``make scan_links`` walks every chain of the routed database and times each
+link from one flop's QN to the next flop's SI at FF in shift, on sign-off's
+parasitics. The clock difference is the late arrival at the capturing flop
+less that at the launching flop.
+
+::
+
+   fast: 7949 links between flops, 3520 with delay cells, 3527 delay cells
+   fast: 3527 HB4xp67_ASAP7_75t_R on links
+
+.. list-table::
+   :header-rows: 1
+
+   * - links
+     - clock difference
+     - without delay cells
+     - with delay cells
+   * - within one leaf
+     - -10 to +10 ps
+     - 2,269
+     - 0
+   * - between leaves
+     - -40 to -10 ps
+     - 325
+     - 26
+   * - between leaves
+     - -10 to 0 ps
+     - 1,073
+     - 1,413
+   * - between leaves
+     - 0 to +50 ps
+     - 762
+     - 2,081
+
+No link within one leaf needed a cell. The chains were stitched by location
+at global placement, before the tree existed, and 5,680 of the 7,949 links
+ran between leaves. There the uncommon part of the tree carries the 5%
+derate on both sides, so even a link whose clocks arrive together missed
+hold by a few picoseconds, and repair_timing met each miss with the one cell
+it takes for the whole run, the HB4 of best delay per area. Most of these
+links then had 40 to 55 ps of hold slack at FF, and shift leaves them 10 ns
+of setup.
+
+Functional hold cells of release 1.0
+------------------------------------
+
+``make hold_cells`` groups every other delay cell by the endpoint of the
+worst hold path through it. Release 1.0 had 1,093 of them (961 HB4 and the
+132 HB2 and HB3 of the lane capture flops) at 991 endpoints: 576 flop D pins,
+of which 540 are fed from input ports, 290 reorder-buffer wdata_in pins, 97
+bank wd_in pins and 28 other macro pins. 914 endpoints had one cell, 77 had
+two to four. No endpoint had two cells in series at its pin; the stacks sat
+upstream on the bank write data, and only 13 of those 77 endpoints needed
+them on the routed block. 284 endpoints needed none of their cells at FF or
+SS once routed, and 979 had at least 100 ps of setup slack at SS where their
+cells begin.
+
+Fixes
+-----
+
+* The chains are ordered again after the tree (flow/scan_order.tcl). Each
+  domain's flops are taken in a walk of its tree, every branch and every leaf
+  in order of rising arrival at FF, so neighbours share a leaf, and a link
+  between leaves runs from one leaf's latest flop to the next leaf's earliest.
+  The core walk is cut into eight chains of 946 or 947 flops, each given to
+  the scan ports nearest its flops. No chain ends on a first synchronizer
+  stage, now also found behind the gate of a synchronous reset.
+* A scan input that still misses hold gets the smallest cell that covers it:
+  an HB1 beside its flop, grown a size at a time, before the general repair.
+  The margin at the tree is 15 ps, so that global route's 10 ps repair finds
+  no scan input to take.
+* Power recovery (``repair_timing -recover_power``) runs at global route,
+  followed by setup repair to 30 ps, and the ECO keeps 30 ps of setup.
+* Clock gates in the RTL for reply_data, the front-end stage payload and the
+  last local reply entry (897 flops in release 1.0, 1.70 mW on the
+  workload).
+
+What failed on the way
+----------------------
+
+* The chain order in the tree session made repair_design stop on a pin of a
+  removed buffer (``[ERROR ORD-2018] Pin is not ITerm or BTerm or
+  modITerm``). The tree stage now writes 4_2_chains.odb, and repair reads it
+  in a session of its own.
+* Power recovery in the ECO stage (run eco-recover-2dd5ba6) swapped 2,533
+  cells to another flavor and resized or added 312. The router's incremental
+  run stopped four times on pins without access (DRT-1231) and stayed at
+  8,976 violations through its iterations, so the run was stopped and the
+  recovery moved before detailed routing.
+* ``repair_timing -recover_power`` takes no setup margin: with 46 ps asked it
+  left register paths at +10.8 ps at global route. Setup is therefore
+  repaired again after it. On the extracted routes the sized-down bank paths
+  read up to 15 ps worse than on the global route (bank 1 addr_in at
+  +15.9 ps), hence the ECO's 30 ps.
+* The whole sign-off run of commit 55eeb08 failed. Equivalence, the RTL
+  comparison and the gate-level bench found u_registers.access_data[22],
+  hash_seed[22] and shard_base[22] wrong: repair had left a functional load
+  on the net of scan_out[6], which still carried the old last flop of chain 6,
+  and the chain order moved that net to the new last flop. Transmit setup
+  missed by 53 ps at SS on tx1_valid, because recovery took the transmit
+  outputs, which the flow leaves as false paths, for paths with unlimited
+  room. scan_out now gets a net and buffer of its own, and the transmit cells
+  are held with set_dont_touch during recovery.
