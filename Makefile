@@ -68,6 +68,12 @@ $(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON
 $(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_extract.log
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco.log
+	for attempt in 1 2 3 4; do \
+	  ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_route_$$attempt.log; \
+	  status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	echo "eco: the route stopped on pin access four times"; exit 1
 
 $(KEYS)/finish: $(KEYS)/eco flow/finish.tcl flow/extraction.tcl $(COMMON) FORCE
 	$(call stage_key)

@@ -2,6 +2,43 @@ source flow/common.tcl
 source flow/tree_report.tcl
 source flow/extraction.tcl
 
+# routing of the changed nets
+# the router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, next to a new cell. That instance's nets then lose
+# their wires, and the route runs again in a new session, since a second
+# attempt in the same session stayed at 1,166 violations
+if {$::env(ECO_STEP) eq "route"} {
+  read_db $phys_dir/5_3_eco_placed.odb
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -output_maze $phys_dir/eco_maze.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] removed for the pin access of $name/$pin"
+      }
+    }
+    write_db $phys_dir/5_3_eco_placed.odb
+    exit 3
+  }
+  report_design_area
+  write_db $phys_dir/5_3_eco.odb
+  exit
+}
+
 read_db $phys_dir/5_2_route.odb
 set block [ord::get_db_block]
 
@@ -81,10 +118,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-# new and resized cells keep a site from their neighbours: a cell that
-# abutted a scan flop left its SE pin without an access point (DRT-1231), and
-# the router's second attempt then stayed at 1,166 violations
-set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -123,34 +156,4 @@ dict for {name net} $rerouted {
 puts "eco: $flavors cells moved to another flavor, [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# the router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, next to a new cell. That instance's nets lose their
-# wires too, and the route runs again, at most four times
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $report_dir/eco_drc.rpt \
-      -output_maze $phys_dir/eco_maze.log \
-      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> name pin]} {
-    error $message
-  }
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: wires of [$net getName] removed for the pin access of $name/$pin"
-    }
-  }
-}
-
-report_design_area
-write_db $phys_dir/5_3_eco.odb
+write_db $phys_dir/5_3_eco_placed.odb

@@ -25,3 +25,7 @@ grt-7cb1493,2026-12-22,global_route,19.1,0.0,9.4,0,,,
 eco-7cb1493,2026-12-22,eco,28.3,0.0,5.1,0,0,,
 signoff-7cb1493,2026-12-22,signoff,2.8,0.0,4.7,0,0,5762.8,36118
 release-13f8965,2026-12-22,signoff,2.8,0.0,4.7,0,0,5762.8,36118
+cts-2dd5ba6,2026-12-23,cts,,,,,,,
+eco-recover-2dd5ba6,2026-12-23,eco,,,,0,8976,,
+signoff-55eeb08,2026-12-23,signoff,-53.2,-126.3,6.2,0,0,5339.4,
+eco-a062f56,2026-12-23,eco,38.6,0.0,6.0,0,1166,,
