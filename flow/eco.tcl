@@ -83,6 +83,43 @@ foreach net [$block getNets] {
   dict set net_sizes [$net getName] [llength [$net getITerms]]
 }
 
+# long scan links behind a buffer
+# a chain link between two leaves can run 70 um, and its wire on the QN net
+# of a transmit flop put tx1_valid 66 ps late at SS, so every scan input more
+# than 20 um from the flop before it is driven through a buffer beside that
+# flop
+set link_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set link_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) <= 20 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $link_buffer scan_link_buffer_$link_buffers]
+    set link [odb::dbNet_create $block scan_link_$link_buffers]
+    $iterm disconnect
+    $iterm connect $link
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr link_buffers
+  }
+}
+puts "eco: $link_buffers long scan links behind a buffer"
+
 # repair on extracted parasitics
 # nets that repair adds are estimated from placement, because they have no
 # extracted wires yet
