@@ -83,11 +83,19 @@ foreach net [$block getNets] {
   dict set net_sizes [$net getName] [llength [$net getITerms]]
 }
 
+# repair on extracted parasitics
+# nets that repair adds are estimated from placement, because they have no
+# extracted wires yet
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+global_route -start_incremental
+
 # long scan links behind a buffer
 # a chain link between two leaves can run 70 um, and its wire on the QN net
 # of a transmit flop put tx1_valid 66 ps late at SS, so every scan input more
 # than 20 um from the flop before it is driven through a buffer beside that
-# flop
+# flop. They go in after the incremental global route has started, so that
+# their nets get guides
 set link_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set link_buffers 0
 foreach inst [$block getInsts] {
@@ -120,12 +128,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $link_buffers long scan links behind a buffer"
 
-# repair on extracted parasitics
-# nets that repair adds are estimated from placement, because they have no
-# extracted wires yet
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]

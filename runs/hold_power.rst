@@ -84,7 +84,13 @@ Fixes
   followed by setup repair to 30 ps, and the ECO keeps 30 ps of setup.
 * Clock gates in the RTL for reply_data, the front-end stage payload and the
   last local reply entry (897 flops in release 1.0, 1.70 mW on the
-  workload).
+  workload). The local request register, its skid and the first two reply
+  entries were gated too in a first version and taken back: they load in
+  about 93% of the workload's cycles, and three of them are port registers.
+* In the ECO stage every scan input more than 20 µm from the flop before it
+  is driven through a buffer beside that flop, and the route of the changed
+  nets runs in a session of its own, again in a new session after a
+  pin-access stop.
 
 What failed on the way
 ----------------------
@@ -112,3 +118,16 @@ What failed on the way
   outputs, which the flow leaves as false paths, for paths with unlimited
   room. scan_out now gets a net and buffer of its own, and the transmit cells
   are held with set_dont_touch during recovery.
+* The ECO of commit a062f56 stopped on a pin without access
+  (``[ERROR DRT-1231] Pin g_source\[2\].g_queue\[0\].u_queue.g_entry\[2\].value\[54\]$_DFF_P_/SE
+  does not have access point``), and its second attempt in the same session
+  stayed at 1,166 violations (617 shorts, 333 end-of-line keep-outs) through
+  64 iterations. A site of padding around the new cells did not keep the stop
+  away. In a new session the same second attempt went from 1,467 to 0
+  violations in four iterations.
+* The record run of commit fece8fd missed transmit setup again, by 66 ps at
+  SS on tx1_valid, with the recovery held off those cells. The chain order
+  had put the scan successor of g_lane[1].u_tx.tx_valid 70 µm away, and that
+  wire on its QN net made the flop's clock to output 128 ps with a 162 ps
+  slew. 400 of the 7,949 links ran over 20 µm, 11 of them from transmit
+  flops.
