@@ -453,7 +453,7 @@ condition, with scan_en as the test enable, so every register holds the same
 value in every cycle. The local request register, its skid and the first two
 reply entries stay on the free clock, because they load in about 93% of the
 workload's cycles and request_data, request_skid and reply entry 0 are port
-registers. The netlist then has 61 clock gates and 4,148.8 µm² of standard
+registers. The netlist then has 57 clock gates and 4,148.8 µm² of standard
 cells, and the outline of release 1.0 is kept (51.4% at the floorplan).
 
 Floorplan

@@ -46,10 +46,12 @@ export DETAILED_ROUTE_ITERATIONS = 64
 
 # eco on extracted parasitics
 # setup keeps 30 ps, because the cells that power recovery sized down read up
-# to 15 ps slower once extracted than on the global route, and paths into
-# registers must keep the +25.8 ps of release 1.0. Hold keeps 5 ps, which
-# ended at +4.7 ps in shift at FF in release 1.0, the difference being that
-# between the flow's extraction and sign-off's
+# to 15 ps slower once extracted than on the global route. In run
+# signoff-2bb2133 paths into registers ended at +40.3 ps at SS. The transmit
+# outputs are not repaired here and ended at +1.5 ps. Hold keeps 5 ps, which
+# ended at +3.4 ps in shift and +4.0 ps in func at FF in that run (+4.7 and
+# +5.1 ps in release 1.0), the flow's extraction reading a few ps more hold
+# than sign-off's
 export ECO_SETUP_MARGIN_PS = 30
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SLEW_MARGIN_PCT = 10

@@ -92,6 +92,119 @@ Fixes
   nets runs in a session of its own, again in a new session after a
   pin-access stop.
 
+Results
+-------
+
+The whole sign-off run signoff-2bb2133 on the database of commit 2bb2133
+ended in SIGNOFF PASS. ``make signoff`` of commit 4789c88 (run
+release-4789c88, runs/release.rst) read the same database again.
+
+::
+
+   fast: 7949 links between flops, 219 with delay cells, 219 delay cells
+   fast: 219 HB1xp67_ASAP7_75t_R on links
+
+runs/routed_1_1.png shows the routed candidate, drawn with the commands of
+``make routed_picture`` into another file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, signoff-7cb1493
+     - candidate 1.1, signoff-2bb2133
+   * - links within one leaf
+     - 2,269 of 7,949
+     - 7,325 of 7,949
+   * - delay cells on scan-input paths
+     - 3,534 (HB4)
+     - 222 (220 HB1, 1 HB2, 1 HB4)
+   * - buffers on scan links
+     - 12
+     - 445, 401 of them the ECO's link buffers
+   * - functional delay cells
+     - 1,093
+     - 1,054
+   * - all delay cells
+     - 4,627
+     - 1,276
+   * - cell area
+     - 5,762.8 µm²
+     - 5,370.0 µm²
+   * - placed standard cells
+     - 36,118
+     - 32,036
+   * - setup, register paths, SS
+     - +25.8 ps
+     - +40.3 ps
+   * - setup, transmit outputs, SS
+     - +2.8 ps
+     - +1.5 ps
+   * - hold, FF
+     - +4.7 ps (shift), +5.1 ps (func)
+     - +3.4 ps (shift), +4.0 ps (func)
+
+Power by class on the workload at TT, from sign-off's power on the final
+netlist (``make power_classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0 cells
+     - mW
+     - candidate 1.1 cells
+     - mW
+   * - clock tree
+     - 1,132
+     - 4.115
+     - 1,244
+     - 4.799
+   * - registers and clock gates
+     - 8,009
+     - 8.040
+     - 8,016
+     - 7.910
+   * - combinational logic
+     - 22,350
+     - 5.299
+     - 21,500
+     - 5.154
+   * - hold cells, scan inputs
+     - 3,534
+     - 0.040
+     - 222
+     - 0.012
+   * - hold cells, functional
+     - 1,093
+     - 0.162
+     - 1,054
+     - 0.227
+   * - standard cells
+     -
+     - 17.655
+     -
+     - 18.102
+   * - macros, Liberty and estimates
+     - 9
+     - 58.864
+     - 9
+     - 58.870
+
+The delay cells on scan inputs fell to 222 and the cell area by 6.8%, both
+inside the job's targets. Standard-cell power rose by 0.45 mW instead of
+falling. The scan hold cells had drawn only 0.04 mW, since a scan input
+switches only when the flop before it does, and recovery took 0.15 mW out of
+the combinational logic. The seven new clock gates cut the registers' power
+by 0.13 mW, but the registers behind them load in about 92% of the
+workload's cycles, and their gated subtrees added 112 clock cells and
+0.68 mW to the clock tree. The 3,404 registers that no clock gate feeds
+still draw 6.15 mW, 1.75 mW of it in the two bus stages, which have no valid
+to gate on. The functional delay cells are still placed by repair_timing's
+HB4 at the load pins: 430 of the 960 endpoints that hold_cells finds on the
+candidate need none of their cells at sign-off, and moving delay to where
+setup has room, in smaller cells, was not done.
+
 What failed on the way
 ----------------------
 

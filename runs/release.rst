@@ -32,3 +32,41 @@ nothing pending, also ended in SIGNOFF PASS (30 passed).
 Not run for the release: the protocol models (``make model``) and the
 directed fault cases (``make bench_faults``), which ran earlier on the same
 RTL and testbench, and any timing of the hand-off views at a chip level.
+
+Candidate 1.1
+=============
+
+Commit 4789c88 was built by ``make signoff`` in a checkout that was cloned at
+commit a062f56 and brought forward by ``git pull`` to 2bb2133 and then
+4789c88, into a build folder that held only that checkout's own stages. make
+rebuilt each stage whose inputs' content had changed, which were the ECO stage
+and the ones after it, and 4789c88 differs from 2bb2133 only in
+runs/signoff.csv and signoff/pending. A second, empty checkout of 2bb2133
+built from synthesis to GDS with ``make gds`` at eight threads gave the
+synthesized netlist, the final netlist and the final DEF byte for byte again;
+``make signoff`` was not run in it.
+
+The whole sign-off run signoff-2bb2133 on that database ended in SIGNOFF PASS
+with 28 checks passed and six with nothing to judge (the lock, which its
+checkout could not see, no frozen table, no antenna rules, no hardened level,
+no listed fault, and the record it wrote), and wrote runs/signoff.csv. The run
+release-4789c88 then gave:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 85 s
+   PASS  clocks       22 of 22 items passed, 546 s
+   PASS  power        5 of 5 items passed, 637 s
+   PASS  drc          3 of 3 items passed, 974 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed: lane_report, clock_report, scan_shift, reset_xsim,
+slvt_share, check_floorplan on the routed database and views_check, and
+bank_report, scan_links, hold_cells and power_classes wrote their reports.
+
+The candidate is not released. Standard-cell power on the workload is
+18.10 mW against the job's 16.77, and transmit setup (+1.5 ps) and hold
+(+3.4 ps) are thinner than in release 1.0; signoff/pending lists all three,
+and runs/hold_power.rst gives the figures and causes.

@@ -19,49 +19,57 @@ local reorder buffer on the east edge.
 
 ## Targets and results
 
-The block is **signed off**. The whole sign-off run signoff-7cb1493
-(`signoff run signoff/dmu.toml` on the database that `make gds` builds with
-the flow at commit 7cb1493, RTL frozen at 143a93e) ends in SIGNOFF PASS: 29
-checks pass and five have nothing to judge (no frozen table, no antenna rules
-in the kit, no hardened level, no listed fault, and the record written by
-that run). signoff/pending is empty. The project's own checks pass on the same
-database. Figures at the SRAM macros rest on their typical-only timing and
-power views and are estimates.
+The released block is release 1.0, commit 9ac8b40 (runs/release.rst). Its
+figures come from the whole sign-off run signoff-7cb1493, which its
+clean-checkout run release-13f8965 gave again, and it stays buildable from
+its commit.
 
-This is release 1.0, tagged v1.0. Its `make signoff` from a clean checkout
-(run release-13f8965, runs/release.rst) rebuilt the same netlists and DEF,
-ended in SIGNOFF PASS with every own check passing and gave every figure
-below again; `signoff run --release` on that database passed as well.
+Commit 4789c88 is a candidate for release 1.1. It orders the scan chains
+along the clock tree, meets scan-input hold in the smallest delay cells,
+recovers power at global route and adds seven clock gates to the RTL
+(runs/hold_power.rst). Its whole sign-off run signoff-2bb2133 (the
+database of commit 2bb2133, which 4789c88 builds unchanged) ends in SIGNOFF
+PASS, and the project's own checks pass on it. It is not released, because
+three figures of the job stay open in signoff/pending: standard-cell power
+rose to 18.10 mW against at most 16.77, and transmit setup (+1.5 ps) and hold
+(+3.4 ps) are thinner than release 1.0's. Figures at the SRAM macros rest on
+their typical-only timing and power views and are estimates.
 
-| target | specification | measured | run |
+| target | specification or job | release 1.0, signoff-7cb1493 | candidate 1.1, signoff-2bb2133 |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +2.8 ps worst (transmit outputs), +25.8 ps on register paths; positive at SS, TT and FF in func and shift | signoff-7cb1493 |
-| hold | SS and FF | +4.7 ps worst (shift, FF), +5.1 ps in func at FF | signoff-7cb1493 |
-| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells at QUEUE_DEPTH 4 (29,134 synthesized) | signoff-7cb1493 |
-| SRAM macros | 9 | 9 (4 fakeram_256x64, 5 fakeregfile_64x64) | signoff-7cb1493 |
-| outline | rectangle, H = 1.2 W, 52% at start; die 16,600 to 16,940 um2 | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan, 62.3% routed | signoff-7cb1493 |
-| routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | signoff-7cb1493 |
-| static IR drop | 3% per rail | 1.50% | signoff-7cb1493 |
-| power | | 76.5 mW on the workload (58.9 mW in the macros, estimates) | signoff-7cb1493 |
-| core clock tree | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps mean latency, 63 ps skew, 50 ps slew | signoff-7cb1493 |
-| port registers | 5% of the period or 30 ps of the mean | 29.0 ps band | signoff-7cb1493 |
-| SLVT share | at most 35% of cells | 9.28% | make slvt_share on signoff-7cb1493's netlist |
-| throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | testbench run workload, signoff-7cb1493 |
-| one bank, all sources | no reply over 48 cycles | 22 (local port), 42 (lane, from the pointer edge) | testbench runs one_bank, signoff-7cb1493 |
-| uncontended reply | within 9 cycles | 6 | testbench run idle, signoff-7cb1493 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100% and 100%; 30 of 30 and 18 of 20 | signoff-7cb1493 |
-| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | spread 15.9 and 11.9 ps at SS, window met at SS and FF | make lane_report on signoff-7cb1493's database |
-| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | make lane_report |
-| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | make lane_report |
-| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | make clock_report |
-| scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits (195, 195, seven of 946 and 947 flops); all nine control outputs known at 313 checked cycles, on the synthesized netlist and the RTL | make scan_shift, make reset_xsim |
-| timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps at SS, TT and FF | make views_check |
+| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +1.5 ps at SS (open) |
+| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +40.3 ps |
+| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +3.4 ps (shift, FF), +4.0 ps (func, FF) (open) |
+| delay cells on scan-input paths | at most 350 | 3,534 | 222 (220 HB1) |
+| all hold delay cells | | 4,627 (4,495 HB4) | 1,276 (923 HB4) |
+| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,370.0 um2 |
+| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 18.10 mW (open) |
+| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 77.0 mW (58.9 mW in the macros, estimates) |
+| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 32,036 placed (27,746 synthesized) |
+| SRAM macros | 9 | 9 (4 fakeram_256x64, 5 fakeregfile_64x64) | 9 |
+| outline | rectangle, H = 1.2 W, 52% at start; unchanged | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan | same die and pins, 51.4% at the floorplan, 59.8% routed |
+| routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | 0, 0, LVS clean |
+| static IR drop | 3% per rail | 1.50% | 1.50% |
+| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 258 ps, 66 ps, 58.7 ps |
+| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 313.2 ps, 73.5 ps, -26.0 to +19.6 ps at SS |
+| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 26.9 and 24.9 ps at SS, window met at SS and FF |
+| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -38.2 to +30.4 ps at SS |
+| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 110 to 114 ps, 17.6 and 21.6 ps at SS |
+| throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | 2,869 |
+| one bank, all sources | no reply over 48 cycles | 22 (local), 42 (lane) | 22, 42 |
+| uncontended reply | within 9 cycles | 6 | 6 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 |
+| SLVT share | at most 35% of cells | 9.28% | 6.51% |
+| scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | all ten chains shift 256 bits (195, 195, 947 and seven of 946 flops); all nine control outputs known at 313 checked cycles |
+| timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
+
+The lane, clock, scan, reset, SLVT and model figures of the candidate come
+from the project's own checks in run release-4789c88, on the database of
+signoff-2bb2133 with sign-off's parasitics.
 
 The bank clocks arrive about 30 ps before the core register mean, so the
 macros' 50 ps hold is met by the clock tree rather than by delay cells on the
-write paths (runs/closure_banks.rst). The thinnest margins are the transmit
-outputs at SS (+2.8 ps, limited by the 84 ps window against a data spread of
-63 ps) and hold at FF (+4.7 ps, the ECO stage's 5 ps repair margin).
+write paths (runs/closure_banks.rst).
 
 QUEUE_DEPTH stays at 4. No allowed depth reaches 46,000 instances (depth 6
 would route at about 41,500), and depths 5 and 6 break the one-bank bound of
@@ -71,7 +79,9 @@ figures for every depth.
 
 The RTL is frozen at commit 143a93e (doc/plan.rst, RTL freeze). A later RTL
 change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+named in its commit. The candidate 1.1 holds one such change, the clock gates
+that the power report of signoff-7cb1493 gave reason for. On the workload they
+cut register power by 0.13 mW and added 0.68 mW to the clock tree.
 
 ## Layout of the repository
 
@@ -103,17 +113,24 @@ database, and the floorplan and scan check.
 Stages are make targets: `make synth`, `floorplan`, `pdn`, `place_global`,
 `place`, `cts`, `global_route`, `route`, `eco`, `finish` and `gds`. Each stage
 reruns only when the content of its inputs or settings changes, and repeats
-exactly at the pinned thread count (NUM_THREADS = 8). `make eco` repairs
-setup, hold, slew and capacitance once more on the extracted parasitics of the
-routed block, routes the changed nets again and hands its database to fill.
+exactly at the pinned thread count (NUM_THREADS = 8). `make eco` puts a
+buffer on every scan link longer than 20 um, repairs setup, hold, slew and
+capacitance once more on the extracted parasitics of the routed block, routes
+the changed nets again in a session of its own and hands its database to
+fill.
 `make views` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT
 and FF, netlist, SPEF, SDC of both modes and the west-edge pin order) into
 build/views. `make signoff` rebuilds every result from a clean checkout to
 GDS, builds the views, and runs `signoff run signoff/dmu.toml` and the
 project's own checks: `lane_report`, `clock_report`, `scan_shift`,
-`reset_xsim`, `slvt_share`, `check_floorplan`, `views_check` and
-`bank_report` (each check has a `_test` target that shows it failing on a bad
-input, and `bank_report` is a report without a verdict). `make bench_faults`
+`reset_xsim`, `slvt_share`, `check_floorplan` (on the routed database),
+`views_check`, and the reports `bank_report`, `scan_links` (each scan link
+at FF in shift, with its clocks and delay cells), `hold_cells` (every other
+delay cell by endpoint, with the hold it covers and the setup room where it
+sits) and `power_classes` (sign-off's workload power by class). Each check,
+and power_classes, has a `_test` target that shows it failing on a bad input.
+scan_links and hold_cells stop with an error on a missing or broken input,
+which was tried by hand only. `make bench_faults`
 shows each directed protocol case failing on a faulty copy of the RTL, and
 `make model` runs the protocol models (both outside CI).
 
@@ -127,6 +144,7 @@ shows each directed protocol case failing on a faulty copy of the RTL, and
 
 ## Open items
 
-signoff/pending lists every open sign-off item with its figure and cause, and
-is empty. doc/test_plan.rst lists the two surviving mutants and why no test
+signoff/pending lists every open item with its figure and cause: the
+standard-cell power, the transmit setup margin and the hold margin of the
+candidate 1.1. doc/test_plan.rst lists the surviving mutants and why no test
 within the interface can see them.
