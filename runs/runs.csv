@@ -32,3 +32,4 @@ eco-a062f56,2026-12-23,eco,38.6,0.0,6.0,0,1166,,
 signoff-fece8fd,2026-12-23,signoff,-66.1,-140.7,,0,,,
 signoff-22aa850,2026-12-23,signoff,,,,0,,,
 signoff-2bb2133,2026-12-23,signoff,1.5,0.0,3.4,0,0,5370.0,32036
+release-4789c88,2026-12-23,signoff,1.5,0.0,3.4,0,0,5370.0,32036
