@@ -201,7 +201,7 @@ HOLD_CELLS_SDC ?= constraints/func.sdc
 SCAN_LINKS_SDC ?= constraints/shift.sdc
 HOLD_CELLS := $(CHECKS_DIR)/hold_cells
 
-.PHONY: hold_cells scan_links
+.PHONY: hold_cells hold_cells_test scan_links scan_links_test
 
 # one session: report name, corner, SPEF, script, environment
 define report_session
@@ -214,22 +214,27 @@ define report_session
 	exit $$status
 endef
 
+# join: fast table, slow table, joined table, summary
+define hold_cells_join
+{ paste $(1) $(2) | awk -F '\t' -v OFS='\t' -v report=$(4) ' \
+  NF != 30 || $$1 != $$16 || $$4 != $$19 { print "ERROR: hold_cells: the fast and slow tables differ at line " NR > "/dev/stderr"; failed = 1; exit 2 } \
+  NR == 1 { print $$1, $$2, $$3, $$4, $$5, $$6, "fast_" $$7, "fast_" $$9, "fast_" $$10, "fast_" $$11, "fast_" $$12, "fast_" $$13, \
+    "slow_" $$22, "slow_" $$24, "slow_" $$27, "slow_" $$28, "slow_" $$23, $$14, "slow_" $$30; next } \
+  { print $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$9, $$10, $$11, $$12, $$13, $$22, $$24, $$27, $$28, $$23, $$14, $$30 } \
+  $$2 != "untimed" { endpoints++; if ($$13 > 0 || $$28 > 0) needed++; if ($$30 >= 100) roomy++ } \
+  END { if (failed) exit 2; \
+    if (NR < 2) { print "ERROR: hold_cells: the fast and slow tables have no rows" > "/dev/stderr"; exit 2 } \
+    printf "hold_cells: %d endpoints, %d whose cells are needed at fast or slow, %d with at least 100 ps of setup slack at slow at the chain input\n", \
+      endpoints, needed, roomy > report }' > $(3).part && mv $(3).part $(3); }
+endef
+
 hold_cells:
 	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(HOLD_CELLS)_fast.tsv $(HOLD_CELLS)_slow.tsv $(HOLD_CELLS).tsv
 	$(call report_session,hold_cells_fast,fast,$(SPEF_FAST),hold_cells,SDC_FUNC=$(HOLD_CELLS_SDC) HOLD_CELLS_TABLE=$(HOLD_CELLS)_fast.tsv)
 	$(call report_session,hold_cells_slow,slow,$(SPEF_SLOW),hold_cells,SDC_FUNC=$(HOLD_CELLS_SDC) HOLD_CELLS_GROUPS=$(HOLD_CELLS)_fast.tsv HOLD_CELLS_TABLE=$(HOLD_CELLS)_slow.tsv)
-	@paste $(HOLD_CELLS)_fast.tsv $(HOLD_CELLS)_slow.tsv | awk -F '\t' -v OFS='\t' -v report=$(HOLD_CELLS).rpt ' \
-	  NF != 30 || $$1 != $$16 || $$4 != $$19 { print "$@: the fast and slow tables differ at line " NR > "/dev/stderr"; failed = 1; exit 2 } \
-	  NR == 1 { print $$1, $$2, $$3, $$4, $$5, $$6, "fast_" $$7, "fast_" $$9, "fast_" $$10, "fast_" $$11, "fast_" $$12, "fast_" $$13, \
-	    "slow_" $$22, "slow_" $$24, "slow_" $$27, "slow_" $$28, "slow_" $$23, $$14, "slow_" $$30; next } \
-	  { print $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$9, $$10, $$11, $$12, $$13, $$22, $$24, $$27, $$28, $$23, $$14, $$30 } \
-	  $$2 != "untimed" { endpoints++; if ($$13 > 0 || $$28 > 0) needed++; if ($$30 >= 100) roomy++ } \
-	  END { if (failed) exit 2; \
-	    printf "hold_cells: %d endpoints, %d whose cells are needed at fast or slow, %d with at least 100 ps of setup slack at slow at the chain input\n", \
-	      endpoints, needed, roomy > report }' > $(HOLD_CELLS).tsv.part
-	@mv $(HOLD_CELLS).tsv.part $(HOLD_CELLS).tsv
+	@$(call hold_cells_join,$(HOLD_CELLS)_fast.tsv,$(HOLD_CELLS)_slow.tsv,$(HOLD_CELLS).tsv,$(HOLD_CELLS).rpt)
 	@cat $(HOLD_CELLS).rpt
 
 scan_links:
@@ -237,3 +242,85 @@ scan_links:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/scan_links_fast.tsv
 	$(call report_session,scan_links_fast,fast,$(SPEF_FAST),scan_links,SDC_FUNC=$(SCAN_LINKS_SDC) SCAN_LINKS_TABLE=$(CHECKS_DIR)/scan_links_fast.tsv)
+
+# faulty cases of both reports
+# the faulty databases are timed on estimates, since the SPEF no longer
+# matches their nets
+HOLD_CELLS_CASES := $(CHECKS_DIR)/hold_cells_cases
+SCAN_LINKS_CASES := $(CHECKS_DIR)/scan_links_cases
+hold_cells_session = SDC_FUNC=$(HOLD_CELLS_SDC) TIMING_DB=$(1) TIMING_CORNER=fast TIMING_SPEF=$(2) $(3) \
+  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/hold_cells.tcl
+scan_links_session = SDC_FUNC=$(SCAN_LINKS_SDC) TIMING_DB=$(1) TIMING_CORNER=fast TIMING_SPEF=$(2) SCAN_LINKS_TABLE=$(3) \
+  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/scan_links.tcl
+
+# half of the fast SPEF, ended before a net or inside it
+cut_spef = awk -v keep=$$(( $$(grep -c '^\*D_NET' $(SPEF_FAST)) / 2 )) '/^\*D_NET/ && count++ == keep { $(1) exit } { print }' $(SPEF_FAST)
+
+# a delay cell cut from its macro pin, a SPEF cut between two nets, a groups
+# table that does not match the database, and two tables that do not join
+hold_cells_test:
+	@test -f $(TIMING_DB) || { echo "$@: $(TIMING_DB) is missing"; exit 2; }
+	@test -f $(SPEF_FAST) || { echo "$@: $(SPEF_FAST) is missing"; exit 2; }
+	@mkdir -p $(HOLD_CELLS_CASES)
+	$(cut_spef) > $(HOLD_CELLS_CASES)/between_nets.spef
+	BASE_DB=$(TIMING_DB) FAULTY_DB=$(HOLD_CELLS_CASES)/faulty.odb $(CHECK_OPENROAD) tests/cases/hold_cells_faults.tcl > $(HOLD_CELLS_CASES)/faulty_db.log
+	$(call hold_cells_session,$(HOLD_CELLS_CASES)/faulty.odb,estimate,HOLD_CELLS_TABLE=$(HOLD_CELLS_CASES)/faulty.tsv) > $(HOLD_CELLS_CASES)/faulty.log; test $$? -eq 1
+	grep -qxF "FAIL: fast $$(sed -n 's/^cut: \(.*\) from .*/\1/p' $(HOLD_CELLS_CASES)/faulty_db.log) drives no input pin and no port" $(HOLD_CELLS_CASES)/faulty.log
+	test $$(grep -c '^FAIL' $(HOLD_CELLS_CASES)/faulty.log) -eq 1
+	$(call hold_cells_session,$(TIMING_DB),$(HOLD_CELLS_CASES)/between_nets.spef,HOLD_CELLS_TABLE=$(HOLD_CELLS_CASES)/between_nets.tsv) > $(HOLD_CELLS_CASES)/between_nets.log; test $$? -eq 2
+	grep -q '^ERROR: hold_cells: .*between_nets.spef has no parasitics for [0-9]* drivers with loads' $(HOLD_CELLS_CASES)/between_nets.log
+	$(call hold_cells_session,$(TIMING_DB),estimate,HOLD_CELLS_GROUPS=tests/cases/hold_cells_fast.tsv HOLD_CELLS_TABLE=$(HOLD_CELLS_CASES)/groups.tsv) > $(HOLD_CELLS_CASES)/groups.log; test $$? -eq 2
+	grep -q '^ERROR: hold_cells: tests/cases/hold_cells_fast.tsv lists 3 delay cells, the database has [0-9]* outside the scan input links' $(HOLD_CELLS_CASES)/groups.log
+	$(call hold_cells_join,tests/cases/hold_cells_fast.tsv,tests/cases/hold_cells_slow.tsv,$(HOLD_CELLS_CASES)/join.tsv,$(HOLD_CELLS_CASES)/join.rpt) 2> $(HOLD_CELLS_CASES)/join.log; test $$? -eq 2
+	grep -qx 'ERROR: hold_cells: the fast and slow tables differ at line 3' $(HOLD_CELLS_CASES)/join.log
+	@echo "hold_cells rejects the cut delay cell, the SPEF cut between nets, the groups of another database and the tables that do not join"
+
+# chain 3 open at its hundredth flop, and a SPEF cut between two nets and
+# inside one
+scan_links_test:
+	@test -f $(TIMING_DB) || { echo "$@: $(TIMING_DB) is missing"; exit 2; }
+	@test -f $(SPEF_FAST) || { echo "$@: $(SPEF_FAST) is missing"; exit 2; }
+	@mkdir -p $(SCAN_LINKS_CASES)
+	$(cut_spef) > $(SCAN_LINKS_CASES)/between_nets.spef
+	$(call cut_spef,print; getline; print;) > $(SCAN_LINKS_CASES)/inside_net.spef
+	BASE_DB=$(TIMING_DB) FAULTY_DB=$(SCAN_LINKS_CASES)/faulty.odb $(CHECK_OPENROAD) tests/cases/scan_links_faults.tcl > $(SCAN_LINKS_CASES)/faulty_db.log
+	$(call scan_links_session,$(SCAN_LINKS_CASES)/faulty.odb,estimate,$(SCAN_LINKS_CASES)/faulty.tsv) > $(SCAN_LINKS_CASES)/faulty.log; test $$? -eq 2
+	grep -qx 'ERROR: scan_links: chain 3 breaks after 99 flops' $(SCAN_LINKS_CASES)/faulty.log
+	$(call scan_links_session,$(TIMING_DB),$(SCAN_LINKS_CASES)/between_nets.spef,$(SCAN_LINKS_CASES)/between_nets.tsv) > $(SCAN_LINKS_CASES)/between_nets.log; test $$? -eq 2
+	grep -q '^ERROR: scan_links: .*between_nets.spef has no parasitics for [0-9]* drivers with loads' $(SCAN_LINKS_CASES)/between_nets.log
+	$(call scan_links_session,$(TIMING_DB),$(SCAN_LINKS_CASES)/inside_net.spef,$(SCAN_LINKS_CASES)/inside_net.tsv) > $(SCAN_LINKS_CASES)/inside_net.log; test $$? -eq 2
+	grep -q '^ERROR: scan_links: the timing session stopped: ' $(SCAN_LINKS_CASES)/inside_net.log
+	! test -e $(SCAN_LINKS_CASES)/faulty.tsv -o -e $(SCAN_LINKS_CASES)/between_nets.tsv -o -e $(SCAN_LINKS_CASES)/inside_net.tsv
+	@echo "scan_links rejects the open chain and the SPEFs cut between two nets and inside one"
+
+# cells that drive nothing
+UNLOADED_CELLS_DB ?= $(PHYS_DIR)/6_final.odb
+UNLOADED_CASES := $(CHECKS_DIR)/unloaded_cells_cases
+unloaded_session = UNLOADED_CELLS_DB=$(1) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/unloaded_cells.tcl
+
+.PHONY: unloaded_cells unloaded_cells_test
+
+unloaded_cells:
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; \
+	$(call unloaded_session,$(UNLOADED_CELLS_DB)) 2>&1 | tee $(CHECKS_DIR)/unloaded_cells.rpt; \
+	status=$$?; \
+	[ $$status -eq 124 ] && echo "$@: the session timed out after $(CHECK_TIMEOUT) s"; \
+	[ $$status -gt 2 ] && echo "$@: the session stopped with status $$status"; \
+	exit $$status
+
+# one buffer's load cut on a copy of the database, and a missing database
+# the copy must fail on that buffer and on the database's own unloaded cells
+unloaded_cells_test:
+	@test -f $(UNLOADED_CELLS_DB) || { echo "$@: $(UNLOADED_CELLS_DB) is missing"; exit 2; }
+	@mkdir -p $(UNLOADED_CASES)
+	$(call unloaded_session,$(UNLOADED_CELLS_DB)) > $(UNLOADED_CASES)/base.log; test $$? -le 1
+	BASE_DB=$(UNLOADED_CELLS_DB) FAULTY_DB=$(UNLOADED_CASES)/faulty.odb $(CHECK_OPENROAD) tests/cases/unloaded_cells_faults.tcl > $(UNLOADED_CASES)/faulty_db.log
+	$(call unloaded_session,$(UNLOADED_CASES)/faulty.odb) > $(UNLOADED_CASES)/faulty.log; test $$? -eq 1
+	{ grep '^FAIL' $(UNLOADED_CASES)/base.log; \
+	  echo "FAIL: $$(sed -n 's/^cut: \(.*\) from .*/\1/p' $(UNLOADED_CASES)/faulty_db.log) drives no input pin and no port"; } | sort > $(UNLOADED_CASES)/expected.txt
+	grep '^FAIL' $(UNLOADED_CASES)/faulty.log | sort | cmp - $(UNLOADED_CASES)/expected.txt
+	$(call unloaded_session,$(UNLOADED_CASES)/missing.odb) > $(UNLOADED_CASES)/missing.log; test $$? -eq 2
+	grep -qx 'ERROR: unloaded_cells: cannot read $(UNLOADED_CASES)/missing.odb' $(UNLOADED_CASES)/missing.log
+	@echo "unloaded_cells finds the buffer whose load was cut, and stops on a missing database"

@@ -1,7 +1,47 @@
 set check_name scan_links
-source [file join [file dirname [info script]] timing_session.tcl]
+if {[catch {source [file join [file dirname [info script]] timing_session.tcl]} message]} {
+  cannot_run "the timing session stopped: $message"
+}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
+if {![info exists ::env(SCAN_LINKS_TABLE)] || $::env(SCAN_LINKS_TABLE) eq ""} {
+  cannot_run "SCAN_LINKS_TABLE is not set"
+}
+
+# parasitics of every net with a load
+# a SPEF cut between two nets reads without an error, and the nets after the
+# cut would then be timed without their wires
+if {$spef ne "estimate"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set bare {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name] || [set pin [sta::find_pin $name]] eq "NULL"} {
+      cannot_run "unparsed line of the parasitic annotation: '$line'"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      cannot_run "no pin or port $name in [$block getName]"
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set outputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] + [llength $outputs] > 0} {
+      lappend bare $name
+    }
+  }
+  if {$bare ne ""} {
+    cannot_run "$spef has no parasitics for [llength $bare] drivers with loads, first [lindex $bare 0]"
+  }
+}
 
 # next scan input or scan_out port behind a net, with the buffers and
 # delay cells passed
@@ -36,7 +76,10 @@ proc next_link {net} {
 }
 
 # one row a link between two flops
-set table [open $::env(SCAN_LINKS_TABLE) w]
+# a chain that comes back to one of its flops would never reach its port, so
+# every flop is visited once
+set table_file $::env(SCAN_LINKS_TABLE)
+set table [open $table_file.part w]
 puts $table "chain\tlaunch\tcapture\tsame_leaf\tlaunch_clock_ps\tcapture_clock_ps\tclock_difference_ps\thold_slack_ps\tdelay_cells\tcells"
 set links 0
 set delayed_links 0
@@ -45,24 +88,36 @@ set cell_counts [dict create]
 set histogram [dict create]
 for {set index 0} {$index < 10} {incr index} {
   set clock [lindex {rx_lclk0 rx_lclk1 core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk} $index]
-  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set port [$block findBTerm scan_in\[$index\]]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    cannot_run "scan_in\[$index\] is missing or drives no net"
+  }
+  set net [$port getNet]
   set previous ""
-  for {set length 0} {$length <= 20000} {incr length} {
+  set visited [dict create]
+  while 1 {
     set found [next_link $net]
     if {$found eq ""} {
-      cannot_run "chain $index breaks after $length flops"
+      cannot_run "chain $index breaks after [dict size $visited] flops"
     }
     lassign $found next cells
     if {[string match *BTerm* $next]} {
       break
     }
+    if {[dict exists $visited $next]} {
+      cannot_run "chain $index comes back to [$next getName] after [dict size $visited] flops"
+    }
+    dict set visited $next 1
     if {$previous ne ""} {
       set launch_pin [get_pins [$previous getName]/CLK]
       set capture_pin [get_pins [$next getName]/CLK]
       set launch [late_arrival $launch_pin $clock]
       set capture [late_arrival $capture_pin $clock]
       set difference [expr {$capture - $launch}]
-      set slack [expr {[get_property [get_pins [$next getName]/SI] slack_min]}]
+      set slack [get_property [get_pins [$next getName]/SI] slack_min]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        cannot_run "the link from [$previous getName] to [$next getName] has no hold check"
+      }
       set same [expr {[[$previous findITerm CLK] getNet] eq [[$next findITerm CLK] getNet]}]
       set delays [llength [lsearch -all $cells HB*]]
       puts $table [format "%d\t%s\t%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%d\t%s" $index [$previous getName] [$next getName] \
@@ -80,9 +135,13 @@ for {set index 0} {$index < 10} {incr index} {
     }
     set previous $next
     set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      cannot_run "chain $index breaks at the open QN of [$next getName]"
+    }
   }
 }
 close $table
+file rename -force $table_file.part $table_file
 
 puts "$corner: $links links between flops, $delayed_links with delay cells, $delay_cells delay cells"
 dict for {cell count} $cell_counts {
