@@ -89,7 +89,7 @@ $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
 # floorplan check reads the routed database, whose chains were ordered again
 # after the clock tree
 SIGNOFF_OUT ?= build/signoff_full
-PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share check_floorplan views_check bank_report scan_links hold_cells power_classes
+PROJECT_CHECKS := lane_report clock_report scan_shift reset_xsim slvt_share check_floorplan views_check bank_report scan_links hold_cells power_classes unloaded_cells
 
 signoff: $(PHYS_DIR)/6_final.gds
 	@status=0; \
