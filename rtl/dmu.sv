@@ -278,7 +278,6 @@ module dmu #(
     ) u_front_end (
       .clk            (core_clk),
       .rst            (core_rst),
-      .scan_en        (scan_en),
       .shard_base     (shard_base),
       .shard_bits     (shard_bits),
       .shard_id       (shard_id),
@@ -332,7 +331,6 @@ module dmu #(
     reply_crossbar u_crossbar (
       .clk          (core_clk),
       .rst          (core_rst),
-      .scan_en      (scan_en),
       .grant        (grant[source]),
       .head         (queue_head[source]),
       .read_data    (bank_data),

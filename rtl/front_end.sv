@@ -5,7 +5,6 @@ module front_end
 ) (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  scan_en,
 
   // shard map
   input  logic [29:0]           shard_base,
@@ -189,22 +188,14 @@ module front_end
     end
   end
 
-  // stage payload, clocked only when a request completes
-  logic stage_clk;
-
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (complete),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_bank   <= complete_bank;
-    stage_index  <= complete_index;
-    stage_slot   <= slot;
-    stage_status <= complete_status;
-    stage_data   <= complete_data;
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      stage_bank   <= complete_bank;
+      stage_index  <= complete_index;
+      stage_slot   <= slot;
+      stage_status <= complete_status;
+      stage_data   <= complete_data;
+    end
   end
 
   // queue write

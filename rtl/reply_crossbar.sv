@@ -3,7 +3,6 @@ module reply_crossbar
 (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  scan_en,
 
   input  logic [BANK_COUNT-1:0] grant,
   input  bank_request_t         head [BANK_COUNT],
@@ -49,8 +48,6 @@ module reply_crossbar
 
   // crossbar register
   logic [DATA_WIDTH-1:0] selected_data;
-  logic                  data_load;
-  logic                  data_clk;
 
   always_comb begin
     selected_data = '0;
@@ -68,20 +65,7 @@ module reply_crossbar
       reply_slot   <= access_slot;
       reply_status <= access_status;
     end
-  end
-
-  // read data, clocked only when a read returns
-  assign data_load = access_valid && access_status == STATUS_READ_DATA;
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_load),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    reply_data <= selected_data;
+    if (access_valid && access_status == STATUS_READ_DATA) reply_data <= selected_data;
   end
 
 endmodule
