@@ -18,6 +18,24 @@ proc net_driver {net} {
   return ""
 }
 
+# a buffer or inverter whose output reaches no pin or port is removed with
+# its net, and so is the one before it once that has lost its last load
+proc remove_unloaded_branch {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $feed
+  }
+  return $removed
+}
+
 # the leaf net whose registers lie nearest a point
 proc nearest_leaf_net {clock x y} {
   set best ""
@@ -218,13 +236,9 @@ foreach lane {0 1} {
     $iterm connect $leaf
   }
 
-  # leaves left with no load
+  # leaves left with no load, with the buffers that fed only them
   foreach name [dict keys $counts] {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy [net_driver $net]
-      odb::dbNet_destroy $net
-    }
+    remove_unloaded_branch [$block findNet $name]
   }
 
   set forward [$block findInst "g_lane\\\[$lane\\\].u_tx.u_clock_forward.u_buffer"]
@@ -234,6 +248,27 @@ foreach lane {0 1} {
   $forward setPlacementStatus PLACED
   puts "tree: lane $lane, [llength $clock_pins] transmit flops and tx_fclk$lane on one leaf from [$feed getName]"
 }
+
+# clock buffers that drive nothing
+# the tree builder balances a leaf with a chain of delay buffers ahead of it,
+# and a leaf emptied above keeps that chain: in the flow of 2bb2133 two chains
+# of 14 BUFx16f each toggled in every cycle with no load (0.26 mW of the
+# workload's power in signoff-2bb2133). Every buffer or inverter left driving
+# no pin is removed here, up the chain, and counted
+set unloaded 0
+set names {}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    lappend names [$net getName]
+  }
+}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    incr unloaded [remove_unloaded_branch $net]
+  }
+}
+puts "tree: $unloaded buffers without a load removed"
 
 # legal places for the new leaf and branch buffers
 detailed_placement
