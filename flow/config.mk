@@ -37,6 +37,12 @@ export GRT_HOLD_MARGIN_PS = 10
 # setup repair after power recovery keeps 10 ps more than the repair before
 # it, because release 1.0 ended at +25.8 ps on register paths from 20 ps here
 export POWER_SETUP_MARGIN_PS = 30
+# flops move to RVT where setup keeps FLOP_SWAP_SETUP_PS before the repair
+# to POWER_SETUP_MARGIN_PS and hold at their inputs FLOP_SWAP_HOLD_PS, and
+# go back where a path then falls under FLOP_SWAP_KEEP_PS
+export FLOP_SWAP_SETUP_PS = 60
+export FLOP_SWAP_HOLD_PS = 15
+export FLOP_SWAP_KEEP_PS = 40
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -48,10 +54,10 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # setup keeps 30 ps, because the cells that power recovery sized down read up
 # to 15 ps slower once extracted than on the global route. In run
 # signoff-2bb2133 paths into registers ended at +40.3 ps at SS. The transmit
-# outputs are not repaired here and ended at +1.5 ps. Hold keeps 5 ps, which
-# ended at +3.4 ps in shift and +4.0 ps in func at FF in that run (+4.7 and
-# +5.1 ps in release 1.0), the flow's extraction reading a few ps more hold
-# than sign-off's
+# outputs are not repaired here and ended at +1.5 ps. Hold kept 5 ps there,
+# which ended at +3.4 ps in shift and +4.0 ps in func at FF (+4.7 and +5.1 ps
+# in release 1.0), the flow's extraction reading up to 1.6 ps more hold than
+# sign-off's, so hold now keeps 8 ps
 export ECO_SETUP_MARGIN_PS = 30
-export ECO_HOLD_MARGIN_PS = 5
+export ECO_HOLD_MARGIN_PS = 8
 export ECO_SLEW_MARGIN_PCT = 10
