@@ -51,7 +51,7 @@ $(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(PHYS_DIR)/cts_repair.log
 
 $(KEYS)/global_route: $(KEYS)/cts flow/route.tcl FORCE
-	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(POWER_SETUP_MARGIN_PS))
+	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(POWER_SETUP_MARGIN_PS) $(FLOP_SWAP_SETUP_PS) $(FLOP_SWAP_HOLD_PS) $(FLOP_SWAP_KEEP_PS))
 $(PHYS_DIR)/5_1_grt.odb: $(KEYS)/global_route | $(PHYS_DIR)/4_cts.odb
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/global_route.log
 
@@ -75,10 +75,18 @@ $(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
 	done; \
 	echo "eco: the route stopped on pin access four times"; exit 1
 
-$(KEYS)/finish: $(KEYS)/eco flow/finish.tcl flow/extraction.tcl $(COMMON) FORCE
+# forwarded clock branches
+# each corner is timed in a session of its own, and the branch buffers then
+# take the threshold flavors that leave the transmit outputs the widest
+# setup and hold margin, which changes no wire
+$(KEYS)/finish: $(KEYS)/eco flow/finish.tcl flow/transmit.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
 	$(call stage_key)
 $(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_3_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYS_DIR)/finish.log
+	for corner in SS TT FF; do \
+	  TRANSMIT_STEP=measure TRANSMIT_CORNER=$$corner $(OPENROAD) flow/transmit.tcl 2>&1 | tee $(PHYS_DIR)/transmit_$$corner.log || exit 1; \
+	done
+	TRANSMIT_STEP=apply $(OPENROAD) flow/transmit.tcl 2>&1 | tee $(PHYS_DIR)/transmit.log
 
 $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(PHYS_DIR)/6_final.def $@ 2>&1 | tee $(PHYS_DIR)/gds.log
