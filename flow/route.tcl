@@ -94,7 +94,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
       incr flops_kept
       continue
     }
-    [sta::sta_to_db_inst $cell] swapMaster $flop_rvt
+    replace_cell $cell SDFHx1_ASAP7_75t_R
     lappend flops_moved $cell
   }
   # a path between two moved flops pays twice, so a moved flop goes back
@@ -110,7 +110,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
         lappend setup [get_property [get_pins -of_objects $cell -filter "lib_pin_name == $name"] slack_max]
       }
       if {[tcl::mathfunc::min {*}$setup] < $::env(FLOP_SWAP_KEEP_PS)} {
-        [sta::sta_to_db_inst $cell] swapMaster $flop_lvt
+        replace_cell $cell SDFHx1_ASAP7_75t_L
         incr back
       } else {
         lappend still $cell
