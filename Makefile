@@ -51,7 +51,7 @@ $(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(PHYS_DIR)/cts_repair.log
 
 $(KEYS)/global_route: $(KEYS)/cts flow/route.tcl FORCE
-	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(POWER_SETUP_MARGIN_PS) $(FLOP_SWAP_SETUP_PS) $(FLOP_SWAP_HOLD_PS) $(FLOP_SWAP_KEEP_PS))
+	$(call stage_key,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(POWER_SETUP_MARGIN_PS))
 $(PHYS_DIR)/5_1_grt.odb: $(KEYS)/global_route | $(PHYS_DIR)/4_cts.odb
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYS_DIR)/global_route.log
 

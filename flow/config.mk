@@ -37,12 +37,6 @@ export GRT_HOLD_MARGIN_PS = 10
 # setup repair after power recovery keeps 10 ps more than the repair before
 # it, because release 1.0 ended at +25.8 ps on register paths from 20 ps here
 export POWER_SETUP_MARGIN_PS = 30
-# flops move to RVT where setup keeps FLOP_SWAP_SETUP_PS before the repair
-# to POWER_SETUP_MARGIN_PS and hold at their inputs FLOP_SWAP_HOLD_PS, and
-# go back where a path then falls under FLOP_SWAP_KEEP_PS
-export FLOP_SWAP_SETUP_PS = 60
-export FLOP_SWAP_HOLD_PS = 15
-export FLOP_SWAP_KEEP_PS = 40
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -65,65 +65,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set_dont_touch $transmit_cells
   repair_timing -recover_power 100
   unset_dont_touch $transmit_cells
-
-  # registers in the regular flavor
-  # recovery leaves the scan flops alone, and in signoff-2bb2133 the 7,959
-  # LVT flops drew 7.86 of the 18.10 mW of standard-cell power, nearly all of
-  # it inside the cell at each clock edge. The RVT twin has the same
-  # footprint, about 3% less internal power and 3% less clock pin load, and
-  # is slower (about 30 ps from clock to output at SS with a few fF), so a
-  # flop moves only where its data and scan inputs and every path from its
-  # output keep FLOP_SWAP_SETUP_PS of setup and its inputs FLOP_SWAP_HOLD_PS
-  # of hold. Flops that only feed the transmit ports read as unconstrained
-  # here and stay as they are
-  set flop_rvt [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
-  set flops_moved {}
-  set flops_kept 0
-  foreach cell [get_cells -filter "ref_name == SDFHx1_ASAP7_75t_L" *] {
-    set setup {}
-    set hold {}
-    foreach name {D SI} {
-      set pin [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
-      lappend setup [get_property $pin slack_max]
-      lappend hold [get_property $pin slack_min]
-    }
-    lappend setup [get_property [get_pins -of_objects $cell -filter "lib_pin_name == QN"] slack_max]
-    if {[tcl::mathfunc::max {*}$setup] > 1e6
-        || [tcl::mathfunc::min {*}$setup] < $::env(FLOP_SWAP_SETUP_PS)
-        || [tcl::mathfunc::min {*}$hold] < $::env(FLOP_SWAP_HOLD_PS)} {
-      incr flops_kept
-      continue
-    }
-    replace_cell $cell SDFHx1_ASAP7_75t_R
-    lappend flops_moved $cell
-  }
-  # a path between two moved flops pays twice, so a moved flop goes back
-  # wherever one of its paths has fallen under FLOP_SWAP_KEEP_PS
-  set flop_lvt [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
-  for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -global_routing
-    set still {}
-    set back 0
-    foreach cell $flops_moved {
-      set setup {}
-      foreach name {D SI QN} {
-        lappend setup [get_property [get_pins -of_objects $cell -filter "lib_pin_name == $name"] slack_max]
-      }
-      if {[tcl::mathfunc::min {*}$setup] < $::env(FLOP_SWAP_KEEP_PS)} {
-        replace_cell $cell SDFHx1_ASAP7_75t_L
-        incr back
-      } else {
-        lappend still $cell
-      }
-    }
-    set flops_moved $still
-    puts "power: round $round, $back flops back to LVT"
-    if {$back == 0} {
-      break
-    }
-  }
-  estimate_parasitics -global_routing
-  puts "power: [llength $flops_moved] flops moved to RVT, $flops_kept kept"
   repair_timing -setup -setup_margin $::env(POWER_SETUP_MARGIN_PS) -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -setup_margin 0
