@@ -446,15 +446,15 @@ or a failing test, named in its commit.
 
 Release 1.1 changes the RTL once after the freeze, for the reason that the
 power report of run signoff-7cb1493 gives: 7.15 mW of the registers' 8.0 mW
-on the workload went to the 3,941 flops that no clock gate fed. reply_data in
-each reply crossbar, the stage payload of each front end and the last local
-reply entry now take a gated clock whose enable is their former load
-condition, with scan_en as the test enable, so every register holds the same
-value in every cycle. The local request register, its skid and the first two
-reply entries stay on the free clock, because they load in about 93% of the
-workload's cycles and request_data, request_skid and reply entry 0 are port
-registers. The netlist then has 57 clock gates and 4,148.8 µm² of standard
-cells, and the outline of release 1.0 is kept (51.4% at the floorplan).
+on the workload went to the 3,941 flops that no clock gate fed. The last
+local reply entry, which loads only on a fill, takes a gated clock whose
+enable is its former load condition, with scan_en as the test enable, so it
+holds the same value in every cycle. Gates on reply_data and on the front
+ends' stage payload were tried and taken out again, because those registers
+load in about 92% of the workload's cycles, and in run signoff-2bb2133 the
+tree buffers of the six gated branches drew 0.74 mW against 0.82 mW in their
+546 flops. The netlist has 51 clock gates and 4,191.5 µm² of standard cells,
+and the outline of release 1.0 is kept.
 
 Floorplan
 ---------

@@ -352,11 +352,11 @@ Both changes were also made by hand, on both lanes, in copies of the RTL under
 runs passed on both copies. With mutant 100, pause rose at most 3.71 cycles
 after a lane reset began in run reset_lane1, against 2.71 on the RTL.
 
-The clock gates of release 1.1 (reply_data, the front-end stage payload and
-the last local reply entry) move the control draw. In the mutants check of
-the whole run on commit 55eeb08 the benches caught 30 of 30 mutants of the
-first draw and 18 of 20 of the control draw. The lane 1 pause mutant above is
-now number 101, mutant 110 is no longer drawn, and one new mutant survives.
+The clock gate of the last local reply entry in release 1.1 moves the
+control draw. In the mutants check of run function-85edbac the benches caught
+30 of 30 mutants of the first draw and 18 of 20 of the control draw. The lane
+1 pause mutant above is now number 101, mutant 110 is no longer drawn, and one
+new mutant survives.
 
 .. list-table::
    :header-rows: 1

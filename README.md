@@ -117,7 +117,10 @@ exactly at the pinned thread count (NUM_THREADS = 8). `make eco` puts a
 buffer on every scan link longer than 20 um, repairs setup, hold, slew and
 capacitance once more on the extracted parasitics of the routed block, routes
 the changed nets again in a session of its own and hands its database to
-fill.
+fill. `make finish` fills the rows, extracts the block, and then times the
+transmit outputs at SS, TT and FF, one corner per session, to give each
+forwarded clock branch the threshold flavors with the widest setup and hold
+margin.
 `make views` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT
 and FF, netlist, SPEF, SDC of both modes and the west-edge pin order) into
 build/views. `make signoff` rebuilds every result from a clean checkout to
@@ -127,10 +130,9 @@ project's own checks: `lane_report`, `clock_report`, `scan_shift`,
 `views_check`, and the reports `bank_report`, `scan_links` (each scan link
 at FF in shift, with its clocks and delay cells), `hold_cells` (every other
 delay cell by endpoint, with the hold it covers and the setup room where it
-sits) and `power_classes` (sign-off's workload power by class). Each check,
-and power_classes, has a `_test` target that shows it failing on a bad input.
-scan_links and hold_cells stop with an error on a missing or broken input,
-which was tried by hand only. `make bench_faults`
+sits), `power_classes` (sign-off's workload power by class) and
+`unloaded_cells` (every cell whose outputs reach no pin or port). Each of them
+has a `_test` target that shows it failing on a bad input. `make bench_faults`
 shows each directed protocol case failing on a faulty copy of the RTL, and
 `make model` runs the protocol models (both outside CI).
 
