@@ -63,25 +63,42 @@ $(PHYS_DIR)/5_2_route.odb: $(KEYS)/route | $(PHYS_DIR)/5_1_grt.odb
 # eco on the routed database
 # extraction runs in a session of its own, because it drops the router's
 # patches from the database in memory
-$(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(DETAILED_ROUTE_ITERATIONS))
-$(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
-	ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_extract.log
-	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco.log
+define eco_round
+	PHYS_DIR=$(1) ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco_extract.log
+	PHYS_DIR=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco.log
 	for attempt in 1 2 3 4; do \
-	  ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYS_DIR)/eco_route_$$attempt.log; \
+	  PHYS_DIR=$(1) ECO_STEP=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/eco_route_$$attempt.log; \
 	  status=$$?; \
 	  [ $$status -eq 3 ] || exit $$status; \
 	done; \
 	echo "eco: the route stopped on pin access four times"; exit 1
+endef
+
+$(KEYS)/eco: $(KEYS)/route flow/eco.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
+	$(call stage_key,$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(DETAILED_ROUTE_ITERATIONS))
+$(PHYS_DIR)/5_3_eco.odb: $(KEYS)/eco | $(PHYS_DIR)/5_2_route.odb
+	$(call eco_round,$(PHYS_DIR))
+
+# second eco round
+# the first round's new wires move their neighbours' parasitics, which left
+# one hold path at -2.6 ps at FF in the whole sign-off run of 581d48b, so
+# the same round runs once more on its result, in a folder of its own
+ECO_AGAIN_DIR := $(PHYS_DIR)/eco_again
+$(KEYS)/eco_again: $(KEYS)/eco FORCE
+	$(call stage_key)
+$(PHYS_DIR)/5_4_eco.odb: $(KEYS)/eco_again | $(PHYS_DIR)/5_3_eco.odb
+	mkdir -p $(ECO_AGAIN_DIR)
+	cp $(PHYS_DIR)/5_3_eco.odb $(ECO_AGAIN_DIR)/5_2_route.odb
+	$(call eco_round,$(ECO_AGAIN_DIR))
+	cp $(ECO_AGAIN_DIR)/5_3_eco.odb $@
 
 # forwarded clock branches
 # each corner is timed in a session of its own, and the branch buffers then
 # take the threshold flavors that leave the transmit outputs the widest
 # setup and hold margin, which changes no wire
-$(KEYS)/finish: $(KEYS)/eco flow/finish.tcl flow/transmit.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
+$(KEYS)/finish: $(KEYS)/eco_again flow/finish.tcl flow/transmit.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
 	$(call stage_key)
-$(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_3_eco.odb
+$(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_4_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYS_DIR)/finish.log
 	for corner in SS TT FF; do \
 	  TRANSMIT_STEP=measure TRANSMIT_CORNER=$$corner $(OPENROAD) flow/transmit.tcl 2>&1 | tee $(PHYS_DIR)/transmit_$$corner.log || exit 1; \
@@ -118,7 +135,7 @@ place: $(PHYS_DIR)/3_place.odb
 cts: $(PHYS_DIR)/4_cts.odb
 global_route: $(PHYS_DIR)/5_1_grt.odb
 route: $(PHYS_DIR)/5_2_route.odb
-eco: $(PHYS_DIR)/5_3_eco.odb
+eco: $(PHYS_DIR)/5_4_eco.odb
 finish: $(PHYS_DIR)/6_final.odb
 gds: $(PHYS_DIR)/6_final.gds
 

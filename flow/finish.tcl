@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/tree_report.tcl
 source flow/extraction.tcl
 
-read_db $phys_dir/5_3_eco.odb
+read_db $phys_dir/5_4_eco.odb
 
 # fill
 # every row is filled, so that each n-well reaches a tap, and each gap takes
