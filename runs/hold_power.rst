@@ -104,7 +104,7 @@ release-4789c88, runs/release.rst) read the same database again.
    fast: 7949 links between flops, 219 with delay cells, 219 delay cells
    fast: 219 HB1xp67_ASAP7_75t_R on links
 
-runs/routed_1_1.png shows the routed candidate, drawn with the commands of
+runs/routed_1_1.png shows the routed candidate of run signoff-98f6ac6, drawn with the commands of
 ``make routed_picture`` into another file.
 
 .. list-table::

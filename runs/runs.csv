@@ -33,3 +33,5 @@ signoff-fece8fd,2026-12-23,signoff,-66.1,-140.7,,0,,,
 signoff-22aa850,2026-12-23,signoff,,,,0,,,
 signoff-2bb2133,2026-12-23,signoff,1.5,0.0,3.4,0,0,5370.0,32036
 release-4789c88,2026-12-23,signoff,1.5,0.0,3.4,0,0,5370.0,32036
+signoff-581d48b,2026-12-23,signoff,4.7,0.0,-2.6,0,0,5462.1,
+signoff-98f6ac6,2026-12-23,signoff,4.7,0.0,3.9,0,0,5463.5,33188

@@ -24,48 +24,54 @@ figures come from the whole sign-off run signoff-7cb1493, which its
 clean-checkout run release-13f8965 gave again, and it stays buildable from
 its commit.
 
-Commit 4789c88 is a candidate for release 1.1. It orders the scan chains
+Commit f40d8f3 is the candidate for release 1.1. It orders the scan chains
 along the clock tree, meets scan-input hold in the smallest delay cells,
-recovers power at global route and adds seven clock gates to the RTL
-(runs/hold_power.rst). Its whole sign-off run signoff-2bb2133 (the
-database of commit 2bb2133, which 4789c88 builds unchanged) ends in SIGNOFF
-PASS, and the project's own checks pass on it. It is not released, because
-three figures of the job stay open in signoff/pending: standard-cell power
-rose to 18.10 mW against at most 16.77, and transmit setup (+1.5 ps) and hold
-(+3.4 ps) are thinner than release 1.0's. Figures at the SRAM macros rest on
-their typical-only timing and power views and are estimates.
+recovers power at global route, gates the clock of the last local reply
+entry, removes clock buffers that drive nothing, balances the forwarded clock
+branches on the final database and runs the ECO round twice
+(runs/hold_power.rst, runs/power_margins.rst). Its whole sign-off run
+signoff-98f6ac6 (the database of commit 98f6ac6, which f40d8f3 builds
+unchanged) ends in SIGNOFF PASS, and the project's own checks pass on it. It
+is not released, because two figures of the job stay open in signoff/pending:
+standard-cell power is 17.50 mW against at most 16.77, and hold (+3.9 ps in
+func at SS on a transmit output, +4.6 ps in shift at FF) is thinner than
+release 1.0's. The earlier candidate, commit 4789c88 (run signoff-2bb2133),
+had 18.10 mW and +1.5 ps of transmit setup. Figures at the SRAM macros rest
+on their typical-only timing and power views and are estimates.
 
-| target | specification or job | release 1.0, signoff-7cb1493 | candidate 1.1, signoff-2bb2133 |
+| target | specification or job | release 1.0, signoff-7cb1493 | candidate 1.1, signoff-98f6ac6 |
 |---|---|---|---|
-| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +1.5 ps at SS (open) |
-| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +40.3 ps |
-| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +3.4 ps (shift, FF), +4.0 ps (func, FF) (open) |
-| delay cells on scan-input paths | at most 350 | 3,534 | 222 (220 HB1) |
-| all hold delay cells | | 4,627 (4,495 HB4) | 1,276 (923 HB4) |
-| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,370.0 um2 |
-| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 18.10 mW (open) |
-| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 77.0 mW (58.9 mW in the macros, estimates) |
-| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 32,036 placed (27,746 synthesized) |
+| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +4.7 ps at SS |
+| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +40.7 ps |
+| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +4.6 ps (shift, FF), +3.9 ps (func, SS, tx0_data[53]), +8.0 ps (func, FF) (open) |
+| delay cells on scan-input paths | at most 350 | 3,534 | 187 (186 HB1) |
+| all hold delay cells | | 4,627 (4,495 HB4) | 1,272 (951 HB4) |
+| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,463.5 um2 |
+| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 17.50 mW (open) |
+| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 76.4 mW (58.9 mW in the macros, estimates) |
+| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 33,188 placed (29,151 synthesized) |
 | SRAM macros | 9 | 9 (4 fakeram_256x64, 5 fakeregfile_64x64) | 9 |
-| outline | rectangle, H = 1.2 W, 52% at start; unchanged | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan | same die and pins, 51.4% at the floorplan, 59.8% routed |
-| routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | 0, 0, LVS clean |
+| outline | rectangle, H = 1.2 W, 52% at start; unchanged | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan | same die and pins, 52.1% at the floorplan |
+| routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | 0 DRC violations, LVS clean |
 | static IR drop | 3% per rail | 1.50% | 1.50% |
-| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 258 ps, 66 ps, 58.7 ps |
-| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 313.2 ps, 73.5 ps, -26.0 to +19.6 ps at SS |
-| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 26.9 and 24.9 ps at SS, window met at SS and FF |
-| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -38.2 to +30.4 ps at SS |
-| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 110 to 114 ps, 17.6 and 21.6 ps at SS |
+| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 280 ps, 56.6 ps, 48.5 ps |
+| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 334.2 ps, 67.4 ps, -25.4 to +22.6 ps at SS |
+| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 26.7 and 24.7 ps at SS, window met at SS and FF |
+| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -48.1 to +27.3 ps at SS |
+| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 110.7 and 120.0 ps, 18.9 and 20.1 ps at SS |
 | throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | 2,869 |
 | one bank, all sources | no reply over 48 cycles | 22 (local), 42 (lane) | 22, 42 |
 | uncontended reply | within 9 cycles | 6 | 6 |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 |
-| SLVT share | at most 35% of cells | 9.28% | 6.51% |
-| scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | all ten chains shift 256 bits (195, 195, 947 and seven of 946 flops); all nine control outputs known at 313 checked cycles |
+| SLVT share | at most 35% of cells | 9.28% | 7.16% |
+| scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops) |
 | timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
 
 The lane, clock, scan, reset, SLVT and model figures of the candidate come
-from the project's own checks in run release-4789c88, on the database of
-signoff-2bb2133 with sign-off's parasitics.
+from the project's own checks on the database of signoff-98f6ac6 with
+sign-off's parasitics, run one by one as make signoff runs them. make signoff
+itself was not run from a clean checkout of f40d8f3.
+
 
 The bank clocks arrive about 30 ps before the core register mean, so the
 macros' 50 ps hold is met by the clock tree rather than by delay cells on the
@@ -79,9 +85,10 @@ figures for every depth.
 
 The RTL is frozen at commit 143a93e (doc/plan.rst, RTL freeze). A later RTL
 change needs a reason from a report, a review finding or a failing test,
-named in its commit. The candidate 1.1 holds one such change, the clock gates
-that the power report of signoff-7cb1493 gave reason for. On the workload they
-cut register power by 0.13 mW and added 0.68 mW to the clock tree.
+named in its commit. The candidate 1.1 holds one such change, the clock gate
+of the last local reply entry, for which the power report of signoff-7cb1493
+gave reason. Gates on reply_data and the stage payload were tried and taken
+out again (runs/power_margins.rst).
 
 ## Layout of the repository
 
@@ -147,6 +154,5 @@ shows each directed protocol case failing on a faulty copy of the RTL, and
 ## Open items
 
 signoff/pending lists every open item with its figure and cause: the
-standard-cell power, the transmit setup margin and the hold margin of the
-candidate 1.1. doc/test_plan.rst lists the surviving mutants and why no test
+standard-cell power and the hold margin of the candidate 1.1. doc/test_plan.rst lists the surviving mutants and why no test
 within the interface can see them.
