@@ -87,6 +87,7 @@ module dmu #(
   register_block u_registers (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -359,7 +360,8 @@ module dmu #(
       .out_valid      (out_valid[source]),
       .out_slot       (out_slot[source]),
       .out_status     (out_status[source]),
-      .out_data       (out_data[source])
+      .out_data       (out_data[source]),
+      .scan_en        (scan_en)
     );
   end
 

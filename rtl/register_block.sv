@@ -1,6 +1,7 @@
 module register_block (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -141,7 +142,16 @@ module register_block (
   assign local_enable = control[2];
 
   // shard map and hash seed
-  always_ff @(posedge core_clk) begin
+  logic map_clk;
+
+  clock_gate u_map_gate (
+    .clk         (core_clk),
+    .enable      (core_rst || guarded_write),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (core_rst) begin
       shard_base <= '0;
       shard_bits <= '0;
@@ -172,8 +182,17 @@ module register_block (
     assign counter_clear[i] = perform_write && access_counter[i];
   end
 
+  logic counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk         (core_clk),
+    .enable      (core_rst || counter_event != '0 || counter_clear != '0),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
   for (genvar i = 0; i < 8; i++) begin : g_counter
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge counter_clk) begin
       if (core_rst || counter_clear[i])                 counter[i] <= '0;
       else if (counter_event[i] && counter[i] != '1)    counter[i] <= counter[i] + 16'd1;
     end
@@ -199,14 +218,24 @@ module register_block (
       if (access_address == REG_COUNTER[12 * i +: 12]) read_value[15:0] = counter[i];
   end
 
+  // read data is zero outside the cycle after an access
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (core_rst || perform || reg_ack),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack   <= perform;
-      reg_rdata <= perform && !access_write ? read_value : '0;
-    end
+    if (core_rst) reg_ack <= 1'b0;
+    else          reg_ack <= perform;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (core_rst) reg_rdata <= '0;
+    else          reg_rdata <= perform && !access_write ? read_value : '0;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module reorder_buffer
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // slot allocation
   input  logic                  alloc,
@@ -89,9 +90,39 @@ module reorder_buffer
     else     valid <= valid_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (reply_valid) status[reply_slot] <= reply_status;
-    if (alloc_marker) status[tail_slot] <= STATUS_RESET_MARKER;
+  // status codes
+  // a reply or a marker writes one slot, so each group of eight slots has its own clock gate
+  localparam int GROUP_SIZE  = 8;
+  localparam int GROUP_COUNT = SLOT_COUNT / GROUP_SIZE;
+  localparam int GROUP_WIDTH = SLOT_WIDTH - $clog2(GROUP_SIZE);
+
+  for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_status
+    logic       reply_here;
+    logic       marker_here;
+    logic       status_clk;
+
+    assign reply_here  = reply_valid && reply_slot[SLOT_WIDTH-1 -: GROUP_WIDTH] == GROUP_WIDTH'(group);
+    assign marker_here = alloc_marker && tail_slot[SLOT_WIDTH-1 -: GROUP_WIDTH] == GROUP_WIDTH'(group);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reply_here || marker_here),
+      .test_enable (scan_en),
+      .gated_clk   (status_clk)
+    );
+
+    for (genvar offset = 0; offset < GROUP_SIZE; offset++) begin : g_slot
+      localparam int SLOT = group * GROUP_SIZE + offset;
+
+      logic [3:0] value;
+
+      always_ff @(posedge status_clk) begin
+        if (reply_valid && reply_slot == SLOT_WIDTH'(SLOT)) value <= reply_status;
+        if (alloc_marker && tail_slot == SLOT_WIDTH'(SLOT)) value <= STATUS_RESET_MARKER;
+      end
+
+      assign status[SLOT] = value;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module reorder_tb;
 
   logic                  clk = 1'b0;
   logic                  rst = 1'b1;
+  logic                  scan_en = 1'b0;
   logic                  alloc;
   logic                  alloc_marker;
   logic [SLOT_WIDTH-1:0] alloc_slot;

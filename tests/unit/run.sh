@@ -11,7 +11,7 @@ unit=tests/unit
 declare -A sources
 sources[allocator]="$rtl/dmu_pkg.sv $rtl/bank_allocator.sv $unit/allocator_tb.sv"
 
-sources[reorder]="$rtl/dmu_pkg.sv macros/fakeregfile_64x64.sv $rtl/regfile_2clk.sv $rtl/reorder_buffer.sv $unit/reorder_tb.sv"
+sources[reorder]="$rtl/dmu_pkg.sv macros/fakeregfile_64x64.sv $unit/kit_cells.sv $rtl/clock_gate.sv $rtl/regfile_2clk.sv $rtl/reorder_buffer.sv $unit/reorder_tb.sv"
 
 sources[hash]="$rtl/dmu_pkg.sv $rtl/shard_hash.sv $unit/hash_tb.sv"
 
