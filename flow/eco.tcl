@@ -68,6 +68,15 @@ set_false_path -setup -from [get_ports scan_en]
 foreach corner {slow fast} {
   read_spef -corner $corner $phys_dir/5_2_route.spef
 }
+
+# receive inputs at their shift-mode minimum
+# the shift mode times the receive inputs from the mean lane clock arrival
+# with no minimum delay, which is tighter than the functional window and was
+# repaired nowhere, so run signoff-98f6ac6 ended at +4.6 ps there at FF. The
+# functional setup of these inputs keeps over 450 ps either way
+foreach lane {0 1} {
+  set_input_delay {*}[at_mean_arrival rx_lclk$lane] -min 0 [get_ports rx${lane}_*]
+}
 report_corner_slack eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report_dir/eco_before.rpt
