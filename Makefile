@@ -97,7 +97,7 @@ $(PHYS_DIR)/5_4_eco.odb: $(KEYS)/eco_again | $(PHYS_DIR)/5_3_eco.odb
 # take the threshold flavors that leave the transmit outputs the widest
 # setup and hold margin, which changes no wire
 $(KEYS)/finish: $(KEYS)/eco_again flow/finish.tcl flow/transmit.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key)
+	$(call stage_key,$(TRANSMIT_SETUP_FLOOR_PS) $(TRANSMIT_HOLD_FLOOR_PS))
 $(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_4_eco.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYS_DIR)/finish.log
 	for corner in SS TT FF; do \

@@ -55,3 +55,9 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export ECO_SETUP_MARGIN_PS = 30
 export ECO_HOLD_MARGIN_PS = 8
 export ECO_SLEW_MARGIN_PCT = 10
+
+# forwarded clock balance
+# the branch flavors are chosen for the widest margin above the transmit
+# setup and the hold of release 1.0, which the job keeps
+export TRANSMIT_SETUP_FLOOR_PS = 2.8
+export TRANSMIT_HOLD_FLOOR_PS = 4.7

@@ -105,8 +105,12 @@ if {$::env(TRANSMIT_STEP) eq "measure"} {
 # flavors with the widest margin
 # a cell's change moves the margins by the same amount whatever the others
 # do, to a fraction of a ps, so every combination is judged by the sum of
-# its cells' changes. Each lane takes the one whose smaller of setup and
-# hold at the worst corner is largest, and the fewest changes on a tie
+# its cells' changes. Each lane takes the one whose smaller margin over the
+# setup and hold floors at the worst corner is largest, and the fewest
+# changes on a tie. Lane 0 has only about 9.5 ps between setup and hold at
+# SS, so an even split of the bare slacks left hold under its floor
+set setup_floor $::env(TRANSMIT_SETUP_FLOOR_PS)
+set hold_floor $::env(TRANSMIT_HOLD_FLOOR_PS)
 read_db $phys_dir/6_final.odb
 set corners {SS TT FF}
 set rows [dict create]
@@ -141,7 +145,7 @@ foreach lane {0 1} {
           set hold [expr {$hold + $cell_hold - $base_hold}]
         }
       }
-      set margin [expr {min($margin, $setup, $hold)}]
+      set margin [expr {min($margin, $setup - $setup_floor, $hold - $hold_floor)}]
     }
     set changes [llength [lmap inst $cells master $choice {expr {$master eq [[$inst getMaster] getName] ? [continue] : 1}}]]
     if {$best eq "" || $margin > $best_margin + 0.05 || (abs($margin - $best_margin) <= 0.05 && $changes < $best_changes)} {
@@ -151,7 +155,7 @@ foreach lane {0 1} {
     }
   }
   set_masters $cells $best
-  puts [format "transmit: lane %d, %.1f ps of margin at the worst corner expected, branch %s" $lane $best_margin [join $best " "]]
+  puts [format "transmit: lane %d, %.1f ps above the floors at the worst corner expected, branch %s" $lane $best_margin [join $best " "]]
 }
 
 write_db $phys_dir/6_final.odb
