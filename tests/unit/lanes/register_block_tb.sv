@@ -29,6 +29,7 @@ module register_block_tb;
   register_block dut (
     .core_clk      (clk),
     .core_rst      (core_rst),
+    .scan_en       (1'b0),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -24,7 +24,8 @@ verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt "${lane_files[@]}"
 verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt "${lane_files[@]}" --top-module tx_lane
 verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt tests/unit/kit_cells.sv macros/fakeram_256x64.sv \
   rtl/sram_bank.sv --top-module sram_bank
-verilator --lint-only --quiet -Wall rtl/register_block.sv
+verilator --lint-only --quiet -Wall tests/unit/lanes/lint.vlt tests/unit/kit_cells.sv rtl/clock_gate.sv rtl/register_block.sv \
+  --top-module register_block
 verilator --lint-only --quiet -Wall rtl/bus_stages.sv
 echo "lint: clean"
 
@@ -43,7 +44,8 @@ for run in "+ppm=100 +seed=1" "+ppm=-100 +seed=2" "+ppm=100 +seed=3" "+ppm=-100 
 done
 
 verilator --binary --timing -j 2 --Mdir "$out/register_block" -Wno-fatal -Wno-lint -Wno-style \
-  --top-module register_block_tb rtl/register_block.sv tests/unit/lanes/register_block_tb.sv \
+  --top-module register_block_tb tests/unit/kit_cells.sv rtl/clock_gate.sv rtl/register_block.sv \
+  tests/unit/lanes/register_block_tb.sv \
   > "$out/register_block_build.log" 2>&1 || { cat "$out/register_block_build.log"; exit 1; }
 log="$out/register_block.log"
 timeout 300 "$out/register_block/Vregister_block_tb" > "$log" 2>&1 || true
@@ -53,7 +55,7 @@ echo "register_block: $result"
 
 # four-state runs
 iverilog -g2012 -o "$out/rx_lane.vvp" -s rx_lane_tb "${lane_files[@]}" tests/unit/lanes/rx_lane_tb.sv
-iverilog -g2012 -o "$out/register_block.vvp" -s register_block_tb rtl/register_block.sv \
+iverilog -g2012 -o "$out/register_block.vvp" -s register_block_tb tests/unit/kit_cells.sv rtl/clock_gate.sv rtl/register_block.sv \
   tests/unit/lanes/register_block_tb.sv
 for run in "+ppm=100 +seed=5" "+ppm=-100 +seed=6"; do
   log="$out/rx_lane_icarus_${run//[^a-z0-9=-]/_}.log"
