@@ -92,10 +92,11 @@ $(PHYS_DIR)/5_4_eco.odb: $(KEYS)/eco_again | $(PHYS_DIR)/5_3_eco.odb
 	$(call eco_round,$(ECO_AGAIN_DIR))
 	cp $(ECO_AGAIN_DIR)/5_3_eco.odb $@
 
-# forwarded clock branches
-# each corner is timed in a session of its own, and the branch buffers then
-# take the threshold flavors that leave the transmit outputs the widest
-# setup and hold margin, which changes no wire
+# forwarded clock branches and transmit bits
+# each corner is timed in a session of its own, and the branch buffers and
+# the cells of each bit's output path then take the threshold flavors that
+# leave the transmit outputs the widest setup and hold margin, which changes
+# no wire. Each corner is then timed again
 $(KEYS)/finish: $(KEYS)/eco_again flow/finish.tcl flow/transmit.tcl flow/extraction.tcl $(SDC_FUNC) $(COMMON) FORCE
 	$(call stage_key,$(TRANSMIT_SETUP_FLOOR_PS) $(TRANSMIT_HOLD_FLOOR_PS))
 $(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_4_eco.odb
@@ -104,6 +105,9 @@ $(PHYS_DIR)/6_final.odb: $(KEYS)/finish | $(PHYS_DIR)/5_4_eco.odb
 	  TRANSMIT_STEP=measure TRANSMIT_CORNER=$$corner $(OPENROAD) flow/transmit.tcl 2>&1 | tee $(PHYS_DIR)/transmit_$$corner.log || exit 1; \
 	done
 	TRANSMIT_STEP=apply $(OPENROAD) flow/transmit.tcl 2>&1 | tee $(PHYS_DIR)/transmit.log
+	for corner in SS TT FF; do \
+	  TRANSMIT_STEP=check TRANSMIT_CORNER=$$corner $(OPENROAD) flow/transmit.tcl 2>&1 | tee -a $(PHYS_DIR)/transmit.log || exit 1; \
+	done
 
 $(PHYS_DIR)/6_final.gds: $(PHYS_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(PHYS_DIR)/6_final.def $@ 2>&1 | tee $(PHYS_DIR)/gds.log
