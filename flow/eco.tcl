@@ -73,10 +73,34 @@ foreach corner {slow fast} {
 # the shift mode times the receive inputs from the mean lane clock arrival
 # with no minimum delay, which is tighter than the functional window and was
 # repaired nowhere, so run signoff-98f6ac6 ended at +4.6 ps there at FF. The
-# functional setup of these inputs keeps over 450 ps either way
+# functional setup of these inputs keeps over 450 ps either way. Their nets
+# are kept from the general hold repair, whose HB4 cells spread lane 0 over
+# 124 ps at SS, and get delay cells of their own below
 foreach lane {0 1} {
   set_input_delay {*}[at_mean_arrival rx_lclk$lane] -min 0 [get_ports rx${lane}_*]
 }
+proc receive_nets {lane} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match "rx${lane}_*" [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+      lappend nets $net
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $nets
+}
+set receive_nets [concat [receive_nets 0] [receive_nets 1]]
+set_dont_touch [lmap net $receive_nets {sta::find_net [$net getName]}]
 report_corner_slack eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report_dir/eco_before.rpt
@@ -91,6 +115,138 @@ set net_sizes [dict create]
 foreach net [$block getNets] {
   dict set net_sizes [$net getName] [llength [$net getITerms]]
 }
+
+# hand-built clock leaves on extracted parasitics
+# the tree stage sets the transmit leaves and the bank clocks on placement
+# estimates, and the routed block can put them 15 ps away: with the status
+# gates the lane 1 transmit flops came 35.8 ps before the port register mean
+# at SS, and bank 2 84 ps before the latest sink. A leaf outside 27 ps of the
+# mean (the band is 30), or a bank clock over 75 ps before the latest sink
+# (the skew is 80), takes the threshold flavor of its buffers that brings it
+# nearest its aim, about 12 ps a step at SS
+proc slow_arrival {pin} {
+  set found ""
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ core_clk \^} [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || $time > $found} {
+          set found $time
+        }
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc retime {} {
+  sta::delays_invalid
+  sta::worst_slack_cmd max
+}
+
+proc set_flavor {cells flavor} {
+  foreach inst $cells {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$flavor master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+proc flavor_of {inst} {
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor
+  return $flavor
+}
+
+set core_sinks {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk wclk rclk} && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend core_sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set port_cells [port_registers]
+proc clock_figures {} {
+  retime
+  set latest 0
+  set port_times {}
+  foreach pin $::core_sinks {
+    set time [slow_arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    set latest [expr {max($latest, $time)}]
+    if {[dict exists $::port_cells [get_full_name [$pin instance]]]} {
+      lappend port_times $time
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}] $latest]
+}
+
+proc leaf_drivers {pins} {
+  set drivers [dict create]
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+foreach lane {0 1} {
+  set pins {}
+  foreach cell [get_cells [get_fanin -to [get_ports tx${lane}_*] -startpoints_only -only_cells]] {
+    lappend pins [sta::find_pin "[get_full_name $cell]/CLK"]
+  }
+  set drivers [leaf_drivers $pins]
+  set own [flavor_of [lindex $drivers 0]]
+  set best ""
+  foreach flavor [list $own {*}[lsearch -all -inline -not {L R SL} $own]] {
+    set_flavor $drivers $flavor
+    lassign [clock_figures] port_mean latest
+    set times [lmap pin $pins {slow_arrival $pin}]
+    set offset [expr {max($port_mean - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $port_mean)}]
+    puts [format "eco: transmit lane %d leaves as %s, %.1f ps at most from the port register mean" $lane $flavor $offset]
+    if {$best eq "" || ($best_offset > 27 && $offset < $best_offset)} {
+      set best $flavor
+      set best_offset $offset
+    }
+  }
+  set_flavor $drivers $best
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set driver [leaf_drivers [list $pin]]
+  set own [flavor_of $driver]
+  set options {}
+  foreach flavor [list $own {*}[lsearch -all -inline -not {L R SL} $own]] {
+    set_flavor $driver $flavor
+    lassign [clock_figures] port_mean latest
+    set time [slow_arrival $pin]
+    puts [format "eco: [$inst getName] clock as %s, %.1f ps at SS, %.1f ps before the latest sink" $flavor $time [expr {$latest - $time}]]
+    lappend options [list $flavor [expr {$time >= $latest - 75}] [expr {abs($time - ($port_mean - 30))}] $time]
+    if {$flavor eq $own && $time >= $latest - 75} {
+      break
+    }
+  }
+  set in_skew [lsearch -all -inline -index 1 $options 1]
+  if {$in_skew ne ""} {
+    set best [lindex [lsort -real -index 2 $in_skew] 0 0]
+  } else {
+    set best [lindex [lsort -real -index 3 -decreasing $options] 0 0]
+  }
+  set_flavor $driver $best
+}
+retime
 
 # repair on extracted parasitics
 # nets that repair adds are estimated from placement, because they have no
@@ -142,6 +298,77 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 0
 set_dont_use $dont_use_cells
+unset_dont_touch [lmap net $receive_nets {sta::find_net [$net getName]}]
+
+# receive delay cells for the shift-mode hold
+# a capture flop below the hold margin at FF takes a delay cell at its D pin,
+# or its delay cell grows one size, as long as the bit does not arrive later
+# at SS than the latest bit of its lane, which keeps the spread
+set delay_sizes [lmap size {1 2 3 4} {[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R}]
+set receive_cells 0
+foreach lane {0 1} {
+  for {set round 0} {$round < 4} {incr round} {
+    set late [dict create]
+    foreach path [find_timing_paths -from [get_ports rx${lane}_*] -path_delay min -corner slow -group_path_count 1000 -endpoint_path_count 1] {
+      dict set late [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $late]]
+    set short {}
+    foreach path [find_timing_paths -from [get_ports rx${lane}_*] -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1] {
+      if {[get_property $path slack] < $::env(ECO_HOLD_MARGIN_PS)} {
+        lappend short [get_property $path endpoint]
+      }
+    }
+    if {$short eq ""} {
+      break
+    }
+    set grown 0
+    foreach pin $short {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver ne "" && [lsearch $delay_sizes [$driver getMaster]] >= 0} {
+        set size [lsearch $delay_sizes [$driver getMaster]]
+        if {$size == 3} {
+          continue
+        }
+        $driver swapMaster [lindex $delay_sizes [expr {$size + 1}]]
+        set undo [list $driver swapMaster [lindex $delay_sizes $size]]
+      } else {
+        set delay [odb::dbInst_create $block [lindex $delay_sizes 0] rx${lane}_hold_$receive_cells]
+        set delayed [odb::dbNet_create $block rx${lane}_held_$receive_cells]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        $delay setLocation {*}[[$iterm getInst] getLocation]
+        $delay setPlacementStatus PLACED
+        set undo [list apply {{iterm net delay delayed} {
+          $iterm disconnect
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $delayed
+          $iterm connect $net
+        }} $iterm $net $delay $delayed]
+        incr receive_cells
+      }
+      set path [find_timing_paths -to $pin -path_delay min -corner slow]
+      if {[get_property $path slack] > $latest} {
+        {*}$undo
+      } else {
+        incr grown
+      }
+    }
+    if {$grown == 0} {
+      break
+    }
+  }
+}
+puts "eco: $receive_cells receive delay cells added for the shift-mode hold"
 
 # legal places for new and resized cells only
 # a cell moved to another flavor keeps its footprint, pins and wires
