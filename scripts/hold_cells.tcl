@@ -8,43 +8,8 @@ if {![info exists ::env(HOLD_CELLS_TABLE)] || $::env(HOLD_CELLS_TABLE) eq ""} {
   cannot_run "HOLD_CELLS_TABLE is not set"
 }
 
-# parasitics of every net with a load
-# a SPEF cut between two nets reads without an error, and the nets after the
-# cut would then be timed without their wires
 proc input_loads {net} {
   llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-if {$spef ne "estimate"} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set bare {}
-  foreach line [split [sta::redirect_string_end] \n] {
-    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
-      continue
-    }
-    if {![regexp {^ (\S+)$} $line -> name] || [set pin [sta::find_pin $name]] eq "NULL"} {
-      cannot_run "unparsed line of the parasitic annotation: '$line'"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      set net [$iterm getNet]
-    } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
-      set net [$bterm getNet]
-    } else {
-      cannot_run "no pin or port $name in [$block getName]"
-    }
-    if {$net eq "NULL"} {
-      continue
-    }
-    set outputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
-    if {[input_loads $net] + [llength $outputs] > 0} {
-      lappend bare $name
-    }
-  }
-  if {$bare ne ""} {
-    cannot_run "$spef has no parasitics for [llength $bare] drivers with loads, first [lindex $bare 0]"
-  }
 }
 
 proc is_delay_cell {inst} {

@@ -91,6 +91,42 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 load_parasitics
 
+# parasitics of every net with a load
+# a SPEF cut between two nets reads without an error, and the nets after the
+# cut would then be timed without their wires
+if {$spef ne "estimate"} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set bare {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name] || [set pin [sta::find_pin $name]] eq "NULL"} {
+      cannot_run "unparsed line of the parasitic annotation: '$line'"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      cannot_run "no pin or port $name in [$block getName]"
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set outputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] + [llength $outputs] > 0} {
+      lappend bare $name
+    }
+  }
+  if {$bare ne ""} {
+    cannot_run "$spef has no parasitics for [llength $bare] drivers with loads, first [lindex $bare 0]"
+  }
+}
+
 # macros
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
