@@ -42,6 +42,45 @@ if {$::env(ECO_STEP) eq "route"} {
 read_db $phys_dir/5_2_route.odb
 set block [ord::get_db_block]
 
+# buffers that drive nothing
+# a step of the tree stage after its own removal can still empty a leaf, as
+# it left four BUFx8 leaf buffers without a load in the flow of 5c9457a, so
+# each buffer or inverter whose output reaches no pin goes here too, with the
+# ones before it that fed only it
+if {$::env(ECO_STEP) eq "repair"} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        lappend unloaded $inst
+      }
+    }
+  }
+  set removed 0
+  set emptied_feeds {}
+  foreach inst $unloaded {
+    while {$inst ne ""} {
+      set net [[$inst findITerm Y] getNet]
+      set feed [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set inst ""
+      if {$feed ne "NULL"} {
+        lappend emptied_feeds [$feed getName]
+      }
+      if {$feed ne "NULL" && [llength [$feed getBTerms]] == 0 && [llength [$feed getITerms]] == 1} {
+        set driver [[lindex [$feed getITerms] 0] getInst]
+        if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          set inst $driver
+        }
+      }
+    }
+  }
+  puts "eco: $removed buffers without a load removed"
+}
+
 # extraction
 # extract_parasitics drops the router's patches from the database in memory,
 # so it runs in a session of its own that writes only the SPEF. The kit has
@@ -410,6 +449,12 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $net_sizes $name] || [dict get $net_sizes $name] != [llength [$net getITerms]]} {
+    dict set rerouted $name $net
+  }
+}
+foreach name $emptied_feeds {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
     dict set rerouted $name $net
   }
 }
