@@ -392,14 +392,15 @@ without an input delay, and tx_fclk0 and tx_fclk1 as outputs without an
 output delay.
 
 The block's own shift constraints hold scan_en at 1 at its port. scan_en is
-also the test enable of the 50 clock gates (ICGx1_ASAP7_75t_L), whose
+also the test enable of the 78 clock gates (ICGx1_ASAP7_75t_L), whose
 Liberty model carries the rising edge from CLK to GCLK only on an arc
 without a condition. OpenSTA drops such an arc when another arc between the
 same pins is enabled by a constant, as it is with the test enable at 1, so
-the 4,018 registers behind the gates see only the falling edge of core_clk
-and launch nothing. With scan_en held at the port, the shift mode has 4,027
-unconstrained endpoints, which are the 9 above and the 4,018 chain links
-that those registers drive (4,017 scan inputs and scan_out[2]). The
+the 5,025 registers behind the gates see only the falling edge of core_clk
+and launch nothing. With scan_en held at the port, the shift mode has 5,066
+unconstrained endpoints, which are the 9 above and the 5,057 endpoints that
+those registers drive (5,020 scan inputs, scan_out[2], [3], [4], [8] and [9],
+and the 32 reg_rdata outputs). The
 hand-off shift SDC therefore holds scan_en at 1 at the SE pins of the 7,959
 scan flops and leaves the gates' test enables free. scan_en then has an
 input delay of 4,000 ps max and 0 min from the mean register arrival of

@@ -444,17 +444,26 @@ of 3,979.36 µm², which at 52% utilization and H = 1.2 W give the core of
 later change of the RTL needs a reason from a report, a design-review finding
 or a failing test, named in its commit.
 
-Release 1.1 changes the RTL once after the freeze, for the reason that the
-power report of run signoff-7cb1493 gives: 7.15 mW of the registers' 8.0 mW
-on the workload went to the 3,941 flops that no clock gate fed. The last
-local reply entry, which loads only on a fill, takes a gated clock whose
-enable is its former load condition, with scan_en as the test enable, so it
-holds the same value in every cycle. Gates on reply_data and on the front
-ends' stage payload were tried and taken out again, because those registers
-load in about 92% of the workload's cycles, and in run signoff-2bb2133 the
-tree buffers of the six gated branches drew 0.74 mW against 0.82 mW in their
-546 flops. The netlist has 51 clock gates and 4,191.5 µm² of standard cells,
-and the outline of release 1.0 is kept.
+Release 1.1 changes the RTL after the freeze for reasons that workload power
+reports give. In run signoff-7cb1493, 7.15 mW of the registers' 8.0 mW went
+to the 3,941 flops that no clock gate fed. The last local reply entry, which
+loads only on a fill, takes a gated clock whose enable is its former load
+condition, with scan_en as the test enable, so it holds the same value in
+every cycle. Gates on reply_data and on the front ends' stage payload were
+tried and taken out again, because those registers load in about 92% of the
+workload's cycles, and in run signoff-2bb2133 the tree buffers of the six
+gated branches drew 0.74 mW against 0.82 mW in their 546 flops.
+
+In run power-37e465b the 704 status flops of the reorder buffers drew
+0.935 mW and 231 flops of the register block 0.309 mW, at 1.33 µW each,
+which is the power of a flop whose clock runs and whose data stays. A reply
+or a marker writes one status slot, so each group of eight slots takes a
+clock gate whose enable is the group's write condition. In the register
+block the error counters, the shard map and hash seed, and the read data
+each take one gate, which opens on reset and on a counter event or clear, on
+a shard map write, and in the cycle of each access and the one after. The
+netlist has 78 clock gates with 5,025 flops behind them and 4,172.1 µm² of
+standard cells, and the outline of release 1.0 is kept.
 
 Floorplan
 ---------

@@ -358,6 +358,12 @@ control draw. In the mutants check of run function-85edbac the benches caught
 1 pause mutant above is now number 101, mutant 110 is no longer drawn, and one
 new mutant survives.
 
+The clock gates of the reorder buffers' status codes and of the register
+block, also in release 1.1, were checked the same way in run
+function-status-gates. The benches caught 30 of 30 mutants of the first draw
+and 18 of 20 of the control draw, lines and branches stayed at 100%, and the
+survivors are again 92 and 101.
+
 .. list-table::
    :header-rows: 1
 

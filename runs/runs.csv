@@ -35,3 +35,8 @@ signoff-2bb2133,2026-12-23,signoff,1.5,0.0,3.4,0,0,5370.0,32036
 release-4789c88,2026-12-23,signoff,1.5,0.0,3.4,0,0,5370.0,32036
 signoff-581d48b,2026-12-23,signoff,4.7,0.0,-2.6,0,0,5462.1,
 signoff-98f6ac6,2026-12-23,signoff,4.7,0.0,3.9,0,0,5463.5,33188
+power-37e465b,2026-12-23,power,,,,,,,
+function-status-gates,2026-12-23,function,,,,,,,
+signoff-256abf1,2026-12-23,signoff,7.8,0.0,8.1,0,0,,
+signoff-5c9457a,2026-12-23,signoff,7.8,0.0,8.1,0,0,5525.0,33499
+signoff-fd3cb71,2026-12-23,signoff,7.8,0.0,8.1,0,0,5524.3,33495
