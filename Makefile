@@ -45,7 +45,7 @@ $(PHYS_DIR)/3_place.odb: $(KEYS)/place | $(PHYS_DIR)/3_place_global.odb
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(PHYS_DIR)/place.log
 
 $(KEYS)/cts: $(KEYS)/place flow/cts.tcl flow/cts_repair.tcl flow/tree_report.tcl flow/scan_order.tcl flow/scan_chains.tcl $(SDC_FUNC) $(COMMON) FORCE
-	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(BANK_CLOCK_OFFSET_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stage_key,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(BANK_CLOCK_OFFSET_PS) $(CTS_LEAF_SLEW_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(PHYS_DIR)/4_cts.odb: $(KEYS)/cts | $(PHYS_DIR)/3_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PHYS_DIR)/cts.log
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(PHYS_DIR)/cts_repair.log

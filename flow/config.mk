@@ -27,6 +27,11 @@ export CTS_CLUSTER_DIAMETER = 40
 export HOLD_MARGIN_PS = 5
 export SCAN_HOLD_MARGIN_PS = 15
 export BANK_CLOCK_OFFSET_PS = -10
+# core_clk leaf buffers take the smallest size whose slowest clock pin stays
+# within this slew at SS on placement estimates: below the 45 ps at which a
+# long leaf is split, with room for the routed wire against sign-off's 60 ps
+# at TT
+export CTS_LEAF_SLEW_PS = 40
 
 # global route repair
 # extracted routes read up to 16 ps worse at SS than the global route

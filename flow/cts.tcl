@@ -194,6 +194,68 @@ foreach entry $macro_clocks {
   puts "tree: $name beside [$leaf_buffer getName]"
 }
 
+# leaf buffer sizes
+# the tree builder drives every leaf with its characterization buffers,
+# BUFx8 to BUFx16f, though a leaf below a clock gate holds 6 to 24 registers
+# within a few microns: in the tree of d19e0c9 the 623 core_clk leaves took
+# 165 um2 of the 228 um2 of clock buffers. Each core_clk leaf buffer now
+# starts at BUFx3 and grows one size a round until its slowest clock pin's
+# slew at SS is within CTS_LEAF_SLEW_PS. On the tree of d19e0c9 this left the
+# mean register arrival at SS 1.7 ps later and its spread unchanged, and took
+# 82 um2 off the clock buffers. The lane trees keep their buffers, since
+# their skew limit is 25 ps
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set leaf_sizes {}
+foreach size {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f BUFx16f} {
+  lappend leaf_sizes [$db findMaster ${size}_ASAP7_75t_L]
+}
+set leaf_buffers [dict create]
+foreach pin [dict keys [dict get [::clock_arrival::latencies {}] core_clk]] {
+  set net [sta::sta_to_db_net [$pin net]]
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict set leaf_buffers [$net getName] [list $driver 0]
+  }
+}
+dict for {name entry} $leaf_buffers {
+  [lindex $entry 0] swapMaster [lindex $leaf_sizes 0]
+}
+for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set leaf_slews [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![dict exists $leaf_slews [$net getName]] || [dict get $leaf_slews [$net getName]] < $slew} {
+      dict set leaf_slews [$net getName] $slew
+    }
+  }
+  set grown 0
+  dict for {name entry} $leaf_buffers {
+    lassign $entry driver size
+    if {[dict get $leaf_slews $name] > $::env(CTS_LEAF_SLEW_PS) && $size < [llength $leaf_sizes] - 1} {
+      incr size
+      $driver swapMaster [lindex $leaf_sizes $size]
+      dict set leaf_buffers $name [list $driver $size]
+      incr grown
+    }
+  }
+  if {$grown == 0} {
+    break
+  }
+}
+set counts [dict create]
+dict for {name entry} $leaf_buffers {
+  dict incr counts [[[lindex $entry 0] getMaster] getName]
+}
+puts "tree: [dict size $leaf_buffers] core_clk leaf buffers sized in $round rounds: $counts"
+
 # transmit leaves and forwarded clock branches
 # the tree spread a lane's transmit flops over leaves up to 45 ps apart,
 # which the 84 ps window at the pins can't take, so each lane's transmit
