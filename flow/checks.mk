@@ -324,3 +324,26 @@ unloaded_cells_test:
 	$(call unloaded_session,$(UNLOADED_CASES)/missing.odb) > $(UNLOADED_CASES)/missing.log; test $$? -eq 2
 	grep -qx 'ERROR: unloaded_cells: cannot read $(UNLOADED_CASES)/missing.odb' $(UNLOADED_CASES)/missing.log
 	@echo "unloaded_cells finds the buffer whose load was cut, and stops on a missing database"
+
+# cell area by class, a report for the run records
+AREA_DB ?= $(PHYS_DIR)/6_final.odb
+AREA_CASES := $(CHECKS_DIR)/area_classes_cases
+area_session = AREA_DB=$(1) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/area_classes.tcl
+
+.PHONY: area_classes area_classes_test
+
+area_classes:
+	@command -v openroad > /dev/null || { echo "$@: openroad is not on PATH"; exit 2; }
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; \
+	$(call area_session,$(AREA_DB)) 2>&1 | tee $(CHECKS_DIR)/area_classes.rpt; \
+	status=$$?; \
+	[ $$status -eq 124 ] && echo "$@: the session timed out after $(CHECK_TIMEOUT) s"; \
+	exit $$status
+
+# a missing database stops the report
+area_classes_test:
+	@mkdir -p $(AREA_CASES)
+	$(call area_session,$(AREA_CASES)/missing.odb) > $(AREA_CASES)/missing.log 2>&1; test $$? -eq 2
+	grep -qx 'ERROR: area_classes: cannot read $(AREA_CASES)/missing.odb' $(AREA_CASES)/missing.log
+	@echo "area_classes stops on a missing database"

@@ -17,7 +17,17 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports {tx0_* tx1_*}]
 set_false_path -setup -from [get_ports scan_en]
+# buffers for electrical repair
+# with scan_en freed, repair_design buffers it to every scan flop's SE pin,
+# and in the flow of d19e0c9 it chose 369 BUFx16f for that (118 um2). Both
+# modes hold scan_en constant, so its tree has only Liberty's slew and
+# capacitance to meet, and this repair takes buffers up to BUFx5: 371 of them,
+# 44 um2, with the SE pins' slew at most 91 ps at SS on the same database
+set large_buffers [get_lib_cells {*/BUFx6f_* */BUFx8_* */BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
+set_dont_use $large_buffers
 repair_design
+unset_dont_use $large_buffers
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_scan_hold $::env(SCAN_HOLD_MARGIN_PS)
 # hold delay cells are freed for this step only, since the fakeram inputs

@@ -259,6 +259,65 @@ foreach lane {0 1} {
   set_flavor $drivers $best
 }
 
+# register file clocks
+# each register file clock pin hangs on a buffer of its own beside the
+# nearest leaf, set on placement estimates. With the leaves sized to their
+# loads, the read clock of lane 1's receive buffer came 320.5 ps at SS on
+# the routed block, 15 ps after the latest register, and was the latest sink
+# of a core skew of 87.3 ps in clock_report (limit 80). A register file clock
+# on core_clk that comes after the latest register clock pin takes the
+# threshold flavor of its buffer that brings it nearest the register mean
+set register_sinks {}
+foreach pin $core_sinks {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_sinks $pin
+  }
+}
+proc register_figures {} {
+  retime
+  set times {}
+  foreach pin $::register_sinks {
+    set time [slow_arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+lassign [register_figures] register_mean register_latest
+puts [format "eco: register clock pins at SS, mean %.1f ps, latest %.1f ps" $register_mean $register_latest]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    set time [slow_arrival $pin]
+    if {$time eq "" || $time <= $register_latest} {
+      continue
+    }
+    set driver [leaf_drivers [list $pin]]
+    if {[llength [[[sta::sta_to_db_pin $pin] getNet] getITerms]] != 2} {
+      puts "eco: [$inst getName]/$name shares its clock buffer, left as it is"
+      continue
+    }
+    set own [flavor_of $driver]
+    set best ""
+    foreach flavor [list $own {*}[lsearch -all -inline -not {L R SL} $own]] {
+      set_flavor $driver $flavor
+      retime
+      set time [slow_arrival $pin]
+      puts [format "eco: [$inst getName]/$name as %s, %.1f ps at SS" $flavor $time]
+      if {$best eq "" || abs($time - $register_mean) < $best_distance} {
+        set best $flavor
+        set best_distance [expr {abs($time - $register_mean)}]
+      }
+    }
+    set_flavor $driver $best
+  }
+}
+retime
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
     continue
@@ -296,12 +355,22 @@ global_route -start_incremental
 
 # long scan links behind a buffer
 # a chain link between two leaves can run 70 um, and its wire on the QN net
-# of a transmit flop put tx1_valid 66 ps late at SS, so every scan input more
+# of a transmit flop put tx1_valid 66 ps late at SS, so a scan input more
 # than 20 um from the flop before it is driven through a buffer beside that
-# flop. They go in after the incremental global route has started, so that
-# their nets get guides
+# flop where the link costs functional time: on a transmit flop, whose
+# outputs repair leaves alone, or where the flop's output has less than 30 ps
+# of setup slack at SS over the ECO margin with the link's extracted wire. In the
+# flow of d19e0c9 every long link took one, 432 cells; elsewhere the later
+# setup repair sees the link's wire. They go in after the incremental global
+# route has started, so that their nets get guides
 set link_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set link_buffers 0
+set link_slack [expr {($::env(ECO_SETUP_MARGIN_PS) + 30) * 1e-12}]
+set transmit_flops [dict create]
+foreach cell [get_cells [get_fanin -to [get_ports {tx0_* tx1_*}] -startpoints_only -only_cells]] {
+  # by the database's name, whose brackets are escaped
+  dict set transmit_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -309,6 +378,12 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
     continue
+  }
+  if {![dict exists $transmit_flops [$inst getName]]} {
+    set slack [get_property [sta::find_pin "[$inst getName]/QN"] slack_max]
+    if {$slack eq "" || $slack > $link_slack} {
+      continue
+    }
   }
   lassign [$inst getLocation] x y
   foreach iterm [$net getITerms] {
