@@ -40,3 +40,7 @@ function-status-gates,2026-12-23,function,,,,,,,
 signoff-256abf1,2026-12-23,signoff,7.8,0.0,8.1,0,0,,
 signoff-5c9457a,2026-12-23,signoff,7.8,0.0,8.1,0,0,5525.0,33499
 signoff-fd3cb71,2026-12-23,signoff,7.8,0.0,8.1,0,0,5524.3,33495
+rebuild-d19e0c9,2026-12-24,finish,,,,,,5524.3,33495
+flow-9da54ed,2026-12-24,finish,,,,,,5442.1,33533
+signoff-f1b6149,2026-12-24,signoff,9.4,0.0,7.7,0,0,5334.4,33096
+record-f1b6149,2026-12-24,signoff,9.4,0.0,7.7,0,0,5334.4,33096

@@ -24,55 +24,56 @@ figures come from the whole sign-off run signoff-7cb1493, which its
 clean-checkout run release-13f8965 gave again, and it stays buildable from
 its commit.
 
-The candidate for release 1.1 is built by commit fd3cb71 and later commits
+The candidate for release 1.1 is built by commit f1b6149 and later commits
 that change no input of the flow. It orders the scan chains along the clock
 tree, meets scan-input hold in the smallest delay cells, recovers power at
 global route, gates the clocks of the reorder buffers' status codes, of the
-register block and of the last local reply entry, and on the routed block
-re-centers the transmit leaves and bank clocks, meets the receive inputs'
-shift-mode hold with their own delay cells, runs the ECO round twice and
-balances the forwarded clock branches and each transmit bit's path cells
-(runs/hold_power.rst, runs/power_margins.rst, runs/status_gates.rst). Its
-whole sign-off run signoff-fd3cb71 ends in SIGNOFF PASS, and every own check
-of make signoff passes on its database. It is not released, because the cell
-area, 5,524.3 um2 against at most 5,475, stays open in signoff/pending. The
-earlier candidate of commit f40d8f3 (run signoff-98f6ac6) met the area at
-5,463.5 um2 but had 17.50 mW of standard-cell power and hold of +3.9 ps.
-Figures at the SRAM macros rest on their typical-only timing and power views
-and are estimates.
+register block and of the last local reply entry, sizes each clock leaf
+buffer to its load, builds the scan_en tree from small buffers, and on the
+routed block re-centers the transmit leaves, bank clocks and register file
+clocks, meets the receive inputs' shift-mode hold with their own delay cells,
+runs the ECO round twice and balances the forwarded clock branches and each
+transmit bit's path cells (runs/hold_power.rst, runs/power_margins.rst,
+runs/status_gates.rst, runs/area_recovery.rst). Its whole sign-off run
+signoff-f1b6149 passed every check but record, which still held the area of
+signoff-fd3cb71, and every own check of make signoff passed on its database;
+run record-f1b6149 wrote runs/signoff.csv from the same database. Every
+target of the job is met and signoff/pending is empty. Figures at the SRAM
+macros rest on their typical-only timing and power views and are estimates.
 
-| target | specification or job | release 1.0, signoff-7cb1493 | candidate 1.1, signoff-fd3cb71 |
+| target | specification or job | release 1.0, signoff-7cb1493 | candidate 1.1, signoff-f1b6149 |
 |---|---|---|---|
-| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +7.8 ps at SS (tx0_data[9]) |
-| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +32.1 ps |
-| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +8.1 ps (shift, FF), +8.3 ps (func, FF), +9.7 ps (func, SS) |
-| delay cells on scan-input paths | at most 350 | 3,534 | 229 (228 HB1) |
-| all hold delay cells | | 4,627 (4,495 HB4) | 1,570 (1,203 HB4) |
-| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,524.3 um2 (open) |
-| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 16.25 mW |
-| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 75.1 mW (58.9 mW in the macros, estimates) |
-| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 33,495 placed (28,763 synthesized) |
+| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +9.4 ps at SS (tx0_data[0]) |
+| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +35.1 ps (g_bank[3] wd_in) |
+| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +7.7 ps (shift, FF), +8.0 ps (func, FF), +11.7 ps (func, SS) |
+| delay cells on scan-input paths | at most 350 | 3,534 | 295 (292 HB1) |
+| all hold delay cells | | 4,627 (4,495 HB4) | 1,626 (1,197 HB4) |
+| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,334.4 um2 |
+| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 16.07 mW |
+| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 74.9 mW (58.9 mW in the macros, estimates) |
+| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 33,096 placed (28,763 synthesized) |
 | SRAM macros | 9 | 9 (4 fakeram_256x64, 5 fakeregfile_64x64) | 9 |
 | outline | rectangle, H = 1.2 W, 52% at start; unchanged | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan | same die and pins, 52.0% at the floorplan |
 | routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, 0 DRC violations, LVS clean |
 | static IR drop | 3% per rail | 1.50% | 1.50% |
-| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 272 ps, 65.4 ps, 45.7 ps |
-| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 330.5 ps, 70.0 ps, -24.8 to +27.6 ps at SS |
-| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 29.5 and 31.5 ps at SS, window met at SS and FF |
-| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -42.3 to +24.2 ps at SS |
-| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 115.2 and 121.4 ps, 20.4 and 20.2 ps at SS |
+| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 275 ps, 66.9 ps, 53.1 ps |
+| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 332.2 ps, 70.6 ps, -27.6 to +19.0 ps at SS |
+| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 27.9 and 31.6 ps at SS, window met at SS and FF |
+| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -40.3 to +22.6 ps at SS |
+| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 114.7 and 120.0 ps, 20.1 and 19.1 ps at SS |
 | throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | 2,869 |
 | one bank, all sources | no reply over 48 cycles | 22 (local), 42 (lane) | 22, 42 |
 | uncontended reply | within 9 cycles | 6 | 6 |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 |
-| SLVT share | at most 35% of cells | 9.28% | 6.12% |
+| SLVT share | at most 35% of cells | 9.28% | 6.32% |
 | scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops) |
 | timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
 
 The lane, clock, scan, reset, SLVT and model figures of the candidate come
-from the project's own checks on the database of signoff-fd3cb71 with
-sign-off's parasitics, run one by one as make signoff runs them, after the
-sign-off command. make signoff itself was not run from a clean checkout.
+from the project's own checks that make signoff ran on the database of
+signoff-f1b6149, with the flow's own extracted parasitics. That make signoff
+ran in a checkout whose placement came from the build of commit d19e0c9,
+whose stage keys were the same, not from a clean checkout.
 
 
 The bank clocks arrive about 30 ps before the core register mean, so the
@@ -125,10 +126,11 @@ Stages are make targets: `make synth`, `floorplan`, `pdn`, `place_global`,
 `place`, `cts`, `global_route`, `route`, `eco`, `finish` and `gds`. Each stage
 reruns only when the content of its inputs or settings changes, and repeats
 exactly at the pinned thread count (NUM_THREADS = 8). `make eco` puts a
-buffer on every scan link longer than 20 um, repairs setup, hold, slew and
-capacitance once more on the extracted parasitics of the routed block, gives
-the transmit leaves and bank clocks the threshold flavor that re-centers them
-where they are off, grows the receive delay cells for the shift-mode hold,
+buffer on each scan link longer than 20 um that starts at a transmit flop or
+costs functional setup time, repairs setup, hold, slew and capacitance once
+more on the extracted parasitics of the routed block, gives the transmit
+leaves, bank clocks and late register file clocks the threshold flavor that
+re-centers them where they are off, grows the receive delay cells for the shift-mode hold,
 removes buffers that drive nothing, routes
 the changed nets again in a session of its own and hands its database to
 fill. `make finish` fills the rows, extracts the block, and then times the
@@ -145,8 +147,9 @@ project's own checks: `lane_report`, `clock_report`, `scan_shift`,
 at FF in shift, with its clocks and delay cells), `hold_cells` (every other
 delay cell by endpoint, with the hold it covers and the setup room where it
 sits), `power_classes` (sign-off's workload power by class) and
-`unloaded_cells` (every cell whose outputs reach no pin or port). Each of them
-has a `_test` target that shows it failing on a bad input. `make bench_faults`
+`unloaded_cells` (every cell whose outputs reach no pin or port). `make
+area_classes` reports the cell area by class. Each of them has a `_test`
+target that shows it failing on a bad input. `make bench_faults`
 shows each directed protocol case failing on a faulty copy of the RTL, and
 `make model` runs the protocol models (both outside CI).
 
@@ -160,6 +163,7 @@ shows each directed protocol case failing on a faulty copy of the RTL, and
 
 ## Open items
 
-signoff/pending lists every open item with its figure and cause: the
-cell area of the candidate 1.1. doc/test_plan.rst lists the surviving mutants and why no test
+signoff/pending lists every open item with its figure and cause, and is
+empty: the cell area of the candidate 1.1 is met since commit f1b6149
+(runs/area_recovery.rst). doc/test_plan.rst lists the surviving mutants and why no test
 within the interface can see them.
