@@ -70,3 +70,46 @@ The candidate is not released. Standard-cell power on the workload is
 18.10 mW against the job's 16.77, and transmit setup (+1.5 ps) and hold
 (+3.4 ps) are thinner than in release 1.0; signoff/pending lists all three,
 and runs/hold_power.rst gives the figures and causes.
+
+Release 1.1
+===========
+
+Release 1.1 was built by ``make signoff`` from a clean checkout of commit
+dffe2a4 into an empty build folder, at eight threads, with an empty HOME:
+synthesis and the flow to GDS took 63 minutes, and the hand-off views,
+``signoff run signoff/dmu.toml`` and the project's own checks 39 more
+(run release-dffe2a4). Release 1.1 is commit dffe2a4; the commits after it
+change only documents and run records. Release 1.0 stays buildable from
+its commit, 9ac8b40.
+
+The run ended in SIGNOFF PASS with 30 checks passed, the record check among
+them (the 20 main figures within their tolerance of runs/signoff.csv, which
+record-f1b6149 wrote), and four checks with nothing to judge:
+
+::
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 112 s
+   PASS  clocks       22 of 22 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 951 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of make signoff passed on its database: lane_report,
+clock_report (core skew 70.6 ps and insertion 332.2 ps at SS), scan_shift,
+reset_xsim, slvt_share (6.32%), check_floorplan on the routed database,
+views_check (3,240 arcs a corner within 5.0 ps), bank_report, scan_links,
+hold_cells, power_classes (16.065 mW in the standard cells) and
+unloaded_cells. The synthesized netlist, the final netlist and the final DEF
+are byte for byte those of the run signoff-f1b6149, which the README's table
+names. runs/routed_1_1.png is the routed block of this run.
+
+``signoff run signoff/dmu.toml --release`` on the same database, with nothing
+pending, also ended in SIGNOFF PASS (30 passed; not applicable: frozen,
+antenna, levels, faults).
+
+Not run for the release: the protocol models (``make model``) and the
+directed fault cases (``make bench_faults``), which ran earlier on the same
+RTL and testbench, and any timing of the hand-off views at a chip level.

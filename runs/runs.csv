@@ -44,3 +44,4 @@ rebuild-d19e0c9,2026-12-24,finish,,,,,,5524.3,33495
 flow-9da54ed,2026-12-24,finish,,,,,,5442.1,33533
 signoff-f1b6149,2026-12-24,signoff,9.4,0.0,7.7,0,0,5334.4,33096
 record-f1b6149,2026-12-24,signoff,9.4,0.0,7.7,0,0,5334.4,33096
+release-dffe2a4,2026-12-24,signoff,9.4,0.0,7.7,0,0,5334.4,33096

@@ -19,29 +19,30 @@ local reorder buffer on the east edge.
 
 ## Targets and results
 
-The released block is release 1.0, commit 9ac8b40 (runs/release.rst). Its
-figures come from the whole sign-off run signoff-7cb1493, which its
-clean-checkout run release-13f8965 gave again, and it stays buildable from
-its commit.
+Two releases stand, each named by its commit (runs/release.rst). Release
+1.0 is commit 9ac8b40: its figures come from the whole sign-off run
+signoff-7cb1493, which its clean-checkout run release-13f8965 gave again, and
+it stays buildable from its commit. Release 1.1 is commit dffe2a4: its
+clean-checkout run release-dffe2a4 (make signoff into an empty build folder)
+ended in SIGNOFF PASS with 30 checks passed, every own check passing and
+nothing pending, and gave byte for byte the netlists and DEF of the run
+signoff-f1b6149, whose figures the table gives.
 
-The candidate for release 1.1 is built by commit f1b6149 and later commits
-that change no input of the flow. It orders the scan chains along the clock
-tree, meets scan-input hold in the smallest delay cells, recovers power at
-global route, gates the clocks of the reorder buffers' status codes, of the
-register block and of the last local reply entry, sizes each clock leaf
-buffer to its load, builds the scan_en tree from small buffers, and on the
-routed block re-centers the transmit leaves, bank clocks and register file
-clocks, meets the receive inputs' shift-mode hold with their own delay cells,
-runs the ECO round twice and balances the forwarded clock branches and each
-transmit bit's path cells (runs/hold_power.rst, runs/power_margins.rst,
-runs/status_gates.rst, runs/area_recovery.rst). Its whole sign-off run
-signoff-f1b6149 passed every check but record, which still held the area of
-signoff-fd3cb71, and every own check of make signoff passed on its database;
-run record-f1b6149 wrote runs/signoff.csv from the same database. Every
-target of the job is met and signoff/pending is empty. Figures at the SRAM
-macros rest on their typical-only timing and power views and are estimates.
+Release 1.1 orders the scan chains along the clock tree, meets scan-input
+hold in the smallest delay cells, recovers power at global route, gates the
+clocks of the reorder buffers' status codes, of the register block and of
+the last local reply entry, sizes each clock leaf buffer to its load, builds
+the scan_en tree from small buffers, and on the routed block re-centers the
+transmit leaves, bank clocks and register file clocks, meets the receive
+inputs' shift-mode hold with their own delay cells, runs the ECO round twice
+and balances the forwarded clock branches and each transmit bit's path cells
+(runs/hold_power.rst, runs/power_margins.rst, runs/status_gates.rst,
+runs/area_recovery.rst). Every target of the job that made it is met, and
+signoff/pending is empty. Figures at the SRAM macros rest on their
+typical-only timing and power views and are estimates. runs/routed_1_1.png
+shows the routed block of release-dffe2a4.
 
-| target | specification or job | release 1.0, signoff-7cb1493 | candidate 1.1, signoff-f1b6149 |
+| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 |
 |---|---|---|---|
 | setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +9.4 ps at SS (tx0_data[0]) |
 | setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +35.1 ps (g_bank[3] wd_in) |
@@ -69,12 +70,10 @@ macros rest on their typical-only timing and power views and are estimates.
 | scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops) |
 | timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
 
-The lane, clock, scan, reset, SLVT and model figures of the candidate come
+The lane, clock, scan, reset, SLVT and model figures of release 1.1 come
 from the project's own checks that make signoff ran on the database of
-signoff-f1b6149, with the flow's own extracted parasitics. That make signoff
-ran in a checkout whose placement came from the build of commit d19e0c9,
-whose stage keys were the same, not from a clean checkout.
-
+signoff-f1b6149 and again in release-dffe2a4, with the flow's own extracted
+parasitics; both runs read the same figures.
 
 The bank clocks arrive about 30 ps before the core register mean, so the
 macros' 50 ps hold is met by the clock tree rather than by delay cells on the
@@ -88,7 +87,7 @@ figures for every depth.
 
 The RTL is frozen at commit 143a93e (doc/plan.rst, RTL freeze). A later RTL
 change needs a reason from a report, a review finding or a failing test,
-named in its commit. The candidate 1.1 holds two such changes, the clock gate
+named in its commit. Release 1.1 holds two such changes, the clock gate
 of the last local reply entry, for which the power report of signoff-7cb1493
 gave reason, and the gates of the reorder buffers' status codes and of the
 register block, for which run power-37e465b gave reason (doc/plan.rst, RTL
@@ -164,6 +163,6 @@ shows each directed protocol case failing on a faulty copy of the RTL, and
 ## Open items
 
 signoff/pending lists every open item with its figure and cause, and is
-empty: the cell area of the candidate 1.1 is met since commit f1b6149
-(runs/area_recovery.rst). doc/test_plan.rst lists the surviving mutants and why no test
+empty for release 1.1: the cell area, the last open item of the candidate,
+is met since commit f1b6149 (runs/area_recovery.rst). doc/test_plan.rst lists the surviving mutants and why no test
 within the interface can see them.
