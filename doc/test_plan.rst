@@ -112,10 +112,12 @@ Runs
 Every run also prints its reply counts, how often pause rose and how often the
 sender used both allowed beats, and how soon pause rose after a lane reset.
 
-The figures below come from run bench-c0fc0d2, which is ``signoff run
-signoff/dmu.toml --only lock,design,bench`` on commit c0fc0d2. Every run
-passed. The eleven earlier runs gave the same cycles and figures as in the
-whole sign-off run signoff-633661b.
+The figures below come from the bench check of run record-1abafd5, the
+whole sign-off run on the bench of release 1.2 (commit 1abafd5). Every run
+passed. Its simulation times were taken while the other checks of the run
+shared the machine. Against run bench-c0fc0d2 of release 1.0, only
+protocol_cases changed (4,255 cycles and 1,195 replies there), because it
+now also runs the local counter clear case of release 1.2 from 0.
 
 .. list-table::
    :header-rows: 1
@@ -128,66 +130,67 @@ whole sign-off run signoff-633661b.
    * - workload
      - 7,242
      - 20,076
-     - 0.106 s
+     - 0.191 s
      - 2,869 accesses per 1,000 cycles
    * - one_bank
      - 7,765
      - 7,548
-     - 0.087 s
+     - 0.185 s
      - 22 (local), 42 (lane)
    * - idle
      - 5,295
      - 120
-     - 0.053 s
+     - 0.129 s
      - 6
    * - errors
      - 1,886
      - 1,077
-     - 0.021 s
+     - 0.055 s
      -
    * - registers
      - 3,179
      - 897
-     - 0.034 s
+     - 0.073 s
      -
    * - shard_fill
      - 2,681
      - 4,224
-     - 0.033 s
+     - 0.079 s
      -
    * - ppm_fast
      - 20,333
      - 33,313
-     - 0.255 s
+     - 0.313 s
      -
    * - ppm_slow
      - 20,329
      - 33,327
-     - 0.263 s
+     - 0.277 s
      -
    * - reset_core
      - 4,894
      - 8,013
-     - 0.061 s
+     - 0.096 s
      -
    * - reset_lane0
      - 4,757
      - 7,214
-     - 0.058 s
+     - 0.121 s
      -
    * - reset_lane1
      - 4,833
      - 7,362
-     - 0.059 s
+     - 0.135 s
      -
    * - protocol_cases
-     - 4,255
-     - 1,195
-     - 0.044 s
+     - 4,618
+     - 1,203
+     - 0.100 s
      -
 
-The twelve runs take 1.07 s of simulation together. The bench check of run
-bench-c0fc0d2 took 183 s, nearly all of it to build the bench.
+The twelve runs took 1.75 s of simulation together in run record-1abafd5,
+and 1.07 s in run bench-c0fc0d2, whose bench check alone took 183 s, nearly
+all of it to build the bench.
 
 Directed protocol cases
 -----------------------
