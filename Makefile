@@ -179,9 +179,9 @@ $(ECO_DIR)/5_2_routed.odb: $(ECO_DIR)/5_1_patched.odb
 	echo "func_eco: the route stopped on pin access four times"; exit 1
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_2_routed.odb
-	PHYS_DIR=$(ECO_DIR) ECO_START_DIR=$(START_PHYS) ECO_STEP=finish $(OPENROAD) flow/func_eco.tcl 2>&1 | tee $(ECO_DIR)/finish.log
-	PHYS_DIR=$(ECO_DIR) ECO_START_DIR=$(START_PHYS) ECO_STEP=extract $(OPENROAD) flow/func_eco.tcl 2>&1 | tee $(ECO_DIR)/extract.log
-	PHYS_DIR=$(ECO_DIR) ECO_START_DIR=$(START_PHYS) ECO_STEP=report $(OPENROAD) flow/func_eco.tcl 2>&1 | tee $(ECO_DIR)/report.log
+	for step in finish extract start_timing restore report; do \
+	  PHYS_DIR=$(ECO_DIR) ECO_START_DIR=$(START_PHYS) ECO_STEP=$$step $(OPENROAD) flow/func_eco.tcl 2>&1 | tee $(ECO_DIR)/$$step.log || exit 1; \
+	done
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/6_final.def $@ 2>&1 | tee $(ECO_DIR)/gds.log
@@ -194,7 +194,7 @@ $(ECO_DIR)/frozen_except.toml: $(ECO_DIR)/6_final.odb
 	{ echo "# written by make frozen_except from the lists of the func_eco stage"; \
 	  echo "[frozen]"; \
 	  echo "except = ["; \
-	  sort $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/resized_cells.txt | sed '/^$$/d; s/\\/\\\\/g; s/.*/  "&",/'; \
+	  sort $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/resized_cells.txt $(ECO_DIR)/restored_cells.txt | sed '/^$$/d; s/\\/\\\\/g; s/.*/  "&",/'; \
 	  echo "]"; } > $@
 
 frozen_except: $(ECO_DIR)/frozen_except.toml

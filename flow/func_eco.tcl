@@ -79,12 +79,124 @@ if {$::env(ECO_STEP) eq "route"} {
   exit
 }
 
-# fill, views and extraction
+# the constraints set variables of their own, so they are read at the
+# global level
+proc time_func {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  uplevel #0 {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    set_false_path -to [get_ports {tx0_* tx1_*}]
+  }
+}
+
+proc worst_path {delay corner} {
+  return [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+}
+
+# fill
 if {$::env(ECO_STEP) eq "finish"} {
   read_db $phys_dir/5_2_routed.odb
   filler_placement -prefix ECO_FILL_ $fill_cells
   global_connect
   check_placement -verbose
+  write_db $phys_dir/5_3_filled.odb
+  exit
+}
+
+# extraction
+# the kit has one set of extraction rules, which serves both corners. A
+# change of threshold flavor in the second round keeps every wire, so the
+# parasitics of the filled block serve the final one
+if {$::env(ECO_STEP) eq "extract"} {
+  read_db $phys_dir/5_3_filled.odb
+  set_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $phys_dir/6_final.spef
+  exit
+}
+
+# worst slacks of the start, timed as the patched block
+if {$::env(ECO_STEP) eq "start_timing"} {
+  read_db $start_dir/6_final.odb
+  time_func $start_dir/6_final.spef
+  write_list $phys_dir/start_slack.txt [list \
+    [get_property [worst_path max slow] slack] [get_property [worst_path min fast] slack]]
+  exit
+}
+
+# second round
+# the router moves wires beside the changed nets, and their coupling can
+# thin the block's worst setup path below the start's without a patched cell
+# on it. The cell with the longest delay on that path then takes the next
+# faster flavor of the same footprint, which changes no wire, as long as the
+# worst hold at the fast corner stays where it was
+if {$::env(ECO_STEP) eq "restore"} {
+  read_db $phys_dir/5_3_filled.odb
+  time_func $phys_dir/6_final.spef
+  lassign [read_list $phys_dir/start_slack.txt] start_setup start_hold
+  set block [ord::get_db_block]
+  set faster {R L L SL}
+  set restored {}
+  set refused {}
+  for {set round 0} {$round < 20} {incr round} {
+    # a new search frees the paths of the last one
+    set hold [get_property [worst_path min fast] slack]
+    set path [worst_path max slow]
+    set setup [get_property $path slack]
+    puts [format "func_eco: setup %.3f ps at slow against the start's %.3f, hold %.3f ps at fast against %.3f" \
+      $setup $start_setup $hold $start_hold]
+    if {$setup >= $start_setup} {
+      break
+    }
+
+    # cell stages of the path, longest first
+    set stages {}
+    set input_arrival ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} {
+        set input_arrival [get_property $point arrival]
+      } elseif {$input_arrival ne ""} {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lappend stages [list $inst [expr {[get_property $point arrival] - $input_arrival}]]
+      }
+    }
+    set swapped ""
+    foreach stage [lsort -real -decreasing -index 1 $stages] {
+      set inst [lindex $stage 0]
+      set master [[$inst getMaster] getName]
+      if {[lsearch -exact $refused [$inst getName]] >= 0 || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavor]} {
+        continue
+      }
+      set new_master [[ord::get_db] findMaster $base[dict get $faster $flavor]]
+      if {$new_master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $new_master
+      if {[get_property [worst_path min fast] slack] < min($hold, $start_hold)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend refused [$inst getName]
+        puts "func_eco: [$inst getName] stays $master, hold at fast would fall"
+        continue
+      }
+      puts "func_eco: [$inst getName] from $master to [$new_master getName]"
+      lappend restored [$inst getName]
+      set swapped $inst
+      break
+    }
+    if {$swapped eq ""} {
+      puts "func_eco: no cell of the worst path can take a faster flavor"
+      break
+    }
+  }
+  write_list $phys_dir/restored_cells.txt [lsort -unique $restored]
+  puts "func_eco: [llength [lsort -unique $restored]] cells of the start take a faster flavor"
+
   write_db $phys_dir/6_final.odb
   write_def $phys_dir/6_final.def
   set physical_only {}
@@ -100,25 +212,9 @@ if {$::env(ECO_STEP) eq "finish"} {
 }
 
 # final timing
-# the kit has one set of extraction rules, which serves both corners
-if {$::env(ECO_STEP) eq "extract"} {
-  read_db $phys_dir/6_final.odb
-  set_via_resistance
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $phys_dir/6_final.spef
-  exit
-}
-
 if {$::env(ECO_STEP) eq "report"} {
   read_db $phys_dir/6_final.odb
-  foreach corner {slow fast} {
-    read_spef -corner $corner $phys_dir/6_final.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC)
-  set_propagated_clock [all_clocks]
-  set_false_path -to [get_ports {tx0_* tx1_*}]
+  time_func $phys_dir/6_final.spef
   report_corner_slack eco_final
   set report $report_dir/eco_final.rpt
   report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report
