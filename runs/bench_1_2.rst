@@ -103,9 +103,20 @@ copy of release 1.1 with its message (LANE0_DROPS reads 0080 after 65664
 drops, expected ffff), and ``make bench_on_rtl`` passed all six cases on the
 RTL of commit 03fb21e.
 
+Run bench_faults-37cc14d is ``make bench_faults`` on commit 37cc14d, which
+holds the bench of release 1.2, in one run. It took 37 minutes on 4 threads.
+All six cases passed on the RTL, and each ended in BENCH FAIL with its own
+message on its faulty copy, so the target passed::
+
+   bench_faults: each case passes on the RTL and fails on its faulty copy with the expected message
+   BENCH FAIL at 224.424 ns: clear_event_local: local ADDRESS_ERRORS reads 0000 after a clear in the cycle of its event, from 0000, expected 0001
+   BENCH FAIL at 120.694 ns: clear_event_lane: lane 0 FRAMING_ERRORS reads 0000 after a clear in the cycle of its event, from 0000, expected 0001
+   BENCH FAIL at 62104.084 ns: drops_saturate: LANE0_DROPS reads 0080 after 65664 drops, expected ffff
+
+On the RTL, clear_event_lane again aimed 13 clears a lane, of which 5 came
+in the event's cycle, with the event 5 core edges after the beat every time.
+
 Not run
 -------
 
-* The whole ``make bench_faults`` in one run after the drop count fix; its
-  parts ran as above.
 * Seeds other than 1.

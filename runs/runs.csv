@@ -52,3 +52,4 @@ func_eco-8511abf,2026-12-24,eco,35.0,0.0,8.0,,0,,
 ci-03fb21e,2026-12-24,function,,,,,,,
 signoff-8511abf,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
 record-1abafd5,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
+bench_faults-37cc14d,2026-12-24,function,,,,,,,
