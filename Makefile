@@ -189,12 +189,13 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/gds.py
 func_eco: $(ECO_DIR)/6_final.gds
 
 # cells of the start that the patch removes or resizes, for the frozen check,
-# which counts no fill
+# which counts no fill, and no flavor change of the second round, which keeps
+# the footprint and the place
 $(ECO_DIR)/frozen_except.toml: $(ECO_DIR)/6_final.odb
 	{ echo "# written by make frozen_except from the lists of the func_eco stage"; \
 	  echo "[frozen]"; \
 	  echo "except = ["; \
-	  sort $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/resized_cells.txt $(ECO_DIR)/restored_cells.txt | sed '/^$$/d; s/\\/\\\\/g; s/.*/  "&",/'; \
+	  sort $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/resized_cells.txt | sed '/^$$/d; s/\\/\\\\/g; s/.*/  "&",/'; \
 	  echo "]"; } > $@
 
 frozen_except: $(ECO_DIR)/frozen_except.toml

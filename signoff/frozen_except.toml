@@ -190,6 +190,5 @@ except = [
   "_44883_",
   "_46947_",
   "_47265_",
-  "hold5080",
   "place2679",
 ]
