@@ -257,7 +257,8 @@ row gives the case, its severity, the fix and what covers it.
      - serious
      - The ECO copies only the changed next-state cones, places them in
        fill beside their registers with every other cell locked, and
-       repairs only the new nets.
+       repairs only the new nets. A second round restores the block's worst
+       setup at SS to that of the start by changes of flavor in place.
      - sign-off frozen check (ports, pins, pin order, outline, clock tree,
        placement), equiv against the new synthesis, rtl against the new
        RTL, views_check

@@ -482,7 +482,10 @@ commit's own flow. The new RTL is synthesized by the flow's synthesis script,
 and the ECO stage (``make func_eco``) compares that netlist with the routed
 one, endpoint by endpoint, and copies only the changed next-state logic into
 the routed block. The registers keep their names, the new cells go into the
-fill beside the registers that they feed, and no other cell moves.
+fill beside the registers that they feed, and no other cell moves. Where the
+wires that the router moves beside the changed nets thin the block's worst
+setup path below that of release 1.1, a second round gives cells of that
+path a faster threshold flavor of the same footprint, which changes no wire.
 
 Floorplan
 ---------

@@ -107,6 +107,66 @@ The setup of the patched error counter path fell by 52 ps from the placement
 estimate to the routed wire. It keeps 77 ps, which is more than the block's
 worst path.
 
+Second round
+------------
+
+The block's worst setup path at SS, from
+g_source[0].g_queue[3].u_queue.read_select[3] to wd_in[60] of bank 3, has no
+patched cell, yet it read +35.008 ps against the start's +35.085 ps, thinner
+than release 1.1's +35.1 ps. A timing run of both hand-off netlists at SS
+put the cause on the loads of nets whose neighbouring wires the router
+moved. The output net of place3650 on that path grew by 0.02 fF, so the data
+arrives 0.06 ps later, and the capture clock reaches the macro 0.02 ps
+earlier. The stage therefore has a second round
+(flow/func_eco.tcl, steps start_timing and restore). It times the start and
+the patched block alike, and while the patched block's worst setup path at SS
+is thinner than the start's, the cell with the longest delay on it takes the
+next faster threshold flavor of the same footprint and pins, as long as the
+worst hold at FF does not fall. No wire changes, so the extracted parasitics
+stay valid.
+
+::
+
+   func_eco: setup 35.008 ps at slow against the start's 35.085, hold 8.044 ps at fast against 8.044
+   func_eco: hold5080 from HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L
+   func_eco: setup 42.114 ps at slow against the start's 35.085, hold 8.044 ps at fast against 8.044
+
+hold5080 is a hold cell of 158 ps at SS in front of the macro pin, whose
+hold at FF went from +50.9 ps to +42.1 ps, far above the block's +8.0 ps.
+The new worst setup path at SS ends at wd_in[7] of bank 0 (+42.1 ps). The
+round was made on the database of func_eco-8511abf and then in a rebuild of
+the whole stage on the same start, which gave the same lines.
+
+The frozen check counts the change under cells_resized, but not as a
+placement change, since the cell keeps its footprint and place. Listed under
+except, hold5080 failed the check as a name that matches no change, so
+frozen_except.toml lists only the removed cells.
+
+Three other slack items of sign-off are thinner than release 1.1's. The
+second round restores only the worst setup at SS, and they were left:
+
+* Hold in the shift mode at FF, from rx0_data[63] to its capture flop,
+  +7.652 ps against +7.663 ps. Both read +7.7 ps at the tenth of a
+  picosecond of the job's figure. The leaf net of the capture flop's clock
+  grew by 0.013 fF and the input's net lost 0.004 fF, beside moved wires,
+  so the clock arrives 0.004 ps later and the data 0.004 ps earlier. Both
+  cells of the data path, the input buffer and an HB2 delay cell, already
+  have the slowest flavor (RVT).
+* Setup at TT and FF from reg_addr[11] to u_registers.access_counter[0],
+  +184.3 ps against +184.9 ps at TT and +252.3 ps against +253.3 ps at FF.
+  The register address decode now also drives the new clear logic of the
+  error counters. At SS this path is not the worst. Faster flavors on it
+  were not tried, since the path keeps 184 ps and more.
+* Output hold in the shift mode at SS, +74.734 ps against +74.746 ps.
+
+Run signoff-3e5f89e is ``make signoff`` on commit 3e5f89e, with the second
+round, over the build folder of signoff-8511abf, where make rebuilt the ECO
+stage, the views and everything after them. It ended in SIGNOFF PASS with 31
+checks passed, and every own check passed with the lane and clock figures of
+signoff-8511abf. Sign-off's frozen figures became 222 cells added, 190
+removed, 1 resized, 0 moved and 641 nets rerouted; cell area (5,339.2 um2),
+total power (74.93 mW) and the clock figures did not move.
+
 Sign-off
 --------
 

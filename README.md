@@ -11,41 +11,41 @@ counters, and the 256-bit design-signal bus crosses the block through two
 register stages. The block is one flat hard macro in ASAP7 at 1.06 GHz with
 nine SRAM macros.
 
-![routed dmu](runs/routed_1_1.png)
+![routed dmu](runs/routed_1_2.png)
 
-The picture shows the routed block of the current release, 1.1 (run
-release-dffe2a4): the four banks in a 2 by 2 array around the bus channel,
+The picture shows the routed block of the current release, 1.2 (run
+release-37cc14d): the four banks in a 2 by 2 array around the bus channel,
 the lane macros on the west edge and the local reorder buffer on the east
-edge. runs/routed.png is the block of release 1.0 (run signoff-7cb1493).
+edge. runs/routed_1_1.png is the block of release 1.1 (run release-dffe2a4)
+and runs/routed.png that of release 1.0 (run signoff-7cb1493).
 
 ## Targets and results
 
-Two releases stand, each named by its commit (runs/release.rst). Release
-1.0 is commit 9ac8b40: its figures come from the whole sign-off run
-signoff-7cb1493, which its clean-checkout run release-13f8965 gave again, and
-it stays buildable from its commit. Release 1.1 is commit dffe2a4: its
-clean-checkout run release-dffe2a4 (make signoff into an empty build folder)
-ended in SIGNOFF PASS with 30 checks passed, every own check passing and
-nothing pending, and gave byte for byte the netlists and DEF of the run
+Three releases stand, each named by its commit and buildable from it
+(runs/release.rst). Release 1.0 is commit 9ac8b40: its figures come from the
+whole sign-off run signoff-7cb1493, which its clean-checkout run
+release-13f8965 gave again. Release 1.1 is commit dffe2a4: its
+clean-checkout run release-dffe2a4 ended in SIGNOFF PASS with 30 checks
+passed and gave byte for byte the netlists and DEF of the run
 signoff-f1b6149, whose figures the table gives.
 
-Release 1.2 is in progress and not yet released. Its RTL keeps an event
-that an error counter counts in the cycle of its clear (the counter reads 1)
-and saturates LANE0_DROPS and LANE1_DROPS at 0xFFFF (doc/interface.rst,
-Register accesses during traffic). It is made as a functional ECO on the
-routed block of release 1.1 (runs/eco_1_2.rst). The ECO stage adds 222
-cells and removes 190, moves and resizes none, and routes 353 nets again
-with no router violation; on the flow's own extraction the block keeps
-+35.0 ps of setup at SS and +8.0 ps of hold at FF. The whole sign-off run
-signoff-8511abf on the patched block ended in SIGNOFF PASS with 31 checks
-passed, frozen, equiv and rtl among them, every own check passed, and it
-kept 1.1's setup (+9.4 ps),
-hold (+7.7 ps), power (16.07 mW) and clock figures, with 4.8 um2 more cell
-area. Open for 1.2: the clean-checkout release run, and the integration notes' figures (review finding R5, they
-still give release 1.0's). The bench, coverage and mutant checks passed on
-the new bench with the figures of release 1.1, and make bench_faults' new
-cases fail on release 1.1 (runs/bench_1_2.rst). Findings R6, R8 and R9 are closed
-(this picture, runs/margins_1_0_1_1.rst, scripts/database_session.tcl).
+Release 1.2 is commit 37cc14d. Its RTL keeps an event that an error counter
+counts in the cycle of its clear (the counter reads 1) and saturates
+LANE0_DROPS and LANE1_DROPS at 0xFFFF (doc/interface.rst, Register accesses
+during traffic). It is a functional ECO on the routed block of release 1.1,
+which make rebuilds from commit dffe2a4 (runs/eco_1_2.rst). The ECO stage
+adds 222 cells and removes 190, moves none, and routes 353 nets again with
+no router violation. Its second round gives one hold cell a faster flavor in
+place, which restores the worst setup path at SS that rerouted neighbouring
+wires had thinned. Its clean-checkout run release-37cc14d
+(make signoff into an empty build folder: the start, the ECO, the views,
+sign-off and the own checks) ended in SIGNOFF PASS with 31 checks passed,
+frozen, equiv and rtl among them, every own check passing and nothing
+pending. The run record-1abafd5 on the same database wrote runs/signoff.csv.
+The bench, coverage and mutant checks kept the figures of release 1.1, and
+make bench_faults shows each new case failing on release 1.1
+(runs/bench_1_2.rst). doc/integration.rst gives release 1.2's figures to the
+top (review finding R5).
 
 Release 1.1 orders the scan chains along the clock tree, meets scan-input
 hold in the smallest delay cells, recovers power at global route, gates the
@@ -56,43 +56,46 @@ transmit leaves, bank clocks and register file clocks, meets the receive
 inputs' shift-mode hold with their own delay cells, runs the ECO round twice
 and balances the forwarded clock branches and each transmit bit's path cells
 (runs/hold_power.rst, runs/power_margins.rst, runs/status_gates.rst,
-runs/area_recovery.rst). Every target of the job that made it is met, and
-signoff/pending is empty. Figures at the SRAM macros rest on their
-typical-only timing and power views and are estimates. runs/routed_1_1.png
-shows the routed block of release-dffe2a4.
+runs/area_recovery.rst). Release 1.2 keeps all of it. Every target is met,
+and signoff/pending is empty. Figures at the SRAM macros rest on their
+typical-only timing and power views and are estimates.
 
-| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 |
-|---|---|---|---|
-| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +9.4 ps at SS (tx0_data[0]) |
-| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +35.1 ps (g_bank[3] wd_in) |
-| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +7.7 ps (shift, FF), +8.0 ps (func, FF), +11.7 ps (func, SS) |
-| delay cells on scan-input paths | at most 350 | 3,534 | 295 (292 HB1) |
-| all hold delay cells | | 4,627 (4,495 HB4) | 1,626 (1,197 HB4) |
-| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,334.4 um2 |
-| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 16.07 mW |
-| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 74.9 mW (58.9 mW in the macros, estimates) |
-| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 33,096 placed (28,763 synthesized) |
-| SRAM macros | 9 | 9 (4 fakeram_256x64, 5 fakeregfile_64x64) | 9 |
-| outline | rectangle, H = 1.2 W, 52% at start; unchanged | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan | same die and pins, 52.0% at the floorplan |
-| routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, 0 DRC violations, LVS clean |
-| static IR drop | 3% per rail | 1.50% | 1.50% |
-| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 275 ps, 66.9 ps, 53.1 ps |
-| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 332.2 ps, 70.6 ps, -27.6 to +19.0 ps at SS |
-| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 27.9 and 31.6 ps at SS, window met at SS and FF |
-| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -40.3 to +22.6 ps at SS |
-| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 114.7 and 120.0 ps, 20.1 and 19.1 ps at SS |
-| throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | 2,869 |
-| one bank, all sources | no reply over 48 cycles | 22 (local), 42 (lane) | 22, 42 |
-| uncontended reply | within 9 cycles | 6 | 6 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 |
-| SLVT share | at most 35% of cells | 9.28% | 6.32% |
-| scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops) |
-| timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
+| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 | release 1.2 (37cc14d), release-37cc14d |
+|---|---|---|---|---|
+| setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +9.4 ps at SS (tx0_data[0]) | +9.4 ps at SS (tx0_data[0]) |
+| setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +35.1 ps (g_bank[3] wd_in) | +42.1 ps (g_bank[0] wd_in) |
+| hold | SS and FF, func and shift | +4.7 ps (shift, FF), +5.1 ps (func, FF) | +7.7 ps (shift, FF), +8.0 ps (func, FF), +11.7 ps (func, SS) | +7.7 ps (shift, FF), +8.0 ps (func, FF), +11.7 ps (func, SS) |
+| delay cells on scan-input paths | at most 350 | 3,534 | 295 (292 HB1) | 295 (292 HB1) |
+| all hold delay cells | | 4,627 (4,495 HB4) | 1,626 (1,197 HB4) | 1,626 (1,197 HB4) |
+| cell area | at most 5,475 um2 | 5,762.8 um2 | 5,334.4 um2 | 5,339.2 um2 |
+| standard-cell power on the workload | at most 16.77 mW | 17.66 mW | 16.07 mW | 16.07 mW |
+| total power on the workload | | 76.5 mW (58.9 mW in the macros, estimates) | 74.9 mW (58.9 mW in the macros, estimates) | 74.9 mW (58.9 mW in the macros, estimates) |
+| size | about 46,000 instances, QUEUE_DEPTH 4 planned | 36,118 placed standard cells (29,134 synthesized) | 33,096 placed (28,763 synthesized) | 33,128 placed (29,005 synthesized) |
+| SRAM macros | 9 | 9 (4 fakeram_256x64, 5 fakeregfile_64x64) | 9 | 9 |
+| outline | rectangle, H = 1.2 W, 52% at start; unchanged | die 118.80 x 142.56 um (16,936 um2), 52.0% at the floorplan | same die and pins, 52.0% at the floorplan | same die, pins and floorplan as 1.1 |
+| routing | M1 to M7 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, 0 DRC violations, LVS clean |
+| static IR drop | 3% per rail | 1.50% | 1.50% | 1.50% |
+| core clock tree (sign-off) | insertion 350 ps, skew 80 ps, clock slew 60 ps | 260 ps, 63 ps, 50 ps | 275 ps, 66.9 ps, 53.1 ps | 275 ps, 66.9 ps, 53.1 ps |
+| core clock report | insertion 350 ps, skew 80 ps, port registers within 30 ps of their mean | 317.7 ps, 71.2 ps, -26.4 to +18.3 ps at SS | 332.2 ps, 70.6 ps, -27.6 to +19.0 ps at SS | 332.2 ps, 70.6 ps, -27.5 to +19.0 ps at SS |
+| receive lanes | spread 50 ps, window 380 ps to 80 ps after the next edge | 15.9 and 11.9 ps at SS, window met | 27.9 and 31.6 ps at SS, window met at SS and FF | 27.9 and 31.6 ps at SS, window met at SS and FF |
+| transmit lanes | every bit within 60 ps of the forwarded edge | -38.8 to +29.2 ps at SS | -40.3 to +22.6 ps at SS | -40.3 to +22.6 ps at SS |
+| lane clock trees | insertion 150 ps, skew 25 ps | 99 to 113 ps, 15.1 and 15.2 ps at SS | 114.7 and 120.0 ps, 20.1 and 19.1 ps at SS | 114.7 and 120.0 ps, 20.1 and 19.1 ps at SS |
+| throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | 2,869 | 2,869 |
+| one bank, all sources | no reply over 48 cycles | 22 (local), 42 (lane) | 22, 42 | 22, 42 |
+| uncontended reply | within 9 cycles | 6 | 6 | 6 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 |
+| SLVT share | at most 35% of cells | 9.28% | 6.32% | 6.57% |
+| scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops) | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops, as in 1.1) |
+| timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
+| functional ECO | tens of cells; frozen ports, pins, outline, clock tree and placement | | | 222 cells added, 190 removed, 0 moved, 1 resized (a change of flavor in place), 641 nets routed again; frozen, equiv and rtl pass |
 
 The lane, clock, scan, reset, SLVT and model figures of release 1.1 come
 from the project's own checks that make signoff ran on the database of
 signoff-f1b6149 and again in release-dffe2a4, with the flow's own extracted
-parasitics; both runs read the same figures.
+parasitics; both runs read the same figures. Those of release 1.2 come from
+the own checks of release-37cc14d. The patch is over 100 cells because ABC
+maps each lane's saturating drop counter as a new carry tree of about 90
+cells (runs/eco_1_2.rst).
 
 The bank clocks arrive about 30 ps before the core register mean, so the
 macros' 50 ps hold is met by the clock tree rather than by delay cells on the
@@ -164,7 +167,11 @@ simulate alike), copies only the changed next-state cones into the routed
 database, sweeps the gates that then drive nothing, places the new cells in
 the fill beside their registers with every other cell locked, repairs the
 new nets on the start's extracted parasitics, routes the changed nets, fills,
-extracts and times the block into build/eco (flow/func_eco.tcl). `make
+extracts and times the block into build/eco (flow/func_eco.tcl). Its second
+round then times the start and the patched block alike, and while the
+block's worst setup path at SS is thinner than the start's, gives the longest
+cell on it the next faster flavor of the same footprint, as long as hold at
+FF stays. `make
 frozen_except` copies the list of removed cells into
 signoff/frozen_except.toml, which sign-off holds to the rebuilt one.
 `make views` builds the hand-off views (GDS, LEF abstract, Liberty at SS, TT
@@ -195,6 +202,17 @@ shows each directed protocol case failing on a faulty copy of the RTL, and
 ## Open items
 
 signoff/pending lists every open item with its figure and cause, and is
-empty for release 1.1: the cell area, the last open item of the candidate,
-is met since commit f1b6149 (runs/area_recovery.rst). doc/test_plan.rst lists the surviving mutants and why no test
+empty for releases 1.1 and 1.2: the cell area, the last open item of the
+candidate of 1.1, is met since commit f1b6149 (runs/area_recovery.rst).
+
+Three of sign-off's 36 slack items of release 1.2 are thinner than in
+release 1.1. The ECO's second round restores only the worst setup at SS, and
+these stay (runs/eco_1_2.rst, Second round). The block's worst hold, in shift at FF,
+reads +7.652 ps against +7.663 ps, both +7.7 ps at the tenth of a
+picosecond of the job's figure: wires moved beside the lane 0 clock leaf and
+the input's net, and both cells on that path already have the slowest
+flavor. Setup at TT and FF from reg_addr[11] reads +184.3 and +252.3 ps
+against +184.9 and +253.3 ps, because the address decode now also drives the
+new clear logic. Output hold in shift at SS reads +74.734 ps against
++74.746 ps. doc/test_plan.rst lists the surviving mutants and why no test
 within the interface can see them.
