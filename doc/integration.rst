@@ -8,20 +8,76 @@ so M8 and M9 are free over the whole block. The behaviour at the ports is
 specified in Interface, and the structure, floorplan and clocking in Design
 Specification.
 
-The figures come from the fourth whole sign-off run, signoff-7cb1493
-(``signoff run`` on the database that ``make gds`` built with the flow at
-7cb1493, RTL frozen at 143a93e), and from the project's own checks on the
-database of that run. The block is signed off. The run ends in SIGNOFF PASS
-and signoff/pending is empty. The macros have typical-only timing and power
-models, so every figure on a path to or from a macro pin, and the power and
-IR drop, are estimates.
+These notes hand off release 1.2, commit 3e5f89e. Its figures come from the
+clean-checkout release run release-3e5f89e, which is ``make signoff`` into an
+empty build folder: make rebuilt the routed block of release 1.1 from commit
+dffe2a4, patched it with the functional ECO of release 1.2, built the views
+of the patched block, and ran ``signoff run`` and the project's own checks
+on it. The run ends in SIGNOFF PASS and signoff/pending is empty, so the
+block is signed off. The macros have typical-only timing and power models,
+so every figure on a path to or from a macro pin, and the power and IR drop,
+are estimates.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 changes two behaviours of the register port and nothing else at
+the pins (Interface, Register accesses during traffic):
+
+* A clear of an ADDRESS_ERRORS, HEADER_ERRORS or FRAMING_ERRORS counter in
+  the cycle in which that counter counts an event keeps the event, so the
+  counter reads 1, also when it stood at 0xFFFF. In release 1.1 the clear
+  won and the event was lost.
+* LANE0_DROPS and LANE1_DROPS saturate at 0xFFFF, as the error counters do,
+  instead of wrapping at 16 bits. A lane reset still clears them.
+
+No port, pin, address, reset value, register timing, clock, crossing or scan
+chain changes, and no flop or clock gate is added or removed. The change was
+made as an ECO on the routed block of release 1.1: 222 cells were added
+beside the counters, 190 cells that drove nothing any more were removed, no
+other cell moved or changed size, one hold cell took a faster threshold
+flavor in place, and 641 nets were routed again, those of the patch and the
+neighbours that the router moved (runs/eco_1_2.rst).
+
+Every view is written again from the patched block, and the top must take
+all of them. Against those of the release run of 1.1, release-dffe2a4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - LEF abstract, west-edge pin order, functional SDC
+     - none, the files are byte for byte those of release 1.1
+   * - shift SDC
+     - the reference pin of core_clk, the register clock pin nearest the
+       mean arrival, is g_source[1].u_front_end.stage_valid in place of
+       g_source[1].u_crossbar.reply_data[51]. The 1,852 lines that name it
+       change, and every value stays
+   * - Liberty timing models
+     - every arc within 1.0 ps of release 1.1 (the largest, the setup arc of
+       reg_addr[3] at SS), except the four setup and hold
+       arcs of scan_in[1], which moved by up to 6.3 ps at SS, 4.5 ps at TT
+       and 4.3 ps at FF (below)
+   * - netlist, SPEF, GDS
+     - the cells and wires of the patch
+
+The Liberty files of both releases were compared value by value, table by
+table. The wiring of the net from scan_in[1]'s port buffer to the first flop
+of lane chain 1 is unchanged, but wires beside its run along the south edge
+changed, and its load fell from 21.1 fF to 19.8 fF (report_checks from
+scan_in[1] at SS on each release's hand-off netlist and SPEF). Its data then
+reaches the flop 4.2 ps earlier, so the hold arc of scan_in[1] against
+rx_lclk1 asks up to 5.9 ps more of the top, and the setup arc that much
+less. The top's hold on scan_in[1] must be checked again with the new
+models.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views below into build/views from the final
 database of the block, and ``make views_check`` compares them with the
-extracted netlist. Both ran on the database of signoff-7cb1493.
+extracted netlist. Both ran on the patched database in release-3e5f89e.
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +147,13 @@ and the LEF's supply pins and obstructions with the block.
      - 3,240
      - 3,240
      - 3,240
-     - make views_check on signoff-7cb1493
+     - make views_check in release-3e5f89e
    * - worst arc difference, model against netlist (ps)
      - 5
-     - 0.4
-     - 0.3
-     - 0.2
-     - make views_check on signoff-7cb1493
+     - 0.1
+     - 0.1
+     - 0.1
+     - make views_check in release-3e5f89e
 
 Clocks
 ------
@@ -142,39 +198,39 @@ shift mode all three input clocks run at 10 ns.
      - run
    * - core_clk insertion (ps)
      - 350
-     - 317.7
-     - 196.5
-     - make clock_report on signoff-7cb1493
+     - 332.2
+     - 211.8
+     - make clock_report in release-3e5f89e
    * - core_clk skew (ps)
      - 80
-     - 71.2
-     - 51.7
-     - make clock_report on signoff-7cb1493
+     - 70.6
+     - 61.0
+     - make clock_report in release-3e5f89e
    * - core_clk port registers from their mean (ps)
      - ±30
-     - −26.4 to +18.3
-     - −14.8 to +17.5
-     - make clock_report on signoff-7cb1493
+     - −27.5 to +19.0
+     - −14.0 to +12.6
+     - make clock_report in release-3e5f89e
    * - core_clk mean register arrival, the port reference (ps)
      -
-     - 260.0
-     - 153.4
-     - signoff-7cb1493
+     - 274.8
+     - 162.2
+     - release-3e5f89e
    * - core_clk slew at TT (ps)
      - 60
-     - 50.3
+     - 53.1
      -
-     - signoff-7cb1493
+     - release-3e5f89e
    * - lane insertion, lane 0 and lane 1 (ps)
      - 150
-     - 99.4 and 113.2
-     - 60.0 and 67.5
-     - make lane_report on signoff-7cb1493
+     - 114.7 and 120.0
+     - 69.7 and 72.7
+     - make lane_report in release-3e5f89e
    * - lane skew, lane 0 and lane 1 (ps)
      - 25
-     - 15.1 and 15.2
-     - 11.5 and 8.6
-     - make lane_report on signoff-7cb1493
+     - 20.1 and 19.1
+     - 12.9 and 13.1
+     - make lane_report in release-3e5f89e
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -212,29 +268,29 @@ measures both directions of each lane.
      - run
    * - transmit offset, lane 0 (ps)
      - ±60
-     - −38.8 to +26.5
-     - −22.6 to +10.6
-     - make lane_report on signoff-7cb1493
+     - −40.3 to +22.6
+     - −24.6 to +13.2
+     - make lane_report in release-3e5f89e
    * - transmit offset, lane 1 (ps)
      - ±60
-     - −34.0 to +29.2
-     - −18.8 to +13.7
-     - make lane_report on signoff-7cb1493
+     - −38.4 to +20.3
+     - −23.2 to +10.7
+     - make lane_report in release-3e5f89e
    * - worst output setup and hold slack, txN_* (ps)
      - 0
-     - +2.8 and +13.1
-     - +18.3 and +29.4
-     - signoff-7cb1493
+     - +9.4 and +11.7
+     - +18.8 and +27.4
+     - release-3e5f89e
    * - receive spread, lane 0 and lane 1 (ps)
      - 50
-     - 15.9 and 11.9
-     - 12.5 and 9.0
-     - make lane_report on signoff-7cb1493
+     - 27.9 and 31.6
+     - 13.7 and 14.5
+     - make lane_report in release-3e5f89e
    * - receive setup and hold slack, worst lane (ps)
      - 0
-     - +499.2 and +31.9
-     - +524.7 and +35.1
-     - make lane_report on signoff-7cb1493
+     - +492.3 and +35.2
+     - +529.1 and +36.7
+     - make lane_report in release-3e5f89e
 
 Resets
 ------
@@ -280,8 +336,8 @@ The local requester must share core_rst_n, because every local request
 without a reply is lost in a core reset. The bus stages have no reset and
 carry on through every reset.
 
-The four-state simulation (``make reset_xsim``, on the synthesized netlist of
-signoff-7cb1493 and on the RTL) found each of the nine control outputs known
+The four-state simulation (``make reset_xsim`` in release-3e5f89e, on the
+netlist synthesized from the RTL of release 1.2 and on that RTL) found each of the nine control outputs known
 at all 313 checked cycles.
 
 Port budgets
@@ -359,7 +415,7 @@ Unconstrained endpoints
 OpenSTA's check_setup, run on the netlist with either hand-off SDC, lists
 the endpoints below as unconstrained. ``make views`` runs the same check as
 it reads each SDC back, and stops on any endpoint outside these two classes.
-The counts are those of the database of signoff-7cb1493.
+The counts are those of the patched database of release-3e5f89e.
 
 .. list-table::
    :header-rows: 1
@@ -397,10 +453,12 @@ Liberty model carries the rising edge from CLK to GCLK only on an arc
 without a condition. OpenSTA drops such an arc when another arc between the
 same pins is enabled by a constant, as it is with the test enable at 1, so
 the 5,025 registers behind the gates see only the falling edge of core_clk
-and launch nothing. With scan_en held at the port, the shift mode has 5,066
-unconstrained endpoints, which are the 9 above and the 5,057 endpoints that
-those registers drive (5,020 scan inputs, scan_out[2], [3], [4], [8] and [9],
-and the 32 reg_rdata outputs). The
+and launch nothing. With scan_en held at the port, the shift mode has 5,057
+more unconstrained endpoints, those that these registers drive: 5,020 scan
+inputs, scan_out[2], [3], [5], [8] and [9], and the 32 reg_rdata outputs
+(``make views_sdc_test``, which holds scan_en at the port of the hand-off
+shift SDC, on the database of func_eco-8511abf, the same block as that of
+release-3e5f89e). The
 hand-off shift SDC therefore holds scan_en at 1 at the SE pins of the 7,959
 scan flops and leaves the gates' test enables free. scan_en then has an
 input delay of 4,000 ps max and 0 min from the mean register arrival of
@@ -430,10 +488,10 @@ each cross about a third of the block.
      - run
    * - 1
      - 90.99 to 97.74
-     - signoff-7cb1493
+     - release-3e5f89e
    * - 2
      - 44.82 to 51.57
-     - signoff-7cb1493
+     - release-3e5f89e
 
 Pins
 ----
@@ -496,7 +554,7 @@ following pins.
      - bus_out[0] to [255], each below its bus_in bit
 
 Buses run from their least significant bit. The pin positions are those of
-signoff-7cb1493.
+release-3e5f89e, unchanged since release 1.0.
 
 Supply and IR drop
 ------------------
@@ -522,15 +580,15 @@ block's share below.
    * - static IR drop, VDD
      - 3%
      - 1.50% (10.5 mV), at the lane 1 elastic buffer
-     - signoff-7cb1493
+     - release-3e5f89e
    * - static IR drop, VSS
      - 3%
-     - 1.49% (10.5 mV), at the local reorder buffer
-     - signoff-7cb1493
+     - 1.49% (10.4 mV), at the local reorder buffer
+     - release-3e5f89e
    * - power of the workload run at TT
      -
-     - 76.5 mW, of which 58.9 mW in the macros
-     - signoff-7cb1493
+     - 74.9 mW, of which 58.9 mW in the macros
+     - release-3e5f89e
 
 Sign-off takes the macro power from the macros' typical-only Liberty under
 the activity of the workload run (3.0 to 3.1 mW per fakeram_256x64 and 5.8
@@ -568,19 +626,25 @@ shift rate as well as core_clk. Shift runs at 100 MHz with scan_en at 1.
      - scan_in[1], scan_out[1]
      - 195
      - yes
-   * - 2
+   * - 2 and 3
      - core_clk
-     - scan_in[2], scan_out[2]
+     - scan_in[N], scan_out[N]
+     - 946 each
+     - no
+   * - 4
+     - core_clk
+     - scan_in[4], scan_out[4]
      - 947
      - yes
-   * - 3 to 9
+   * - 5 to 9
      - core_clk
      - scan_in[N], scan_out[N]
      - 946 each
      - no
 
-The lengths come from ``make scan_shift`` on the final database of
-signoff-7cb1493, which shifted 256 bits through each of the ten chains.
+The lengths come from ``make scan_shift`` on the patched database in
+release-3e5f89e, which shifted 256 bits through each of the ten chains. The
+ECO kept every chain and its order as in release 1.1.
 
 What was not run
 ----------------
@@ -589,7 +653,7 @@ What was not run
   and no chip-level timing run has read the Liberty models or the SDC.
 * The duty cycle of tx_fclkN at its pin was not measured, although a
   receiver that samples on the falling edge depends on it.
-* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,808 markers
+* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,588 markers
   lie in 14 rules that stock blocks break too and were not judged. The kit
   has no LVS deck, so LVS traced the metal to the cell pins without device
   extraction, and no antenna rules, so antennas were not checked.

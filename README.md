@@ -14,7 +14,7 @@ nine SRAM macros.
 ![routed dmu](runs/routed_1_2.png)
 
 The picture shows the routed block of the current release, 1.2 (run
-release-37cc14d): the four banks in a 2 by 2 array around the bus channel,
+release-3e5f89e): the four banks in a 2 by 2 array around the bus channel,
 the lane macros on the west edge and the local reorder buffer on the east
 edge. runs/routed_1_1.png is the block of release 1.1 (run release-dffe2a4)
 and runs/routed.png that of release 1.0 (run signoff-7cb1493).
@@ -29,7 +29,7 @@ clean-checkout run release-dffe2a4 ended in SIGNOFF PASS with 30 checks
 passed and gave byte for byte the netlists and DEF of the run
 signoff-f1b6149, whose figures the table gives.
 
-Release 1.2 is commit 37cc14d. Its RTL keeps an event that an error counter
+Release 1.2 is commit 3e5f89e. Its RTL keeps an event that an error counter
 counts in the cycle of its clear (the counter reads 1) and saturates
 LANE0_DROPS and LANE1_DROPS at 0xFFFF (doc/interface.rst, Register accesses
 during traffic). It is a functional ECO on the routed block of release 1.1,
@@ -37,11 +37,12 @@ which make rebuilds from commit dffe2a4 (runs/eco_1_2.rst). The ECO stage
 adds 222 cells and removes 190, moves none, and routes 353 nets again with
 no router violation. Its second round gives one hold cell a faster flavor in
 place, which restores the worst setup path at SS that rerouted neighbouring
-wires had thinned. Its clean-checkout run release-37cc14d
+wires had thinned. Its clean-checkout run release-3e5f89e
 (make signoff into an empty build folder: the start, the ECO, the views,
 sign-off and the own checks) ended in SIGNOFF PASS with 31 checks passed,
 frozen, equiv and rtl among them, every own check passing and nothing
-pending. The run record-1abafd5 on the same database wrote runs/signoff.csv.
+pending. runs/signoff.csv was written by record-1abafd5 on the block before
+the second round, whose recorded figures the round left as they were.
 The bench, coverage and mutant checks kept the figures of release 1.1, and
 make bench_faults shows each new case failing on release 1.1
 (runs/bench_1_2.rst). doc/integration.rst gives release 1.2's figures to the
@@ -60,7 +61,7 @@ runs/area_recovery.rst). Release 1.2 keeps all of it. Every target is met,
 and signoff/pending is empty. Figures at the SRAM macros rest on their
 typical-only timing and power views and are estimates.
 
-| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 | release 1.2 (37cc14d), release-37cc14d |
+| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 | release 1.2 (3e5f89e), release-3e5f89e |
 |---|---|---|---|---|
 | setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +9.4 ps at SS (tx0_data[0]) | +9.4 ps at SS (tx0_data[0]) |
 | setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +35.1 ps (g_bank[3] wd_in) | +42.1 ps (g_bank[0] wd_in) |
@@ -93,7 +94,7 @@ The lane, clock, scan, reset, SLVT and model figures of release 1.1 come
 from the project's own checks that make signoff ran on the database of
 signoff-f1b6149 and again in release-dffe2a4, with the flow's own extracted
 parasitics; both runs read the same figures. Those of release 1.2 come from
-the own checks of release-37cc14d. The patch is over 100 cells because ABC
+the own checks of release-3e5f89e. The patch is over 100 cells because ABC
 maps each lane's saturating drop counter as a new carry tree of about 90
 cells (runs/eco_1_2.rst).
 
