@@ -66,7 +66,8 @@ The Liberty files of both releases were compared value by value, table by
 table. The wiring of the net from scan_in[1]'s port buffer to the first flop
 of lane chain 1 is unchanged, but wires beside its run along the south edge
 changed, and its load fell from 21.1 fF to 19.8 fF (report_checks from
-scan_in[1] at SS on each release's hand-off netlist and SPEF). Its data then
+scan_in[1] at SS on the hand-off netlist and SPEF of release-dffe2a4 and of
+release-3e5f89e). Its data then
 reaches the flop 4.2 ps earlier, so the hold arc of scan_in[1] against
 rx_lclk1 asks up to 5.9 ps more of the top, and the setup arc that much
 less. The top's hold on scan_in[1] must be checked again with the new
@@ -457,8 +458,7 @@ and launch nothing. With scan_en held at the port, the shift mode has 5,057
 more unconstrained endpoints, those that these registers drive: 5,020 scan
 inputs, scan_out[2], [3], [5], [8] and [9], and the 32 reg_rdata outputs
 (``make views_sdc_test``, which holds scan_en at the port of the hand-off
-shift SDC, on the database of func_eco-8511abf, the same block as that of
-release-3e5f89e). The
+shift SDC, run on the views of release-3e5f89e). The
 hand-off shift SDC therefore holds scan_en at 1 at the SE pins of the 7,959
 scan flops and leaves the gates' test enables free. scan_en then has an
 input delay of 4,000 ps max and 0 min from the mean register arrival of

@@ -113,3 +113,55 @@ antenna, levels, faults).
 Not run for the release: the protocol models (``make model``) and the
 directed fault cases (``make bench_faults``), which ran earlier on the same
 RTL and testbench, and any timing of the hand-off views at a chip level.
+
+Release 1.2
+===========
+
+Release 1.2 was built by ``make signoff`` from a clean checkout of commit
+3e5f89e into an empty build folder, at eight threads, with an empty HOME
+(run release-3e5f89e). make first extracted commit dffe2a4 and built the
+routed block of release 1.1 with that commit's own flow (66 minutes). The
+DEF that it wrote is byte for byte that of release-dffe2a4. The ECO stage
+then synthesized the RTL of release 1.2, patched the block, routed, filled,
+extracted and ran its second round (12 minutes), and the hand-off views,
+``signoff run signoff/dmu.toml`` and the project's own checks took
+41 minutes more. Release 1.2 is commit 3e5f89e; the commits after it
+change only documents and run records. Releases 1.0 (9ac8b40) and 1.1
+(dffe2a4) stay buildable from their commits.
+
+The run ended in SIGNOFF PASS with 31 checks passed, frozen, equiv, rtl
+and the record check among them (the 20 main figures within their tolerance
+of runs/signoff.csv, which record-1abafd5 wrote), and three checks with
+nothing to judge:
+
+::
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 106 s
+   PASS  frozen       7 of 7 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 1003 s
+   PASS  rtl          6 of 6 items passed, 1105 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of make signoff passed on the patched database: lane_report,
+clock_report (core skew 70.6 ps and insertion 332.2 ps at SS), scan_shift
+(ten chains, 256 bits each), reset_xsim (nine control outputs known at 313
+cycles, on the new synthesis and on the RTL), slvt_share (6.57%),
+check_floorplan, views_check (3,240 arcs a corner within 5.0 ps),
+bank_report, scan_links, hold_cells, power_classes and unloaded_cells
+(32,699 cells, none unloaded). make exited 0 after 119 minutes.
+runs/routed_1_2.png (``make routed_picture`` in the release checkout, then
+renamed) is the routed block of this run.
+
+The synthesized netlist, the patched netlist and DEF and the hand-off views
+are byte for byte those of the run signoff-3e5f89e, and its extracted
+parasitics differ only in the date line. The second round gave hold5080 the
+LVT flavor, as in that run, and every figure of the README's column for
+release 1.2 was read from this run.
+
+Not run for the release: ``make model`` and ``make bench_faults``, which ran
+on the same RTL, models and testbench in runs model-770aedc and
+bench_faults-37cc14d, ``signoff run --release``, and any timing of the
+hand-off views at a chip level.

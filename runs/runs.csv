@@ -54,3 +54,5 @@ signoff-8511abf,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
 record-1abafd5,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
 bench_faults-37cc14d,2026-12-24,function,,,,,,,
 signoff-3e5f89e,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
+ci-dbb6f28,2026-12-24,function,,,,,,,
+release-3e5f89e,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
