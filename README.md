@@ -45,8 +45,13 @@ pending. runs/signoff.csv was written by record-1abafd5 on the block before
 the second round, whose recorded figures the round left as they were.
 The bench, coverage and mutant checks kept the figures of release 1.1, and
 make bench_faults shows each new case failing on release 1.1
-(runs/bench_1_2.rst). doc/integration.rst gives release 1.2's figures to the
-top (review finding R5).
+(runs/bench_1_2.rst). The findings of the review of release 1.1 are
+closed: doc/integration.rst gives release 1.2's figures to the top by run
+(R5), this picture is release 1.2's (R6), make model and make bench_faults
+ran for 1.2 (R7, runs model-770aedc and bench_faults-37cc14d), the causes of
+the thinner lane and clock margins are in runs/margins_1_0_1_1.rst (R8), and
+the two database checks share scripts/database_session.tcl (R9). What stays
+open is under Open items.
 
 Release 1.1 orders the scan chains along the clock tree, meets scan-input
 hold in the smallest delay cells, recovers power at global route, gates the
@@ -57,7 +62,7 @@ transmit leaves, bank clocks and register file clocks, meets the receive
 inputs' shift-mode hold with their own delay cells, runs the ECO round twice
 and balances the forwarded clock branches and each transmit bit's path cells
 (runs/hold_power.rst, runs/power_margins.rst, runs/status_gates.rst,
-runs/area_recovery.rst). Release 1.2 keeps all of it. Every target is met,
+runs/area_recovery.rst). Release 1.2 keeps all of it. Every sign-off target is met,
 and signoff/pending is empty. Figures at the SRAM macros rest on their
 typical-only timing and power views and are estimates.
 
@@ -215,5 +220,10 @@ the input's net, and both cells on that path already have the slowest
 flavor. Setup at TT and FF from reg_addr[11] reads +184.3 and +252.3 ps
 against +184.9 and +253.3 ps, because the address decode now also drives the
 new clear logic. Output hold in shift at SS reads +74.734 ps against
-+74.746 ps. doc/test_plan.rst lists the surviving mutants and why no test
-within the interface can see them.
++74.746 ps.
+
+Two control mutants survive (rtl/local_port.sv:116 and
+rtl/rx_lane_read.sv:184), as in release 1.1, and have no better test yet;
+doc/test_plan.rst gives the reason that no test within the interface sees
+them. The case clear_event_lane has always hit the event's cycle, so its
+recovery from a missed aim has never run (runs/bench_1_2.rst).
