@@ -161,7 +161,12 @@ parasitics differ only in the date line. The second round gave hold5080 the
 LVT flavor, as in that run, and every figure of the README's column for
 release 1.2 was read from this run.
 
+``signoff run signoff/dmu.toml --release`` on the same database, with
+nothing pending, also ended in SIGNOFF PASS (31 passed; not applicable:
+antenna, levels, faults). Its size check noted 27,422 of 92,000 planned
+cells and passed.
+
 Not run for the release: ``make model`` and ``make bench_faults``, which ran
 on the same RTL, models and testbench in runs model-770aedc and
-bench_faults-37cc14d, ``signoff run --release``, and any timing of the
-hand-off views at a chip level.
+bench_faults-37cc14d, and any timing of the hand-off views at a chip
+level.
