@@ -229,9 +229,10 @@ renamed) shows the patched block of func_eco-8511abf. It looks like release
 1.1, because the new cells sit in the fill beside the register block and the
 lanes' write sides.
 
-Not done in this session
-------------------------
+Release run
+-----------
 
-The release run from a clean checkout into an empty build folder, which also
-builds the start from dffe2a4, was not run, so release 1.2 is not yet named.
-The integration notes still give the figures of release 1.0.
+The clean-checkout run release-3e5f89e built the start from dffe2a4, the
+ECO with its second round, the views, sign-off and the own checks, and
+ended in SIGNOFF PASS with the figures of signoff-3e5f89e (runs/release.rst).
+Release 1.2 is commit 3e5f89e.
