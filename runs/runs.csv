@@ -56,3 +56,4 @@ bench_faults-37cc14d,2026-12-24,function,,,,,,,
 signoff-3e5f89e,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
 ci-dbb6f28,2026-12-24,function,,,,,,,
 release-3e5f89e,2026-12-24,signoff,9.4,0.0,7.7,0,0,5339.2,33128
+ci-9c89f94,2026-12-24,function,,,,,,,
