@@ -219,7 +219,10 @@ Receive lanes
 Lane N carries 64-bit beats on rx_lclkN. A beat is taken at a rising edge at
 which rxN_valid is high. rxN_ctl high marks a header, and rxN_ctl low a data
 beat. A read is one header. A write is a header followed by one data beat,
-which need not be in the next cycle.
+which need not be in the next cycle. The front end reads a write's header
+from the elastic buffer only once the beat after it is in the buffer too, so
+a write whose data beat has not come waits in the buffer, and a write whose
+header was read never waits on its sender.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -467,7 +470,8 @@ ADDRESS_ERRORS), and a discarded stray data beat counts in FRAMING_ERRORS.
 Unlisted bits read 0. The pause bits read 1 after a core reset until each
 lane's pause falls. IDLE is 1 when no request is inside the unit between
 the front end and the reply ports: beats waiting in an elastic buffer do not
-count. LANEn_DROPS is counted in the lane's clock and read through a
+count, and neither does a write whose data beat has not come, since its header
+waits in the buffer (Receive lanes). LANEn_DROPS is counted in the lane's clock and read through a
 synchronizer, so it can lag the pins by a few cycles. A lane reset clears it.
 
 Every counter saturates: at 0xFFFF it counts no further and keeps 0xFFFF
@@ -484,7 +488,10 @@ A write to a guarded register takes effect only when CONTROL[2:0] is 0 and
 IDLE is 1 at the edge that performs it. Any other write to a guarded register,
 and a write of 7 to SHARD_BITS, is ignored and sets CONFIG_IGNORED. To change
 the map: clear CONTROL, read STATUS until IDLE is 1, write the guarded
-registers, and set CONTROL again.
+registers, and set CONTROL again. A request is checked and hashed under the
+map in force when the front end reads its header, so a write whose header
+waited in the buffer across the change is performed at the word that the new
+map gives its address, or gets the error reply that the new map gives it.
 
 Disabling a source stops it from taking new requests from the edge that
 performs the CONTROL write. A lane then reads no further header from its

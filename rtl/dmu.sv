@@ -148,6 +148,7 @@ module dmu #(
   logic                  in_valid      [SOURCE_COUNT];
   logic                  in_ready      [SOURCE_COUNT];
   logic                  in_ctl        [SOURCE_COUNT];
+  logic                  in_next       [SOURCE_COUNT];
   logic [DATA_WIDTH-1:0] in_data       [SOURCE_COUNT];
   logic [DATA_WIDTH-1:0] in_write_data [SOURCE_COUNT];
   logic                  lane_reset    [SOURCE_COUNT];
@@ -205,6 +206,7 @@ module dmu #(
       .beat_valid        (in_valid[lane]),
       .beat_data         (in_data[lane]),
       .beat_ctl          (in_ctl[lane]),
+      .beat_next         (in_next[lane]),
       .beat_ready        (in_ready[lane]),
       .lane_reset        (lane_reset[lane]),
       .pause             (pause),
@@ -263,6 +265,7 @@ module dmu #(
   );
 
   assign in_ctl[SRC_LOCAL]        = 1'b1;
+  assign in_next[SRC_LOCAL]       = 1'b1;
   assign in_data[SRC_LOCAL]       = {local_request[107:64], 20'h0};
   assign in_write_data[SRC_LOCAL] = local_request[63:0];
   assign lane_reset[SRC_LOCAL]    = 1'b0;
@@ -288,6 +291,7 @@ module dmu #(
       .in_valid       (in_valid[source]),
       .in_ready       (in_ready[source]),
       .in_ctl         (in_ctl[source]),
+      .in_next        (in_next[source]),
       .in_data        (in_data[source]),
       .in_write_data  (in_write_data[source]),
       .slot_full      (slot_full[source]),

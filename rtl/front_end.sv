@@ -20,6 +20,7 @@ module front_end
   input  logic                  in_valid,
   output logic                  in_ready,
   input  logic                  in_ctl,
+  input  logic                  in_next,
   input  logic [DATA_WIDTH-1:0] in_data,
   input  logic [DATA_WIDTH-1:0] in_write_data,
 
@@ -146,7 +147,9 @@ module front_end
         complete_status = held_status;
       end
     end else begin
-      in_ready   = room && enable;
+      // a write header is taken only with a beat behind it, so a taken write never waits on
+      // its sender, and a header that waits in the lane is decoded under the map of its taking
+      in_ready   = room && enable && !(in_ctl && is_write && !in_next);
       complete   = in_valid && in_ready && in_ctl && !is_write;
       stray_data = in_valid && in_ready && !in_ctl;
     end

@@ -18,6 +18,7 @@ module rx_lane #(
   output logic        beat_valid,
   output logic [63:0] beat_data,
   output logic        beat_ctl,
+  output logic        beat_next,
   input  logic        beat_ready,
 
   output logic        lane_reset,
@@ -119,6 +120,7 @@ module rx_lane #(
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_ctl           (beat_ctl),
+    .beat_next          (beat_next),
     .beat_ready         (beat_ready),
     .pause              (pause),
     .drops              (drops),

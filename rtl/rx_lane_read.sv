@@ -23,6 +23,7 @@ module rx_lane_read #(
   output logic        beat_valid,
   output logic [63:0] beat_data,
   output logic        beat_ctl,
+  output logic        beat_next,
   input  logic        beat_ready,
 
   output logic        pause,
@@ -156,6 +157,9 @@ module rx_lane_read #(
   assign beat_valid = held_valid;
   assign beat_data = skid_valid ? skid_data : read_data;
   assign beat_ctl = skid_valid ? skid_ctl : held_ctl;
+
+  // a beat follows the offered one: in the output register behind the skid, or unread in the buffer
+  assign beat_next = skid_valid || available;
 
   // release pointer
   // the lane sees entries free only once the front end has taken their beats, so the output and

@@ -44,6 +44,7 @@ module rx_lane_tb;
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_ctl;
+  logic        beat_next;
   logic        beat_ready = 1'b0;
   logic        lane_reset;
   logic        pause;
@@ -79,6 +80,7 @@ module rx_lane_tb;
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .beat_ctl          (beat_ctl),
+    .beat_next         (beat_next),
     .beat_ready        (beat_ready),
     .lane_reset        (lane_reset),
     .pause             (pause),
@@ -235,6 +237,9 @@ module rx_lane_tb;
 
   always @(posedge core_clk) begin
     int seq;
+    // a beat behind the offered one must have been sent
+    if (beat_valid && beat_next && int'(beat_data[63:32]) >= next_seq - 1)
+      fail($sformatf("beat_next with beat %0d offered and %0d sent", int'(beat_data[63:32]), next_seq));
     if (beat_valid && beat_ready) begin
       seq = int'(beat_data[63:32]);
       if (seq < 0 || seq >= next_seq) begin
