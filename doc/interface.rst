@@ -259,7 +259,10 @@ Each lane writes its beats into an elastic buffer of 64 beats. The crossing
 latency of a beat, from the rx_lclkN edge that takes it at the pins to the
 core_clk edge at which the synchronized write pointer first shows it (the
 pointer edge), is at most 4 core cycles. A beat that arrives while the buffer
-holds 64 beats is dropped and counted in LANEn_DROPS. Beats that arrive while
+holds 64 beats is dropped and counted in LANEn_DROPS. A beat counts until the
+front end takes it. The write side sees a taken beat two to three lane cycles
+late through its synchronizer, so while the front end takes beats, a beat can
+be dropped with slightly fewer than 64 waiting. Beats that arrive while
 the lane does not accept them (during and after a reset, below) are discarded
 without being counted.
 
@@ -277,7 +280,9 @@ txN_pause is high while any of these holds:
   from the synchronized write pointer and including any beat already read
   from the buffer into the lane's output registers.
 
-The sender must obey pause. The edge that launches txN_pause high is followed
+The sender must obey pause. The sender sees, at each tx_fclkN rising edge,
+the value that the rising edge before it launched. The edge that launches
+txN_pause high is followed
 by a first tx_fclkN rising edge at which the sender can sample it high. After
 that edge at most 2 beats may reach the rxN pins, within the 2 rx_lclkN cycles
 that follow it, and no beat may follow them until txN_pause is low again. The sender may start again at the first
@@ -379,7 +384,10 @@ write) to the tx_fclkN edge that launches
 its reply, and uncontended that is 6 as well. No reply exceeds 9 cycles when
 the banks and the reply port are free, and none exceeds 48 cycles when all
 three sources load one bank and obey flow control. From the lane pins the
-bounds are 4 cycles longer.
+bounds are 4 cycles longer. A request is uncontended when no older request of
+any source waits for its bank, and none of its own source waits in the front
+end or the reply port. A local port streaming alone at one request per cycle
+gets 6 on every reply.
 
 Each source can hold 64 requests without a reply. A source at that limit, or
 whose next request targets a full bank queue, waits: a lane stops reading its
@@ -470,9 +478,11 @@ ADDRESS_ERRORS), and a discarded stray data beat counts in FRAMING_ERRORS.
 Unlisted bits read 0. The pause bits read 1 after a core reset until each
 lane's pause falls. IDLE is 1 when no request is inside the unit between
 the front end and the reply ports: beats waiting in an elastic buffer do not
-count, and neither does a write whose data beat has not come, since its header
-waits in the buffer (Receive lanes). LANEn_DROPS is counted in the lane's clock and read through a
-synchronizer, so it can lag the pins by a few cycles. A lane reset clears it.
+count, and neither does a write whose data beat has not come, since its
+header waits in the buffer (Receive lanes). One local reply waiting in the
+reply register for lp_rsp_ready does not count. Further waiting replies do.
+LANEn_DROPS is counted in the lane's clock and read through a synchronizer,
+so it can lag the pins by a few cycles. A lane reset clears it.
 
 Every counter saturates: at 0xFFFF it counts no further and keeps 0xFFFF
 until it is cleared (by a write for the error counters, by a lane reset for
@@ -480,9 +490,10 @@ LANEn_DROPS). LANEn_DROPS crosses to core_clk in Gray code, which still
 changes one bit a step, and stops at the Gray code of 0xFFFF. A write that
 clears an error counter in the cycle in which that counter counts an event
 loses no event: the counter is cleared and the event counts after the clear,
-so the counter reads 1, from any value, 0xFFFF too. Release 1.2 brings these
-two behaviours; up to release 1.1 the clear won and that event was lost, and
-LANEn_DROPS wrapped at 16 bits, so 65,536 drops read as none.
+so the counter reads 1, from any value, 0xFFFF too. In the edge numbering of
+Design Specification, Request pipeline, a window, shard or header error
+counts at edge 4, and a framing error or a stray data beat at edge 3. Each is
+later by the cycles that the request or beat waits before it is decoded.
 
 A write to a guarded register takes effect only when CONTROL[2:0] is 0 and
 IDLE is 1 at the edge that performs it. Any other write to a guarded register,
@@ -493,10 +504,12 @@ map in force when the front end reads its header, so a write whose header
 waited in the buffer across the change is performed at the word that the new
 map gives its address, or gets the error reply that the new map gives it.
 
-Disabling a source stops it from taking new requests from the edge that
-performs the CONTROL write. A lane then reads no further header from its
-elastic buffer (the data beat of a write whose header was read is still taken),
-and txN_pause is high from the second tx_fclkN edge after that edge. The local port holds
+Disabling a source stops it from taking new requests after the edge that
+performs the CONTROL write. A local request or lane header taken at that edge
+still completes. A lane then reads no further header from its elastic buffer
+(a header is read at the edge at which the front end takes it, and the data
+beat of a write whose header was read is still taken), and txN_pause is high
+from the second tx_fclkN edge after that edge. The local port holds
 lp_req_ready low. Requests already taken complete.
 
 Register accesses during traffic
@@ -514,7 +527,7 @@ Register accesses during traffic
        1, also when it held 0xFFFF
    * - CONTROL write that disables a source while its request is being
        taken
-     - a request taken before the write's edge completes, none after it
+     - a request taken at or before the write's edge completes, none after it
 
 Resets
 ------
@@ -522,12 +535,15 @@ Resets
 Each of core_rst_n, rx_lrst0_n and rx_lrst1_n is asynchronous and must be held
 low for at least 8 cycles of every clock of the unit, with every clock
 running. No port takes a transfer while the logic behind it is in reset.
+rx_lclkN may stop, and start again at any phase, only while no reset is
+asserted and its sender sends nothing.
 
 Core reset
 ~~~~~~~~~~
 
 * Every core register returns to its reset value, and the contents of the
-  banks are kept. Every request inside the unit is lost without a reply.
+  banks are kept. Every request inside the unit is lost without a reply. A
+  lost write may or may not have been performed.
 * Both lanes' write sides are held in reset, so both elastic buffers are
   emptied.
 * Both transmit lanes are idle with txN_pause high, lp_req_ready and

@@ -73,7 +73,8 @@ Structure
    * - local port
      - local_port
      - 1
-     - request register on lp_req, reply skid register on lp_rsp
+     - request register and skid register on lp_req, reply register with
+       two skid entries on lp_rsp
    * - register block
      - register_block
      - 1
@@ -163,11 +164,13 @@ source still waiting for a grant at its pointer edge is granted by cycle
 3A + 2 and launched three cycles after its grant, so its latency L is at most
 3A + 5.
 
-A local request waits in the request register from its accepting edge, with
-at most the hash register and a full queue (QUEUE_DEPTH = 4) ahead of it, so
-A = 5. Its accepting edge is edge 1 of the table, which moves its first chance
-of a grant one cycle later, and L ≤ 3A + 6 = 21. This is the figure that the
-testbench reports as one_bank_reply_cycles.
+A local request waits in the local port from its accepting edge. Ahead of it
+are at most one request in the local port's other register, one in the hash
+register and a full queue, so A = QUEUE_DEPTH + 2, which is 6 at
+QUEUE_DEPTH 4. Its accepting edge is edge 1 of the table, which moves its
+first chance of a grant one cycle later, and L ≤ 3A + 6 = 24 (18 at
+QUEUE_DEPTH 2). This is the figure that the testbench reports as
+one_bank_reply_cycles.
 
 A lane request also has ahead of it the beats that the core sees in the
 elastic buffer, and their number is set by flow control. The pause count
@@ -959,7 +962,7 @@ and that no control output is unknown after reset.
      - 2869
    * - one_bank_reply_cycles
      - ≤ 48
-     - ≤ 21
+     - ≤ 24
      - 22
    * - idle_reply_cycles
      - ≤ 9
