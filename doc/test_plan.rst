@@ -101,12 +101,14 @@ Runs
    * - reset_lane0, reset_lane1
      - Drops before a reset, three lane resets in mid-traffic with the last
        one repeated at once, a sender 10 cycles behind pause, and a reset
-       while the front end holds a write header.
+       while a write header waits in the buffer for its data beat.
      - The other sources keep running, each lost write stays unperformed,
-       LANEn_DROPS is cleared, and the other lane sends no marker.
+       IDLE is 1 while the header waits, LANEn_DROPS is cleared, and the
+       other lane sends no marker.
    * - protocol_cases
-     - The three directed protocol cases below, in order, then the local
-       counter clears from 0.
+     - The first three directed protocol cases below, in order, the local
+       counter clears from 0, and then the map change with a held lane
+       write.
      - The figures that each case prints.
 
 Every run also prints its reply counts, how often pause rose and how often the
@@ -195,10 +197,12 @@ all of it to build the bench.
 Directed protocol cases
 -----------------------
 
-Each case turns one counterexample of Protocol Models, Counterexamples and
-testbench cases into a bench sequence. Each can also be run alone, as
-``+test=bypass_overtake``, ``+test=late_allowance`` or
-``+test=marker_in_reset``.
+Each of the first three cases turns one counterexample of Protocol Models,
+Counterexamples and testbench cases into a bench sequence. The fourth follows
+the map change of Interface, Register port with a lane write held across it.
+Each can also be run alone, as ``+test=bypass_overtake``,
+``+test=late_allowance``, ``+test=marker_in_reset`` or
+``+test=map_change_held_write``.
 
 Bypass past an older local reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,6 +254,30 @@ too early.
 In run bench-c0fc0d2 each lane replied to 2 reads during the second reset
 and sent its marker 23.4 cycles after that reset began. After the core reset
 both markers left 4.4 cycles after core_rst_n rose.
+
+Map change with a held lane write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map is set to SHARD_BITS 0 with a random base and seed, and CONTROL to 7.
+Lane 0 sends one write header to an address of the shard and keeps its data
+beat back until the map change is over. CONTROL is
+cleared 16 cycles after the pins take the header, and STATUS is read until
+IDLE is 1, at most 100 times. A new HASH_SEED is then written, which must take
+effect with CONFIG_IGNORED left at 0, and CONTROL is set to 7 again.
+
+The held address is chosen so that the old and the new seed place it at
+different words. The local port and lane 1 write every other word of the new
+shard, the word that the old seed gave the held address among them, and only
+then does lane 0 send the data beat. The write must be acknowledged, and all
+1,024 words are read back through the three sources. The model decodes the
+held write when its data beat reaches the pins, under the new seed, because
+the front end reads a write's header only once its data beat is in the buffer.
+A write performed at the old word therefore shows in the read of that word.
+The error counters must match the model at the end.
+
+The case runs for about 1,400 cycles. The message is
+``map_change_held_write: STATUS reads ... after 100 reads, IDLE never 1`` when
+the map change does not finish.
 
 Counter cases of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,6 +357,13 @@ The three counter cases have patches that take their behaviour back to
 release 1.1 (clear_event_local.patch and clear_event_lane.patch for the clear,
 drops_saturate.patch for the wrap). Their results are in Release 1.2 bench
 cases, Faulty copies.
+
+The map change case has map_change_held_write.patch, which lets the front end
+take a write header with no beat behind it. The held write is then inside the
+unit while its data beat is held back, and IDLE stays 0. Run alone as ``make
+bench_fault_map_change_held_write``, the case read 0x0000000C in all 100 reads
+of STATUS. The seed write that followed was ignored and set CONFIG_IGNORED,
+which the case reports as its second message.
 
 Note that the sender's allowance beats reach the pins while the write side is
 in reset. This follows from the 8-cycle minimum reset and from pause rising
@@ -442,6 +477,9 @@ Not run
 * The lane form of the bypass fault, with mixed local and lane traffic on one
   bank, has no directed case. The patch changes the lanes' reorder buffers as
   well, but only the local case is run on it.
+* The map change case holds a write on lane 0 only, changes only HASH_SEED,
+  and keeps the held address inside the new shard, so the error reply that a
+  new map can give a held write is not tried.
 * The faulty copies are run with seed 1 only, and the RTL cases under make
   bench_faults likewise. Other seeds of protocol_cases ran only in run
   gatesim-e00eca6.

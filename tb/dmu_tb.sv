@@ -38,6 +38,9 @@ module dmu_tb;
     function void last_beat_taken(realtime taken);
       items[items.size() - 1].issue = taken;
     endfunction
+    function void replace_last(request_t r);
+      items[items.size() - 1] = r;
+    endfunction
   endclass
 
   class beat_list;
@@ -276,6 +279,7 @@ module dmu_tb;
   real reset_rise_time[2];
   real last_reply_time[2];
   longint last_reply_seq[2];
+  bit [3:0] last_reply_code[2];
   real pause_rise_time[2];
   int stale_beats[2];
   int retired[2];
@@ -294,6 +298,7 @@ module dmu_tb;
   real watched_reply[2];
   bit watch_marker[2];
   real first_marker[2];
+  bit decode_at_data[2];
 
   // counter clears aimed at an event
   longint aimed_clear_edge;
@@ -431,24 +436,27 @@ module dmu_tb;
     return make_request(source, opcode, address, reserved);
   endfunction
 
+  function automatic void push_data_beat(int lane, request_t r, int data_wait);
+    beat_t data;
+    data.data = r.data;
+    data.ctl = 0;
+    data.kind = BEAT_DATA;
+    data.wait_cycles = data_wait;
+    data.request = r;
+    lane_beats[lane].push(data);
+  endfunction
+
   function automatic void push_lane_request(int lane, request_t r, bit [19:0] reserved, int data_wait,
                                             bit with_data = 1);
     beat_t header;
-    beat_t data;
     header.data = lane_header(r.opcode, r.address, reserved);
     header.ctl = 1;
     header.kind = BEAT_HEADER;
     header.wait_cycles = 0;
     header.request = r;
     lane_beats[lane].push(header);
-    if (r.opcode == OP_WRITE && with_data) begin
-      data.data = r.data;
-      data.ctl = 0;
-      data.kind = BEAT_DATA;
-      data.wait_cycles = data_wait;
-      data.request = r;
-      lane_beats[lane].push(data);
-    end
+    if (r.opcode == OP_WRITE && with_data)
+      push_data_beat(lane, r, data_wait);
   endfunction
 
   function automatic void push_lane(int lane, request_t r);
@@ -532,6 +540,7 @@ module dmu_tb;
 
     always @(posedge rx_lclk[L]) begin
       request_t r;
+      int word;
       if (rx_valid[L] && lane_driven[L].kind >= 0) begin
         if (pause_seen[L] && $realtime > pause_high_edge[L]) begin
           beats_after_pause[L]++;
@@ -563,6 +572,15 @@ module dmu_tb;
               else begin
                 lane_open[L].last_beat_taken($realtime);
                 r = lane_open[L].items[lane_open[L].size() - 1];
+
+                // the front end reads a write's header only behind its data
+                // beat, so a header held across a map change is decoded here
+                if (decode_at_data[L]) begin
+                  r.code = model.request_code(r.opcode, r.address, 0, word);
+                  r.word = word;
+                  lane_open[L].replace_last(r);
+                  decode_at_data[L] = 0;
+                end
                 if (r.code == CODE_WRITE_ACK)
                   model.write_issued(r.word, L, r.seq, $realtime, r.data);
               end
@@ -710,6 +728,7 @@ module dmu_tb;
       watched_reply[lane] = launch;
     last_reply_time[lane] = launch;
     last_reply_seq[lane] = r.seq;
+    last_reply_code[lane] = tx_ctl[lane] ? code : CODE_READ_DATA;
     model.count_reply(lane, r.code);
     if (tx_ctl[lane]) begin
       if (r.code == CODE_READ_DATA || code != r.code)
@@ -1390,8 +1409,8 @@ module dmu_tb;
     read_back(pool);
   endtask
 
-  // the front end holds a write header whose data beat the sender keeps back
-  // when the lane is reset
+  // a write header waits in the buffer for the data beat that the sender
+  // keeps back when the lane is reset
   task automatic reset_inside_write(int lane);
     bit [39:0] address[$];
     request_t r;
@@ -1405,8 +1424,8 @@ module dmu_tb;
       wait_cycles(1);
     wait_cycles(10);
     reg_read(REG_STATUS, status);
-    if (status[0])
-      fail($sformatf("STATUS.IDLE is 1 while the front end holds a lane %0d write header", lane));
+    if (!status[0])
+      fail($sformatf("STATUS.IDLE is 0 while a lane %0d write header waits for its data beat", lane));
     lane_reset(lane, 8 + $urandom_range(3));
     push_lane(lane, make_request(lane, OP_READ, address[0], 0));
     drain();
@@ -2253,6 +2272,138 @@ module dmu_tb;
     drain();
   endtask
 
+  // lane 0 holds the data beat of a write while the hash seed changes. the
+  // other sources then write every other word of the new shard, the old map's
+  // word of the held address among them, so a write performed there is seen
+  // in the read-back.
+  task automatic run_map_change_held_write();
+    bit [29:0] base;
+    bit [31:0] old_seed;
+    bit [31:0] new_seed;
+    int unsigned held_index;
+    int old_word;
+    int new_word;
+    bit [39:0] held_address;
+    bit [39:0] addresses[$];
+    request_t held;
+    request_t r;
+    longint held_seq;
+    bit [31:0] status;
+    bit idle;
+    int reads;
+    int waited;
+    int source;
+    int errors_before;
+    real data_sent;
+    real held_reply;
+    drain();
+    rsp_ready_pct = 100;
+    base = 30'($urandom);
+    old_seed = $urandom;
+    do
+      new_seed = $urandom;
+    while (new_seed == old_seed);
+    configure_map(base, 0, 0, old_seed);
+    reg_write_now(REG_STATUS, 32'h2);
+
+    // an address whose word moves with the seed
+    do begin
+      held_index = $urandom_range(WORDS - 1);
+      old_word = shard_hash(held_index, 10, old_seed);
+      new_word = shard_hash(held_index, 10, new_seed);
+    end while (old_word == new_word);
+    held_address = model.window_address(held_index);
+
+    // write header with its data beat held
+    held_seq = next_seq[LANE0];
+    held = make_request(LANE0, OP_WRITE, held_address, 0);
+    push_lane_request(LANE0, held, 0, 0, 0);
+    decode_at_data[LANE0] = 1;
+    waited = 0;
+    while (lane_open[LANE0].size() == 0 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (lane_open[LANE0].size() == 0)
+      fail("map_change_held_write: lane 0 write header not sent");
+    wait_cycles(16);
+
+    // map change
+    control_write(0);
+    idle = 0;
+    reads = 0;
+    while (!idle && reads < 100) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      idle = status[0];
+    end
+    if (!idle)
+      fail($sformatf("map_change_held_write: STATUS reads %h after %0d reads, IDLE never 1", status, reads));
+    reg_write_idle(REG_HASH_SEED, new_seed, idle);
+    reg_check(REG_HASH_SEED);
+    reg_read(REG_STATUS, status);
+    if (status[1])
+      fail($sformatf("map_change_held_write: HASH_SEED write ignored, STATUS reads %h", status));
+    control_write(7);
+
+    // every other word of the new shard, from the local port and lane 1
+    for (int unsigned x = 0; x < WORDS; x++)
+      if (x != held_index)
+        addresses.push_back(model.window_address(x));
+    addresses.shuffle();
+    foreach (addresses[i]) begin
+      if (i % 3 == 2)
+        push_lane(LANE1, make_request(LANE1, OP_WRITE, addresses[i], 0));
+      else
+        local_queue.push(make_request(LOCAL, OP_WRITE, addresses[i], 0));
+    end
+    waited = 0;
+    while ((local_queue.size() > 0 || lp_req_valid || local_open.size() > 0 || lane_beats[LANE1].size() > 0
+            || lane_open[LANE1].size() > 0) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited == 4000)
+      fail("map_change_held_write: writes of the local port and lane 1 without a reply after 4000 cycles");
+    if (last_reply_seq[LANE0] >= held_seq)
+      fail("map_change_held_write: lane 0 write replied before its data beat was sent");
+
+    // data beat
+    errors_before = errors;
+    push_data_beat(LANE0, held, 0);
+    data_sent = $realtime;
+    waited = 0;
+    while (last_reply_seq[LANE0] < held_seq && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    held_reply = last_reply_time[LANE0];
+    if (last_reply_seq[LANE0] < held_seq)
+      fail("map_change_held_write: lane 0 write got no reply within 200 cycles of its data beat");
+    else if (last_reply_code[LANE0] != CODE_WRITE_ACK)
+      fail($sformatf("map_change_held_write: lane 0 write replied with status %h, expected %h", last_reply_code[LANE0],
+                     CODE_WRITE_ACK));
+
+    // read back every word
+    addresses.push_back(held_address);
+    addresses.shuffle();
+    foreach (addresses[i]) begin
+      source = $urandom_range(SOURCES - 1);
+      r = make_request(source, OP_READ, addresses[i], 0);
+      if (source == LOCAL)
+        local_queue.push(r);
+      else
+        push_lane(source, r);
+    end
+    drain(8000);
+    if (errors != errors_before)
+      fail($sformatf("map_change_held_write: %0d errors after the data beat, held write at word %0d under the new seed and %0d under the old",
+                     errors - errors_before, new_word, old_word));
+    check_counters();
+    $display("map_change_held_write: IDLE after %0d STATUS reads, held write at word %0d under the new seed and %0d under the old, replied %0.1f cycles after its data beat was queued",
+             reads, new_word, old_word, (held_reply - data_sent) / period);
+  endtask
+
   // counter cases
 
   function automatic longint edge_after(real t);
@@ -2708,6 +2859,7 @@ module dmu_tb;
       reset_rise_time[l] = -1.0;
       last_reply_time[l] = 0.0;
       last_reply_seq[l] = -1;
+      last_reply_code[l] = 0;
       pause_rise_time[l] = -1.0;
       max_pause_rise[l] = 0.0;
       stale_beats[l] = 0;
@@ -2722,6 +2874,7 @@ module dmu_tb;
       watched_reply[l] = 0.0;
       watch_marker[l] = 0;
       first_marker[l] = 0.0;
+      decode_at_data[l] = 0;
       stray_at_event[l] = 0;
       strays_waiting[l] = 0;
       stray_taken[l] = 0.0;
@@ -2760,11 +2913,13 @@ module dmu_tb;
       "clear_event_local": run_clear_event_local(1);
       "clear_event_lane": run_clear_event_lane();
       "drops_saturate": run_drops_saturate();
+      "map_change_held_write": run_map_change_held_write();
       "protocol_cases": begin
         run_bypass_overtake();
         run_late_allowance(0);
         run_marker_in_reset();
         run_clear_event_local(0);
+        run_map_change_held_write();
       end
       "ppm_fast", "ppm_slow": begin
         run_mixed(20000);
