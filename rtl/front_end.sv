@@ -104,6 +104,7 @@ module front_end
   // request completion
   logic                  room;
   logic                  take;
+  logic                  offer_ready;
   logic                  complete;
   logic                  framing_cut;
   logic                  stray_data;
@@ -117,6 +118,7 @@ module front_end
   always_comb begin
     alloc_marker    = 1'b0;
     in_ready        = 1'b0;
+    offer_ready     = 1'b0;
     framing_cut     = 1'b0;
     complete        = 1'b0;
     stray_data      = 1'b0;
@@ -126,8 +128,9 @@ module front_end
     complete_data   = in_write_data;
 
     if (!LANE) begin
-      in_ready = room;
-      complete = in_valid && room;
+      offer_ready = room;
+      in_ready    = room;
+      complete    = in_valid && room;
     end else if (lane_reset) begin
       // nothing is taken until the reset marker has its slot
     end else if (marker_armed) begin
@@ -149,9 +152,10 @@ module front_end
     end else begin
       // a write header is taken only with a beat behind it, so a taken write never waits on
       // its sender, and a header that waits in the lane is decoded under the map of its taking
-      in_ready   = room && enable && !(in_ctl && is_write && !in_next);
-      complete   = in_valid && in_ready && in_ctl && !is_write;
-      stray_data = in_valid && in_ready && !in_ctl;
+      offer_ready = room && enable;
+      in_ready    = offer_ready && !(in_ctl && is_write && !in_next);
+      complete    = in_valid && in_ready && in_ctl && !is_write;
+      stray_data  = in_valid && in_ready && !in_ctl;
     end
   end
 
@@ -173,8 +177,10 @@ module front_end
     end
   end
 
+  // the held fields load with every offered write header, taken or not, and last at the
+  // edge that takes it. this keeps their logic that of the routed block, out of the eco
   always_ff @(posedge clk) begin
-    if (take && in_ctl && is_write && !expect_data) begin
+    if (in_valid && offer_ready && in_ctl && is_write && !expect_data) begin
       held_bank   <= early_bank;
       held_index  <= index;
       held_status <= header_status;
