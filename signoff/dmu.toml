@@ -9,7 +9,7 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/start/build/dmu/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "Release 1.2 is a functional ECO on the routed block of release 1.1. The patch removes the gates of the old next-state logic of the error counters' bit 0 and of both lanes' drop counters, with the hold cells on their D pins, once nothing reads them. signoff/frozen_except.toml lists those cells, as the ECO stage wrote them. The ECO's second round gives the hold cell hold5080, on the block's worst setup path, whose slack the rerouted neighbouring wires had thinned, a faster threshold flavor of the same footprint and pins. It is not listed, because the placement item counts no change of flavor in place (cells_resized counts it), nor is the fill that the new cells replace, because the placement item counts no fill cell; the ECO stage writes both to lists of its own."
+reason = "The block is a functional ECO on the routed block of release 1.1. The patch removes the gates of the old next-state logic of the error counters' bit 0, of both lanes' drop counters, of each lane read side's taken pointer, release pointer and output-register valid flag, and of each lane front end's write flag, with the hold cells on their D pins, once nothing reads them. signoff/frozen_except.toml lists those cells, as the ECO stage wrote them. The ECO's second round gives six cells on the block's worst setup path, whose slack the rerouted neighbouring wires and the patch's new loads had thinned, a faster threshold flavor of the same footprint and pins. They are not listed, because the placement item counts no change of flavor in place (cells_resized counts it), nor is the fill that the new cells replace, because the placement item counts no fill cell; the ECO stage writes both to lists of its own."
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,9 +1,7 @@
 # written by make frozen_except from the lists of the func_eco stage
 [frozen]
 except = [
-  "_34892_",
   "_34912_",
-  "_34913_",
   "_34914_",
   "_34915_",
   "_34917_",
@@ -81,6 +79,37 @@ except = [
   "_35030_",
   "_35031_",
   "_35032_",
+  "_35573_",
+  "_35574_",
+  "_35577_",
+  "_35578_",
+  "_35581_",
+  "_35582_",
+  "_35585_",
+  "_35586_",
+  "_35589_",
+  "_35590_",
+  "_35591_",
+  "_35592_",
+  "_35593_",
+  "_35594_",
+  "_35595_",
+  "_35596_",
+  "_35597_",
+  "_35598_",
+  "_35600_",
+  "_35601_",
+  "_35602_",
+  "_35604_",
+  "_35605_",
+  "_35606_",
+  "_35609_",
+  "_35611_",
+  "_35612_",
+  "_35613_",
+  "_36115_",
+  "_36116_",
+  "_36117_",
   "_36136_",
   "_36137_",
   "_36138_",
@@ -173,22 +202,63 @@ except = [
   "_36263_",
   "_36264_",
   "_36265_",
+  "_36509_",
+  "_36510_",
+  "_36513_",
+  "_36514_",
+  "_36517_",
+  "_36518_",
+  "_36521_",
+  "_36522_",
+  "_36525_",
+  "_36526_",
+  "_36528_",
+  "_36529_",
+  "_36532_",
+  "_36533_",
+  "_36535_",
+  "_36536_",
+  "_36537_",
+  "_36538_",
+  "_36540_",
+  "_36541_",
+  "_36542_",
+  "_36544_",
+  "_36545_",
+  "_36546_",
+  "_36549_",
+  "_36551_",
+  "_36552_",
+  "_36553_",
   "_44377_",
   "_44378_",
   "_44455_",
   "_44456_",
-  "_44532_",
+  "_44533_",
   "_44534_",
-  "_44604_",
   "_44605_",
   "_44676_",
   "_44677_",
+  "_44749_",
   "_44750_",
   "_44815_",
   "_44816_",
   "_44882_",
   "_44883_",
+  "_46062_",
+  "_46063_",
+  "_46628_",
+  "_46775_",
+  "_46776_",
+  "_46777_",
+  "_46865_",
+  "_46866_",
   "_46947_",
+  "_47140_",
+  "_47141_",
+  "_47142_",
+  "_47227_",
+  "_47228_",
   "_47265_",
   "place2679",
 ]
