@@ -39,9 +39,9 @@ Structure
    * - request front end
      - front_end, shard_hash
      - 3
-     - framing check (lanes), opcode decode, window and shard check, seeded
-       hash, reorder slot allocation, steering into the four bank queues of
-       the source
+     - framing check and a write header taken only with a beat behind it
+       (lanes), opcode decode, window and shard check, seeded hash, reorder
+       slot allocation, steering into the four bank queues of the source
    * - bank queues
      - bank_queue
      - 12
@@ -873,7 +873,8 @@ Lane reset
        drop counter, and discards all beats at the pins
    * - next edge
      - the read side empties, and the front end drops any beat that it has
-       not allocated, including a write header whose data beat has not come.
+       not allocated, including a taken write header whose data beat it has
+       not taken.
        It allocates the marker behind the last allocated request, and the
        pause flop rises, at most 3 edges after rx_lrstN_n falls.
    * - following edges
