@@ -220,21 +220,54 @@ local replies lost or out of order`` with the spacing and the hold.
 Allowance beats at a lane reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sender sends read A 8 cycles before a lane 0 reset of 8 cycles, and a
-write header at an offset of -7 to +3 cycles from the fall of rx_lrst0_n. It
-keeps the write's data beat until the last lane edge of the allowance. The
-header thus reaches the pins at every edge up to the last one before pause and
-at the first edge of the allowance, and the data beat always at the last edge
-of the allowance. After the
-marker, read Q goes at the first edge at which pause is low. For each offset,
-read A must be replied to before the marker, read Q must get its reply, the
-write must get none, and FRAMING_ERRORS of lane 0 must not change. The case
-also fails when no header reached the pins at the last edge before pause. The
-message is ``late_allowance: lane 0 write split by a reset`` with the times of
-both beats.
+In the first series the sender sends read A 8 cycles before a lane 0 reset of
+8 cycles, and a write header at an offset of -7 to +3 cycles from the fall of
+rx_lrst0_n. It keeps the write's data beat until the last lane edge of the
+allowance. The header thus reaches the pins at every edge up to the last one
+before pause and at the first edge of the allowance, and the data beat always
+at the last edge of the allowance. After the marker, read Q goes at the first
+edge at which pause is low. For each offset, read A must be replied to before
+the marker, read Q must get its reply, the write must get none, and
+FRAMING_ERRORS of lane 0 must not change. The case also fails when no header
+reached the pins at the last edge before pause. The message is
+``late_allowance: lane 0 write split by a reset`` with the times of both
+beats.
 
 In run bench-c0fc0d2 the header was at the last edge before pause in 1 of
 the 11 writes, and the data beat at the last edge of the allowance in all 11.
+
+A second series resets the lane inside a write that the front end has begun.
+The front end reads a write's header only once its data beat is in the
+buffer and reads the data beat at a later edge. A taken header therefore
+waits for its data beat for at least one cycle, and a lane reset that reaches
+the core in that cycle must discard the write without a reply. The local
+port first writes 24 words. For each of them lane 0 sends a write with its
+data beat on the lane edge after the header, and a lane 0 reset of 8 cycles
+begins 0.2, 0.5 or 0.8 cycles after the first to the eighth core_clk edge
+behind the edge at which the pins take the data beat. After the marker, read
+Q of the same word goes at the first edge at which pause is low. For each
+write there must be one marker, read Q must get its reply, no FRAMING reply
+may come, and FRAMING_ERRORS of lane 0 must not change. The write is either
+acknowledged before the marker or gets no reply, and read Q and a local
+read-back of the 24 words at the end must show it only where it was
+acknowledged.
+
+Because the lane clock has the period of core_clk in this case, each further
+edge makes the reset reach the core one cycle later, and the three resets
+behind one edge have the same outcome. The writes one edge before the first
+acknowledged write are therefore those whose reset reached the core after
+the header was read and before the data beat was. The series fails when no
+write is acknowledged, when none is lost one edge earlier, or when a write is
+lost with its reset at or after the first edge that let one through. The
+message is ``late_allowance: lane 0 write split by a reset, reset ... cycles
+after the data beat reached the pins`` with what went wrong.
+
+In run bench-f85cc25, on commit f85cc25 with the second series in the
+working tree, the writes were acknowledged from the third edge on, and the 3
+resets behind the second edge came between the header and the data beat.
+The protocol_cases run took 7,641 cycles and 3,316 replies. Run alone as
+``+test=late_allowance`` on the same commit, the case took 2,540 cycles and
+112 replies, against 844 cycles and 22 replies without the second series.
 
 Marker timing during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,7 +358,9 @@ On its faulty copy it must end in BENCH FAIL with its own message. The target
 fails when Verilator is missing, a patch does not apply, a build fails, or a
 run crashes or passes the 300 s limit. The results below are from ``make
 bench_faults`` on commit e00eca6, which took 12 minutes, nearly all of it in
-the four builds.
+the four builds. The late_allowance row is from ``make
+bench_fault_late_allowance`` on commit f85cc25, with the second series of the
+case in the working tree.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +378,13 @@ the four builds.
    * - late_allowance
      - late_allowance.patch
      - The front end keeps a write header that waits for its data beat
-       through a lane reset, so read Q is cut as a framing error.
-     - The 4 offsets whose header reached the pins 3.35 cycles or more
-       before the reset fail, with FRAMING_ERRORS rising by one each.
+       through a lane reset, so read Q comes where that data beat is expected
+       and the write gets a FRAMING reply.
+     - The 3 writes of the second series whose reset came between the header
+       and the data beat, 1.75 to 2.35 cycles after the data beat reached the
+       pins, fail. Each gets a FRAMING reply after the marker, where read Q's
+       reply is due, and FRAMING_ERRORS rises by one each. The 11 writes of
+       the first series pass.
    * - marker_in_reset
      - marker_in_reset.patch
      - The reorder buffer releases the marker at its head while the lane is
@@ -369,9 +408,13 @@ Note that the sender's allowance beats reach the pins while the write side is
 in reset. This follows from the 8-cycle minimum reset and from pause rising
 2.2 to 2.7 cycles after a lane reset begins in run bench-c0fc0d2. A write
 header sent at the last edge before pause is therefore discarded by the write
-side together with its data beat, and no fault at the pins was found that the case sees there. The
-patch takes the place where a write split by a reset can still go wrong in
-the RTL, the header that the front end already holds.
+side together with its data beat. The front end never reads a header whose
+data beat has not come, and the first series cannot reach the state
+that the patch breaks. The second series reaches it, because a taken header
+waits only between the reads of its two beats, and one of the eight reset
+edges places the reset in that cycle. Loading the bank does not lengthen the
+wait, because the front end reads a header only when it has room for a
+request, and a write header leaves its hash register empty.
 
 Coverage
 --------
@@ -480,6 +523,10 @@ Not run
 * The map change case holds a write on lane 0 only, changes only HASH_SEED,
   and keeps the held address inside the new shard, so the error reply that a
   new map can give a held write is not tried.
+* The reset between a taken write header and its data beat is tried on lane
+  0 only, with the other sources idle and the lane clock at the period of
+  core_clk. The series tells the split writes apart by that fixed phase and
+  does not run in the ppm runs.
 * The faulty copies are run with seed 1 only, and the RTL cases under make
   bench_faults likewise. Other seeds of protocol_cases ran only in run
   gatesim-e00eca6.

@@ -299,6 +299,7 @@ module dmu_tb;
   bit watch_marker[2];
   real first_marker[2];
   bit decode_at_data[2];
+  longint framing_replies[2];
 
   // counter clears aimed at an event
   longint aimed_clear_edge;
@@ -704,6 +705,8 @@ module dmu_tb;
         pause_must_be_high[lane] = 0;
         return;
       end
+      if (code == CODE_FRAMING)
+        framing_replies[lane]++;
     end
 
     if (marker_must_lead[lane] && launch >= core_reset_from) begin
@@ -2150,11 +2153,96 @@ module dmu_tb;
     watched_seq[lane] = -1;
   endtask
 
+  // the data beat follows its header on the next lane edge, and the reset
+  // falls a fraction of a cycle after the given core_clk edge behind it
+  task automatic reset_behind_write(int lane, bit [39:0] address, int edges, real fraction,
+                                    output bit acknowledged);
+    bit [31:0] framing_before;
+    bit [31:0] framing_after;
+    int errors_before;
+    longint markers_before;
+    longint framing_replies_before;
+    longint read_q;
+    real data_before;
+    real reset_time;
+    int waited;
+    string problem;
+    wait_until_lane_quiet(lane);
+    waited = 0;
+    while (!(pause_known[lane] && !pause_seen[lane]) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(4);
+    reg_read(REG_FRAMING_ERRORS + 12'(4 * lane), framing_before);
+    errors_before = errors;
+    markers_before = markers[lane];
+    framing_replies_before = framing_replies[lane];
+    watched_reply[lane] = 0.0;
+    data_before = data_taken[lane];
+
+    wait_cycles(1);
+    #(period * 0.05);
+    watched_seq[lane] = next_seq[lane];
+    push_lane(lane, make_request(lane, OP_WRITE, address, 0));
+    waited = 0;
+    while (data_taken[lane] == data_before && waited < 100) begin
+      @(posedge rx_lclk[lane]);
+      #(period * 0.05);
+      waited++;
+    end
+    if (data_taken[lane] == data_before) begin
+      fail($sformatf("late_allowance: lane %0d write not sent", lane));
+      return;
+    end
+    #(core_edge_after(data_taken[lane], edges) + fraction * period - $realtime);
+    reset_time = $realtime;
+    lane_reset(lane, 8);
+
+    waited = 0;
+    while (markers[lane] == markers_before && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    acknowledged = watched_reply[lane] != 0.0 && watched_reply[lane] < marker_time[lane];
+    watched_seq[lane] = -1;
+    read_q = next_seq[lane];
+    push_lane(lane, make_request(lane, OP_READ, address, 0));
+    waited = 0;
+    while (last_reply_seq[lane] < read_q && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(4);
+    reg_read(REG_FRAMING_ERRORS + 12'(4 * lane), framing_after);
+
+    problem = "";
+    if (markers[lane] != markers_before + 1)
+      problem = $sformatf("%s, %0d markers", problem, markers[lane] - markers_before);
+    if (last_reply_seq[lane] < read_q)
+      problem = {problem, ", read Q not replied"};
+    if (framing_replies[lane] == framing_replies_before + 1)
+      problem = {problem, ", a FRAMING reply"};
+    else if (framing_replies[lane] != framing_replies_before)
+      problem = $sformatf("%s, %0d FRAMING replies", problem, framing_replies[lane] - framing_replies_before);
+    if (framing_after != framing_before)
+      problem = $sformatf("%s, FRAMING_ERRORS from %0d to %0d", problem, framing_before, framing_after);
+    if (errors != errors_before)
+      problem = $sformatf("%s, %0d errors", problem, errors - errors_before);
+    if (problem != "")
+      fail($sformatf("late_allowance: lane %0d write split by a reset, reset %0.2f cycles after the data beat reached the pins%s",
+                     lane, (reset_time - data_taken[lane]) / period, problem));
+  endtask
+
   task automatic run_late_allowance(int lane);
     bit header_at_edge;
     bit data_at_edge;
     int header_edges;
     int data_edges;
+    bit [39:0] addresses[$];
+    bit acknowledged[8][3];
+    int first_acknowledged;
+    int between;
     drain();
     header_edges = 0;
     data_edges = 0;
@@ -2167,6 +2255,41 @@ module dmu_tb;
       fail($sformatf("late_allowance: no lane %0d write header reached the pins at the last edge before pause", lane));
     $display("late_allowance: lane %0d, 11 writes split by a reset, header at the last edge before pause in %0d, data beat at the last edge of the allowance in %0d",
              lane, header_edges, data_edges);
+
+    // resets from 1 to 8 edges behind a whole write
+    distinct_addresses(24, PICK_SHARD, addresses);
+    write_known(addresses);
+    for (int edges = 1; edges <= 8; edges++)
+      for (int i = 0; i < 3; i++)
+        reset_behind_write(lane, addresses[3 * (edges - 1) + i], edges, 0.2 + 0.3 * i, acknowledged[edges - 1][i]);
+    read_back(addresses);
+    reg_check(REG_FRAMING_ERRORS + 12'(4 * lane));
+
+    // the lane reset reaches the core one cycle later for each edge, so the
+    // resets one edge before the first acknowledged write reached it after
+    // the header was read and before the data beat was. a later reset may not
+    // lose a write that an earlier one let through.
+    first_acknowledged = 0;
+    for (int edges = 8; edges >= 1; edges--)
+      for (int i = 0; i < 3; i++)
+        if (acknowledged[edges - 1][i])
+          first_acknowledged = edges;
+    between = 0;
+    for (int edges = 1; edges <= 8; edges++)
+      for (int i = 0; i < 3; i++) begin
+        if (edges == first_acknowledged - 1 && !acknowledged[edges - 1][i])
+          between++;
+        if (first_acknowledged > 0 && edges >= first_acknowledged && !acknowledged[edges - 1][i])
+          fail($sformatf("late_allowance: lane %0d write lost with the reset %0d edges behind its data beat, though one was acknowledged at %0d",
+                         lane, edges, first_acknowledged));
+      end
+    if (first_acknowledged == 0)
+      fail($sformatf("late_allowance: no lane %0d write acknowledged with the reset up to 8 edges behind its data beat", lane));
+    else if (between == 0)
+      fail($sformatf("late_allowance: no lane %0d reset reached the core between a write's header and its data beat, first write acknowledged with the reset %0d edges behind it",
+                     lane, first_acknowledged));
+    $display("late_allowance: lane %0d, 24 writes with a reset 1 to 8 edges behind the data beat, acknowledged from %0d edges on, %0d resets between the header and the data beat",
+             lane, first_acknowledged, between);
   endtask
 
   // the second reset begins once the core has placed the marker behind the
@@ -2875,6 +2998,7 @@ module dmu_tb;
       watch_marker[l] = 0;
       first_marker[l] = 0.0;
       decode_at_data[l] = 0;
+      framing_replies[l] = 0;
       stray_at_event[l] = 0;
       strays_waiting[l] = 0;
       stray_taken[l] = 0.0;
