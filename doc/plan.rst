@@ -479,9 +479,19 @@ change is in the register block and the lane write side only, and adds no
 port, address, flop or clock gate, so the counter clock gate, which opens on
 an event or a clear, serves as before.
 
-The block of release 1.2 is made as a functional ECO on the routed database
-of release 1.1, which ``make start`` builds again from its commit with that
-commit's own flow. The new RTL is synthesized by the flow's synthesis script,
+Release 1.3 changes the lane front end to take a write header only once the
+beat after it is in the elastic buffer (Interface, Receive lanes). A write
+whose data beat the sender kept back held IDLE at 0 while the disabled lane's
+pause forbade that beat, so the map change of Interface, Register port could
+not finish. Each lane's read side gives the front end one more signal, a beat
+behind the offered one, and no flop is added. The held bank, index and status
+of a write load with every offered write header, taken or not, so their logic
+stays that of release 1.1.
+
+The block of release 1.3, like that of release 1.2, is made as a functional
+ECO on the routed database of release 1.1, which ``make start`` builds
+again from its commit with that commit's own flow, and it carries both RTL
+changes. The new RTL is synthesized by the flow's synthesis script,
 and the ECO stage (``make func_eco``) compares that netlist with the routed
 one, endpoint by endpoint, and copies only the changed next-state logic into
 the routed block. The registers keep their names, the new cells go into the
