@@ -480,10 +480,9 @@ port, address, flop or clock gate, so the counter clock gate, which opens on
 an event or a clear, serves as before.
 
 Release 1.3 changes the lane front end to take a write header only once the
-beat after it is in the elastic buffer (Interface, Receive lanes). A write
-whose data beat the sender kept back held IDLE at 0 while the disabled lane's
-pause forbade that beat, so the map change of Interface, Register port could
-not finish. Each lane's read side gives the front end one more signal, a beat
+beat after it is in the elastic buffer (Interface, Receive lanes), so that
+the map change of Interface, Register port finishes with every sender that
+obeys flow control. Each lane's read side gives the front end one more signal, a beat
 behind the offered one, and no flop is added. The held bank, index and status
 of a write load with every offered write header, taken or not, so their logic
 stays that of release 1.1.
