@@ -8,39 +8,59 @@ so M8 and M9 are free over the whole block. The behaviour at the ports is
 specified in Interface, and the structure, floorplan and clocking in Design
 Specification.
 
-These notes hand off release 1.2, commit 3e5f89e. Its figures come from the
-clean-checkout release run release-3e5f89e, which is ``make signoff`` into an
-empty build folder: make rebuilt the routed block of release 1.1 from commit
-dffe2a4, patched it with the functional ECO of release 1.2, built the views
-of the patched block, and ran ``signoff run`` and the project's own checks
-on it. The run ends in SIGNOFF PASS and signoff/pending is empty, so the
-block is signed off. The macros have typical-only timing and power models,
-so every figure on a path to or from a macro pin, and the power and IR drop,
-are estimates.
+These notes hand off release 1.3, commit c6edf6d. Its figures come from the
+run signoff-fc17287, which is ``make signoff`` on commit fc17287 in a clean
+checkout. Commit c6edf6d adds only testbench and plan changes to fc17287, so
+the block and its views are those of the run. In its build folder
+``make start`` built the routed block of release 1.1 from commit dffe2a4,
+and ``make func_eco`` patched it with the functional ECO of release 1.3.
+``make signoff`` then built the views of the patched block and ran
+``signoff run`` and the project's own checks on it. The run ends in SIGNOFF
+PASS and signoff/pending is empty, so the block is signed off. The macros
+have typical-only timing and power models, so every figure on a path to or
+from a macro pin, and the power and IR drop, are estimates.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-Release 1.2 changes two behaviours of the register port and nothing else at
-the pins (Interface, Register accesses during traffic):
+Release 1.3 changes the rule by which a lane's front end takes a write, and
+nothing else at the pins. The front end takes a write header from the
+elastic buffer only once the beat after it is in the buffer too (Interface,
+Receive lanes). A write whose data beat the sender holds back therefore
+waits in the buffer, where STATUS.IDLE does not count it, and it is checked
+and hashed under the map in force when its header is taken (Interface,
+Register port). In release 1.2 the front end took the header at once and
+held IDLE at 0 until the data beat came, so a map change could not finish
+while the pause of a disabled lane held that beat back.
 
-* A clear of an ADDRESS_ERRORS, HEADER_ERRORS or FRAMING_ERRORS counter in
-  the cycle in which that counter counts an event keeps the event, so the
-  counter reads 1, also when it stood at 0xFFFF. In release 1.1 the clear
-  won and the event was lost.
-* LANE0_DROPS and LANE1_DROPS saturate at 0xFFFF, as the error counters do,
-  instead of wrapping at 16 bits. A lane reset still clears them.
+Interface also states, with no change of the design, that a disable acts
+after the edge that performs the CONTROL write, when the sender sees pause,
+how long a beat counts toward a full buffer, which waiting local replies
+count for IDLE, the edge at which each error counts, that a write lost in a
+core reset may have been performed, and when rx_lclkN may stop.
+
+The two register behaviours of release 1.2 are kept (Interface, Register
+port and Register accesses during traffic). A clear of an ADDRESS_ERRORS,
+HEADER_ERRORS or FRAMING_ERRORS counter in the cycle in which that counter
+counts an event keeps the event, so the counter reads 1, also from 0xFFFF.
+LANE0_DROPS and LANE1_DROPS saturate at 0xFFFF, and a lane reset clears
+them.
 
 No port, pin, address, reset value, register timing, clock, crossing or scan
-chain changes, and no flop or clock gate is added or removed. The change was
-made as an ECO on the routed block of release 1.1: 222 cells were added
-beside the counters, 190 cells that drove nothing any more were removed, no
-other cell moved or changed size, one hold cell took a faster threshold
-flavor in place, and 641 nets were routed again, those of the patch and the
-neighbours that the router moved (runs/eco_1_2.rst).
+chain changes, and no flop or clock gate is added or removed. The block is a
+new functional ECO on the routed block of release 1.1, made from the
+synthesis of the release 1.3 RTL, so one patch carries both the counter
+changes and the front end's change. It does not contain the patch of
+release 1.2. In all, 349 cells were added (345 by the patch and 4 by its
+repair), 260 cells that drove nothing any more were removed, and no cell
+moved. Six cells of the start, one of them a hold cell, took a faster
+threshold flavor of the same footprint in place, and 966 nets were routed
+again, the 570 of the patch and the neighbours that the router moved
+(runs/eco_1_3.rst).
 
 Every view is written again from the patched block, and the top must take
-all of them. Against those of the release run of 1.1, release-dffe2a4:
+all of them. The views of signoff-fc17287 were compared file by file with
+those of release 1.2, built again from commit 3e5f89e for the comparison.
 
 .. list-table::
    :header-rows: 1
@@ -48,37 +68,73 @@ all of them. Against those of the release run of 1.1, release-dffe2a4:
    * - view
      - change
    * - LEF abstract, west-edge pin order, functional SDC
-     - none, the files are byte for byte those of release 1.1
+     - none, the files are byte for byte those of release 1.2
    * - shift SDC
      - the reference pin of core_clk, the register clock pin nearest the
-       mean arrival, is g_source[1].u_front_end.stage_valid in place of
-       g_source[1].u_crossbar.reply_data[51]. The 1,852 lines that name it
+       mean arrival, is g_source[1].u_crossbar.reply_data[61] in place of
+       g_source[1].u_front_end.stage_valid. The 1,852 lines that name it
        change, and every value stays
    * - Liberty timing models
-     - every arc within 1.0 ps of release 1.1 (the largest, the setup arc of
-       reg_addr[3] at SS), except the four setup and hold
-       arcs of scan_in[1], which moved by up to 6.3 ps at SS, 4.5 ps at TT
-       and 4.3 ps at FF (below)
-   * - netlist, SPEF, GDS
-     - the cells and wires of the patch
+     - every arc within 1.0 ps of release 1.2, except ten arcs at SS, eight
+       at TT and four at FF (below). 19 pin capacitances changed, by at most
+       0.31 fF (rx1_data[42])
+   * - netlist
+     - 4,696,411 bytes against 4,688,716, with 33,185 standard cells against
+       33,128 and the same nine macros
+   * - SPEF, GDS
+     - the cells and wires of the new patch
 
-The Liberty files of both releases were compared value by value, table by
-table. The wiring of the net from scan_in[1]'s port buffer to the first flop
-of lane chain 1 is unchanged, but wires beside its run along the south edge
-changed, and its load fell from 21.1 fF to 19.8 fF (report_checks from
-scan_in[1] at SS on the hand-off netlist and SPEF of release-dffe2a4 and of
-release-3e5f89e). Its data then
-reaches the flop 4.2 ps earlier, so the hold arc of scan_in[1] against
-rx_lclk1 asks up to 5.9 ps more of the top, and the setup arc that much
-less. The top's hold on scan_in[1] must be checked again with the new
-models.
+The Liberty files were compared arc by arc, table by table, for the max and
+the min library of each corner. For every pin and check with an arc that
+moved by more than 1.0 ps at some corner, the table gives the largest change
+over its rise and fall arcs and both libraries. A positive change is a
+larger constraint or a later output.
+
+.. list-table:: Liberty arcs that moved by more than 1.0 ps (ps)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - scan_in[1] setup, against rx_lclk1
+     - +6.2
+     - +4.5
+     - +4.3
+   * - scan_in[1] hold, against rx_lclk1
+     - −5.9
+     - −4.3
+     - −3.4
+   * - scan_out[1] clock to output, from rx_lclk1
+     - −1.9
+     - −1.2
+     - −0.9
+   * - reg_rdata[20] clock to output, from core_clk
+     - +1.7
+     - +1.1
+     - +0.7
+   * - reg_rdata[21] clock to output, from core_clk
+     - +1.3
+     - +0.9
+     - +0.6
+
+At every corner the largest change is that of the setup arc of scan_in[1].
+The nets on these data paths keep the wiring of release 1.1 in both
+releases, but the wires beside them are routed differently by the two
+patches. The net from scan_in[1]'s port buffer to the first flop of lane
+chain 1 holds 20.7 fF in dmu_SS.spef of signoff-fc17287, as in release 1.1,
+against 19.4 fF in that of release 1.2, so its data reaches the flop later.
+The output nets of the last flop of lane chain 1 and of
+u_registers.reg_rdata[20] and [21] changed by 0.1 to 0.2 fF. The top must
+check its setup on scan_in[1], reg_rdata[20] and reg_rdata[21] and its hold
+on scan_out[1] again with the new models.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views below into build/views from the final
 database of the block, and ``make views_check`` compares them with the
-extracted netlist. Both ran on the patched database in release-3e5f89e.
+extracted netlist. Both ran on the patched database in signoff-fc17287.
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +204,13 @@ and the LEF's supply pins and obstructions with the block.
      - 3,240
      - 3,240
      - 3,240
-     - make views_check in release-3e5f89e
+     - make views_check in signoff-fc17287
    * - worst arc difference, model against netlist (ps)
      - 5
      - 0.1
      - 0.1
      - 0.1
-     - make views_check in release-3e5f89e
+     - make views_check in signoff-fc17287
 
 Clocks
 ------
@@ -201,37 +257,37 @@ shift mode all three input clocks run at 10 ns.
      - 350
      - 332.2
      - 211.8
-     - make clock_report in release-3e5f89e
+     - make clock_report in signoff-fc17287
    * - core_clk skew (ps)
      - 80
      - 70.6
      - 61.0
-     - make clock_report in release-3e5f89e
+     - make clock_report in signoff-fc17287
    * - core_clk port registers from their mean (ps)
      - ±30
      - −27.5 to +19.0
      - −14.0 to +12.6
-     - make clock_report in release-3e5f89e
+     - make clock_report in signoff-fc17287
    * - core_clk mean register arrival, the port reference (ps)
      -
      - 274.8
      - 162.2
-     - release-3e5f89e
+     - signoff-fc17287
    * - core_clk slew at TT (ps)
      - 60
      - 53.1
      -
-     - release-3e5f89e
+     - signoff-fc17287
    * - lane insertion, lane 0 and lane 1 (ps)
      - 150
      - 114.7 and 120.0
      - 69.7 and 72.7
-     - make lane_report in release-3e5f89e
+     - make lane_report in signoff-fc17287
    * - lane skew, lane 0 and lane 1 (ps)
      - 25
      - 20.1 and 19.1
      - 12.9 and 13.1
-     - make lane_report in release-3e5f89e
+     - make lane_report in signoff-fc17287
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -271,27 +327,27 @@ measures both directions of each lane.
      - ±60
      - −40.3 to +22.6
      - −24.6 to +13.2
-     - make lane_report in release-3e5f89e
+     - make lane_report in signoff-fc17287
    * - transmit offset, lane 1 (ps)
      - ±60
      - −38.4 to +20.3
      - −23.2 to +10.7
-     - make lane_report in release-3e5f89e
+     - make lane_report in signoff-fc17287
    * - worst output setup and hold slack, txN_* (ps)
      - 0
      - +9.4 and +11.7
      - +18.8 and +27.4
-     - release-3e5f89e
+     - signoff-fc17287
    * - receive spread, lane 0 and lane 1 (ps)
      - 50
-     - 27.9 and 31.6
-     - 13.7 and 14.5
-     - make lane_report in release-3e5f89e
+     - 28.0 and 31.2
+     - 13.6 and 14.4
+     - make lane_report in signoff-fc17287
    * - receive setup and hold slack, worst lane (ps)
      - 0
-     - +492.3 and +35.2
-     - +529.1 and +36.7
-     - make lane_report in release-3e5f89e
+     - +492.4 and +35.6
+     - +529.1 and +36.6
+     - make lane_report in signoff-fc17287
 
 Resets
 ------
@@ -337,9 +393,9 @@ The local requester must share core_rst_n, because every local request
 without a reply is lost in a core reset. The bus stages have no reset and
 carry on through every reset.
 
-The four-state simulation (``make reset_xsim`` in release-3e5f89e, on the
-netlist synthesized from the RTL of release 1.2 and on that RTL) found each of the nine control outputs known
-at all 313 checked cycles.
+The four-state simulation (``make reset_xsim`` in signoff-fc17287, on the
+netlist synthesized from the RTL of release 1.3 and on that RTL) found each
+of the nine control outputs known at all 313 checked cycles.
 
 Port budgets
 ------------
@@ -416,7 +472,7 @@ Unconstrained endpoints
 OpenSTA's check_setup, run on the netlist with either hand-off SDC, lists
 the endpoints below as unconstrained. ``make views`` runs the same check as
 it reads each SDC back, and stops on any endpoint outside these two classes.
-The counts are those of the patched database of release-3e5f89e.
+The counts are those of ``make views`` in signoff-fc17287.
 
 .. list-table::
    :header-rows: 1
@@ -453,20 +509,20 @@ also the test enable of the 78 clock gates (ICGx1_ASAP7_75t_L), whose
 Liberty model carries the rising edge from CLK to GCLK only on an arc
 without a condition. OpenSTA drops such an arc when another arc between the
 same pins is enabled by a constant, as it is with the test enable at 1, so
-the 5,025 registers behind the gates see only the falling edge of core_clk
-and launch nothing. With scan_en held at the port, the shift mode has 5,057
-more unconstrained endpoints, those that these registers drive: 5,020 scan
-inputs, scan_out[2], [3], [5], [8] and [9], and the 32 reg_rdata outputs
-(``make views_sdc_test``, which holds scan_en at the port of the hand-off
-shift SDC, run on the views of release-3e5f89e). The
-hand-off shift SDC therefore holds scan_en at 1 at the SE pins of the 7,959
-scan flops and leaves the gates' test enables free. scan_en then has an
-input delay of 4,000 ps max and 0 min from the mean register arrival of
-core_clk, which times it into the gates. A chip-level
-shift analysis in OpenSTA that holds scan_en at a port will lose the same
-edges, and must hold it at the block's scan flops instead. In the
-functional mode scan_en is 0, the gates keep their rising arc, and the same
-scan paths are timed for hold.
+the 5,025 registers behind the gates (``make power_classes`` in
+signoff-fc17287) see only the falling edge of core_clk and launch nothing.
+With scan_en held at the port, the shift mode has 5,057 more unconstrained
+endpoints, those that these registers drive: 5,020 scan inputs,
+scan_out[2], [3], [5], [8] and [9], and the 32 reg_rdata outputs (``make
+views_sdc_test``, which holds scan_en at the port of the hand-off shift SDC,
+run on the views of release-3e5f89e). The hand-off shift SDC therefore holds
+scan_en at 1 at the SE pins of the 7,959 scan flops and leaves the gates'
+test enables free. scan_en then has an input delay of 4,000 ps max and 0 min
+from the mean register arrival of core_clk, which times it into the gates.
+A chip-level shift analysis in OpenSTA that holds scan_en at a port will
+lose the same edges, and must hold it at the block's scan flops instead. In
+the functional mode scan_en is 0, the gates keep their rising arc, and the
+same scan paths are timed for hold.
 
 Design-signal bus
 -----------------
@@ -488,10 +544,10 @@ each cross about a third of the block.
      - run
    * - 1
      - 90.99 to 97.74
-     - release-3e5f89e
+     - signoff-fc17287
    * - 2
      - 44.82 to 51.57
-     - release-3e5f89e
+     - signoff-fc17287
 
 Pins
 ----
@@ -554,7 +610,7 @@ following pins.
      - bus_out[0] to [255], each below its bus_in bit
 
 Buses run from their least significant bit. The pin positions are those of
-release-3e5f89e, unchanged since release 1.0.
+signoff-fc17287, unchanged since release 1.0.
 
 Supply and IR drop
 ------------------
@@ -580,15 +636,15 @@ block's share below.
    * - static IR drop, VDD
      - 3%
      - 1.50% (10.5 mV), at the lane 1 elastic buffer
-     - release-3e5f89e
+     - signoff-fc17287
    * - static IR drop, VSS
      - 3%
      - 1.49% (10.4 mV), at the local reorder buffer
-     - release-3e5f89e
+     - signoff-fc17287
    * - power of the workload run at TT
      -
      - 74.9 mW, of which 58.9 mW in the macros
-     - release-3e5f89e
+     - signoff-fc17287
 
 Sign-off takes the macro power from the macros' typical-only Liberty under
 the activity of the workload run (3.0 to 3.1 mW per fakeram_256x64 and 5.8
@@ -643,7 +699,7 @@ shift rate as well as core_clk. Shift runs at 100 MHz with scan_en at 1.
      - no
 
 The lengths come from ``make scan_shift`` on the patched database in
-release-3e5f89e, which shifted 256 bits through each of the ten chains. The
+signoff-fc17287, which shifted 256 bits through each of the ten chains. The
 ECO kept every chain and its order as in release 1.1.
 
 What was not run
@@ -653,7 +709,7 @@ What was not run
   and no chip-level timing run has read the Liberty models or the SDC.
 * The duty cycle of tx_fclkN at its pin was not measured, although a
   receiver that samples on the falling edge depends on it.
-* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,588 markers
+* DRC ran the rule deck on 36 of the die's 180 windows. Its 15,593 markers
   lie in 14 rules that stock blocks break too and were not judged. The kit
   has no LVS deck, so LVS traced the metal to the cell pins without device
   extraction, and no antenna rules, so antennas were not checked.
