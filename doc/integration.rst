@@ -515,7 +515,7 @@ With scan_en held at the port, the shift mode has 5,057 more unconstrained
 endpoints, those that these registers drive: 5,020 scan inputs,
 scan_out[2], [3], [5], [8] and [9], and the 32 reg_rdata outputs (``make
 views_sdc_test``, which holds scan_en at the port of the hand-off shift SDC,
-run on the views of release-3e5f89e). The hand-off shift SDC therefore holds
+run on the views of signoff-fc17287). The hand-off shift SDC therefore holds
 scan_en at 1 at the SE pins of the 7,959 scan flops and leaves the gates'
 test enables free. scan_en then has an input delay of 4,000 ps max and 0 min
 from the mean register arrival of core_clk, which times it into the gates.
