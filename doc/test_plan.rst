@@ -107,8 +107,8 @@ Runs
        other lane sends no marker.
    * - protocol_cases
      - The first three directed protocol cases below, in order, the local
-       counter clears from 0, and then the map change with a held lane
-       write.
+       counter clears from 0, the map change with a held lane write, and
+       then the IDLE sweep across a lane write.
      - The figures that each case prints.
 
 Every run also prints its reply counts, how often pause rose and how often the
@@ -199,10 +199,11 @@ Directed protocol cases
 
 Each of the first three cases turns one counterexample of Protocol Models,
 Counterexamples and testbench cases into a bench sequence. The fourth follows
-the map change of Interface, Register port with a lane write held across it.
-Each can also be run alone, as ``+test=bypass_overtake``,
-``+test=late_allowance``, ``+test=marker_in_reset`` or
-``+test=map_change_held_write``.
+the map change of Interface, Register port with a lane write held across it,
+and the fifth reads IDLE through the life of lane writes. Each can also be
+run alone, as ``+test=bypass_overtake``, ``+test=late_allowance``,
+``+test=marker_in_reset``, ``+test=map_change_held_write`` or
+``+test=idle_held_write``.
 
 Bypass past an older local reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,6 +313,37 @@ The case runs for about 1,400 cycles. The message is
 ``map_change_held_write: STATUS reads ... after 100 reads, IDLE never 1`` when
 the map change does not finish.
 
+IDLE across a lane write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane write is inside the unit from the edge at which the front end takes
+its header until the edge that launches its reply. In the edge numbering of
+Design Specification, Request pipeline, the header is taken at edge 1. The
+front end reads it only once the data beat is in the buffer, which is from
+edge 0, and takes the data beat at edge 2, after decoding it in cycle 1. An
+uncontended reply is launched by edge 6, so IDLE must be 0 in exactly five
+cycles. In the first of them no reorder slot is allocated yet, and only the
+front end holds the write.
+
+Interface gives no cycle that a STATUS read samples against the edge that
+takes the access, so the read is swept rather than aimed. With CONTROL at 7
+and the other sources idle, lane 0 and then lane 1 send writes whose data
+beat follows the header on the next lane edge. Each trial is one write and
+one STATUS read, taken 1 edge after the write is queued in the first trial
+and one edge later in each further trial. Each trial begins 20 cycles after
+the previous reply, and each read edge is recorded against the edge that
+launched the reply of its trial. The sweep ends at the first read at 1 after
+a read at 0, or after 40 trials. Whatever the sampling delay, exactly five
+consecutive read edges must read IDLE at 0, with a read at 1 on either side,
+on each lane. The message is
+``idle_held_write: IDLE is 0 in ... STATUS reads across a lane N write`` with
+the edges of the reads at 0.
+
+On the RTL with seed 1 the case took 12 writes on each lane, and on both
+lanes the reads taken from 4 edges before the launch edge to the launch edge
+itself read IDLE at 0. Run alone it took 929 cycles and 24 replies, and the
+protocol_cases run with it took 8,499 cycles and 3,340 replies.
+
 Counter cases of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -403,6 +435,13 @@ unit while its data beat is held back, and IDLE stays 0. Run alone as ``make
 bench_fault_map_change_held_write``, the case read 0x0000000C in all 100 reads
 of STATUS. The seed write that followed was ignored and set CONFIG_IGNORED,
 which the case reports as its second message.
+
+The IDLE case has idle_held_write.patch, which leaves the front ends' busy
+term out of the idle status. The cycle in which a taken write header waits
+for its data beat then counts as idle. Run alone as ``make
+bench_fault_idle_held_write``, the case read IDLE at 0 in 4 of the 12 reads
+on each lane, those taken from 3 edges before the launch edge to the launch
+edge itself, and reported both lanes.
 
 Note that the sender's allowance beats reach the pins while the write side is
 in reset. This follows from the 8-cycle minimum reset and from pause rising
@@ -504,6 +543,16 @@ survivors are again 92 and 101.
        so the mutant stays a survivor. It was not made by hand in a copy of
        the RTL.
 
+Release 1.3 left one mutant of the first draw alive, number 11, which holds
+``!busy[source]`` at 1 in the idle term of lane 1 (dmu.sv line 401). Because
+the front end now takes a write header only with its data beat behind it,
+the cycle in which only the busy term holds a write is the single cycle
+between the two beats, and no other run catches it. The IDLE case in
+protocol_cases catches it. On the RTL of commit c6edf6d with the case in the
+bench, ``signoff run signoff/dmu.toml --only design,bench,mutants`` caught 30
+of 30 mutants of the first draw, with 2 proved equivalent, and 18 of 20 of
+the control draw, whose survivors are again 92 and 101.
+
 Changes since release 1.1
 -------------------------
 
@@ -527,6 +576,9 @@ Not run
   0 only, with the other sources idle and the lane clock at the period of
   core_clk. The series tells the split writes apart by that fixed phase and
   does not run in the ppm runs.
+* The IDLE sweep puts each data beat on the lane edge after its header, with
+  the lane clocks at the period of core_clk. A write whose data beat comes
+  later has the same five cycles, but is not swept.
 * The faulty copies are run with seed 1 only, and the RTL cases under make
   bench_faults likewise. Other seeds of protocol_cases ran only in run
   gatesim-e00eca6.

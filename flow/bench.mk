@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_CASES := bypass_overtake late_allowance marker_in_reset clear_event_local clear_event_lane drops_saturate \
-  map_change_held_write
+  map_change_held_write idle_held_write
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DEVENT_PROBE \
   --x-initial unique --x-assign unique --top-module dmu_tb -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
@@ -21,6 +21,7 @@ fault_message_clear_event_local := clear_event_local: local ADDRESS_ERRORS reads
 fault_message_clear_event_lane := clear_event_lane: lane 0 FRAMING_ERRORS reads 0000 after a clear in the cycle of its event, from 0000, expected 0001
 fault_message_drops_saturate := drops_saturate: LANE0_DROPS reads 0080 after 65664 drops, expected ffff
 fault_message_map_change_held_write := map_change_held_write: STATUS reads 0000000c after 100 reads, IDLE never 1
+fault_message_idle_held_write := idle_held_write: IDLE is 0 in 4 of [0-9]* STATUS reads across a lane 0 write, .*expected 5 consecutive reads
 
 .PHONY: bench_faults bench_on_rtl
 

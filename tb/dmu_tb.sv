@@ -2527,6 +2527,92 @@ module dmu_tb;
              reads, new_word, old_word, (held_reply - data_sent) / period);
   endtask
 
+  // the write is inside from the edge that takes its header, one edge after
+  // the pointer edge of its data beat, until the edge that launches its reply
+  // five edges later. the cycle that a STATUS read samples is not fixed
+  // against its access, so the read moves one edge later in each trial, and
+  // exactly five consecutive read edges must see IDLE at 0.
+  task automatic idle_sweep(int lane);
+    bit [39:0] address;
+    bit [31:0] status;
+    bit idle_at[int];
+    longint start_edge;
+    longint seq;
+    longint launch_edge;
+    int relative;
+    int busy_reads;
+    int first_busy;
+    int last_busy;
+    int trials;
+    int waited;
+    bit seen_busy;
+    bit done;
+    address = pick_address(PICK_SHARD);
+    seen_busy = 0;
+    done = 0;
+    trials = 0;
+
+    // one write per read edge
+    for (int offset = 1; offset <= 40 && !done; offset++) begin
+      wait_until_lane_quiet(lane);
+      wait_cycles(20);
+      seq = next_seq[lane];
+      start_edge = core_cycle + 2;
+      fork
+        begin
+          #(start_edge * period + 0.1 * period - $realtime);
+          push_lane(lane, make_request(lane, OP_WRITE, address, 0));
+        end
+        reg_access_at(start_edge + offset, 0, REG_STATUS, 0, status);
+      join
+      waited = 0;
+      while (last_reply_seq[lane] < seq && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (last_reply_seq[lane] < seq) begin
+        fail($sformatf("idle_held_write: lane %0d write got no reply within 100 cycles", lane));
+        return;
+      end
+      trials++;
+      launch_edge = longint'($floor(last_reply_time[lane] / period + 0.5));
+      relative = int'(start_edge + offset - launch_edge);
+      if (idle_at.exists(relative) && idle_at[relative] != status[0])
+        fail($sformatf("idle_held_write: IDLE reads %0d and %0d in lane %0d reads taken %0d edges from the reply's launch edge",
+                       idle_at[relative], status[0], lane, relative));
+      idle_at[relative] = status[0];
+      if (!status[0])
+        seen_busy = 1;
+      else if (seen_busy)
+        done = 1;
+    end
+
+    // one run of five
+    busy_reads = 0;
+    first_busy = 1000;
+    last_busy = -1000;
+    foreach (idle_at[i])
+      if (!idle_at[i]) begin
+        busy_reads++;
+        if (i < first_busy) first_busy = i;
+        if (i > last_busy) last_busy = i;
+      end
+    if (busy_reads != 5 || last_busy - first_busy != 4 || !done || !idle_at.exists(first_busy - 1))
+      fail($sformatf("idle_held_write: IDLE is 0 in %0d of %0d STATUS reads across a lane %0d write, taken %0d to %0d edges from its reply's launch edge, expected 5 consecutive reads",
+                     busy_reads, trials, lane, first_busy, last_busy));
+    $display("idle_held_write: %0d lane %0d writes, IDLE 0 in the reads taken %0d to %0d edges from the reply's launch edge",
+             trials, lane, first_busy, last_busy);
+  endtask
+
+  task automatic run_idle_held_write();
+    drain();
+    rsp_ready_pct = 100;
+    control_write(7);
+    wait_idle();
+    idle_sweep(LANE0);
+    idle_sweep(LANE1);
+  endtask
+
   // counter cases
 
   function automatic longint edge_after(real t);
@@ -3038,12 +3124,14 @@ module dmu_tb;
       "clear_event_lane": run_clear_event_lane();
       "drops_saturate": run_drops_saturate();
       "map_change_held_write": run_map_change_held_write();
+      "idle_held_write": run_idle_held_write();
       "protocol_cases": begin
         run_bypass_overtake();
         run_late_allowance(0);
         run_marker_in_reset();
         run_clear_event_local(0);
         run_map_change_held_write();
+        run_idle_held_write();
       end
       "ppm_fast", "ppm_slow": begin
         run_mixed(20000);
