@@ -543,15 +543,15 @@ survivors are again 92 and 101.
        so the mutant stays a survivor. It was not made by hand in a copy of
        the RTL.
 
-Release 1.3 left one mutant of the first draw alive, number 11, which holds
-``!busy[source]`` at 1 in the idle term of lane 1 (dmu.sv line 401). Because
-the front end now takes a write header only with its data beat behind it,
-the cycle in which only the busy term holds a write is the single cycle
-between the two beats, and no other run catches it. The IDLE case in
-protocol_cases catches it. On the RTL of commit c6edf6d with the case in the
-bench, ``signoff run signoff/dmu.toml --only design,bench,mutants`` caught 30
-of 30 mutants of the first draw, with 2 proved equivalent, and 18 of 20 of
-the control draw, whose survivors are again 92 and 101.
+Mutant 11 of the first draw holds ``!busy[source]`` at 1 in the idle term
+of lane 1 (dmu.sv line 401). Because the front end takes a write header only
+with its data beat behind it, the cycle in which only the busy term holds a
+write is the single cycle between the two beats, and only the IDLE case in
+protocol_cases catches it. On commit 8a50d74, ``signoff run
+signoff/dmu.toml --only design,bench,mutants`` caught 30 of 30 mutants of the
+first draw, with 2 proved equivalent, and 18 of 20 of the control draw, whose
+survivors are again 92 and 101. The bench of commit fc17287, without the
+case, let mutant 11 survive (29 of 30, run signoff-fc17287).
 
 Changes since release 1.1
 -------------------------
@@ -560,8 +560,13 @@ Against commit dffe2a4, the model's drop count saturates at 0xFFFF. Its
 counter clear needs no change, because an event counted after a clear gives
 1. The bench adds the three counter cases, the event probe, a register access
 aimed at an edge, and lane clocks that may differ between lanes. Stray beats
-of a watched lane count in the model at their event edge. All earlier checks
-and cases stay.
+of a watched lane count in the model at their event edge.
+
+Against commit 3e5f89e, the bench adds the cases map_change_held_write and
+idle_held_write and the second series of late_allowance. The lane reset runs
+check that IDLE is 1 while a write header waits in the buffer for its data
+beat, where they checked for 0, because Interface now counts such a write
+outside the unit. Every other check and case stays.
 
 Not run
 -------
