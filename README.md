@@ -49,8 +49,10 @@ release 1.1's. The whole sign-off run signoff-fc17287 (make signoff over
 that build: the views, sign-off and the own checks) ended in SIGNOFF PASS
 with 31 checks passed, frozen, equiv, rtl and record among them, every own
 check passing and nothing pending. The bench case map_change_held_write
-follows the map change with a held lane write, and make bench_faults shows
-it failing on a copy without the change (doc/test_plan.rst).
+follows the map change with a held lane write, idle_held_write reads IDLE
+through the life of lane writes, and late_allowance resets a lane between a
+taken write header and its data beat. make bench_faults shows each failing
+on its faulty copy (doc/test_plan.rst).
 
 Release 1.2 (commit 3e5f89e) is the functional ECO of the two register
 behaviours alone, whose clean-checkout run release-3e5f89e ended in SIGNOFF
@@ -93,7 +95,7 @@ typical-only timing and power views and are estimates.
 | throughput, evenly hashed | at least 2,700 accesses per 1,000 cycles | 2,869 | 2,869 | 2,869 | 2,869 |
 | one bank, all sources | no reply over 48 cycles | 22 (local), 42 (lane) | 22, 42 | 22, 42 | 22, 42 |
 | uncontended reply | within 9 cycles | 6 | 6 | 6 | 6 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 29 of 30 and 18 of 20 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 | 100%, 100%; 30 of 30 and 18 of 20 on commit 8a50d74, 29 of 30 in signoff-fc17287, whose bench had no idle_held_write |
 | SLVT share | at most 35% of cells | 9.28% | 6.32% | 6.57% | 6.72% |
 | scan and reset | ten chains shift; no control output unknown after reset | all ten chains shift 256 bits; all nine control outputs known at 313 checked cycles | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops) | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops, as in 1.1) | scan_shift and reset_xsim pass (195, 195, 947 and seven chains of 946 flops, as in 1.1) |
 | timing model | Liberty arcs against the extracted block | 3,240 arcs per corner within 0.4 ps | 3,240 arcs per corner within 0.1 ps at SS, TT and FF | 3,240 arcs per corner within 0.1 ps at SS, TT and FF | 3,240 arcs per corner within 0.1 ps at SS, TT and FF |
@@ -237,11 +239,7 @@ and these stay:
   release 1.1, both +7.7 ps at the tenth of a picosecond of the job's
   figure.
 
-One mutant of all 30 now survives, 11 (rtl/dmu.sv:401), which makes IDLE
-ignore the front ends' busy term. Since a write header is taken only with its
-data beat in the buffer, that term alone covers one cycle between the two
-beats, and no bench case reads STATUS in that cycle. Two control mutants
-survive (rtl/local_port.sv:116 and rtl/rx_lane_read.sv:188), as in release
+Two control mutants survive (rtl/local_port.sv:116 and rtl/rx_lane_read.sv:188), as in release
 1.1, and have no better test yet; doc/test_plan.rst gives the reason that no
 test within the interface sees them. The case clear_event_lane has always
 hit the event's cycle, so its recovery from a missed aim has never run
