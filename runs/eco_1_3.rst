@@ -192,8 +192,10 @@ seven of 946 flops), check_floorplan measured 52.02% at the floorplan, the
 views matched the block within 5.0 ps on all 3,240 arcs at SS, TT and FF, and
 unloaded_cells found none of 32,756 cells unloaded.
 
-The mutant that now survives, 11, makes IDLE ignore the front ends' busy
-term. Since the front end takes a write header only with its data beat in
-the buffer, that term alone covers just the cycle between the two beats, and
-no bench case reads STATUS in it. The check that caught it before, IDLE at 0
-while a header waited for a withheld data beat, now reads the other way.
+Mutant 11, which survived in this run, makes IDLE ignore the front ends'
+busy term. Since the front end takes a write header only with its data beat
+in the buffer, that term alone covers just the cycle between the two beats,
+and no bench case of commit fc17287 read STATUS in it. The check that caught
+it before, IDLE at 0 while a header waited for a withheld data beat, now
+reads the other way. Commit 8a50d74 adds the case idle_held_write, and
+``signoff run --only design,bench,mutants`` on it caught 30 of 30.
