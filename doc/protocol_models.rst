@@ -148,6 +148,17 @@ latency bounds. The local port issues writes only, so that each lane read can
 return a word written by either source. With local reads as well the run
 grew to 11.9 million states and 220 s, too close to the limit.
 
+The model's front end takes a write header as soon as it heads the buffer.
+The front end of release 1.3 takes it only with a beat behind it (Interface,
+Receive lanes), which the model does not follow. With that rule in a copy of
+message.m, the verifier reported the liveness property violated after 5.3
+million states and 123 s: at the model's pause level of one beat, a write
+header alone in the buffer holds pause high, so once the sender has spent its
+allowed beats it can't send the data beat. In
+the unit, pause needs 4 waiting beats, so a lone header leaves it low. A
+model of the rule needs a pause level of 2 and a buffer of 4 beats, and was
+not run.
+
 Pipeline model
 --------------
 
