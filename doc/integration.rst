@@ -11,7 +11,9 @@ Specification.
 These notes hand off release 1.3, commit c6edf6d. Its figures come from the
 run signoff-fc17287, which is ``make signoff`` on commit fc17287 in a clean
 checkout. Commit c6edf6d adds only testbench and plan changes to fc17287, so
-the block and its views are those of the run. In its build folder
+the block and its views are those of the run, and the clean-checkout run
+release-c6edf6d gave the same netlists, DEF and views byte for byte (the
+GDS and SPEF apart from their date records). In its build folder
 ``make start`` built the routed block of release 1.1 from commit dffe2a4,
 and ``make func_eco`` patched it with the functional ECO of release 1.3.
 ``make signoff`` then built the views of the patched block and ran

@@ -170,3 +170,55 @@ Not run for the release: ``make model`` and ``make bench_faults``, which ran
 on the same RTL, models and testbench in runs model-770aedc and
 bench_faults-37cc14d, and any timing of the hand-off views at a chip
 level.
+
+Release 1.3
+===========
+
+Release 1.3 was built by ``make signoff`` from a clean checkout of commit
+c6edf6d into an empty build folder, at eight threads, with an empty HOME
+(run release-c6edf6d). make synthesized the RTL of release 1.3, extracted
+commit dffe2a4 and built the routed block of release 1.1 with that commit's
+own flow (63 minutes, whose DEF is byte for byte that of the start of
+signoff-fc17287), patched it with the functional ECO and ran the second
+round (10 minutes), and built the views, ran ``signoff run
+signoff/dmu.toml`` and the project's own checks (48 minutes). make exited 0
+after 120 minutes. Release 1.3 is commit c6edf6d; the commits after it change
+only the testbench, documents and run records.
+
+The run ended in SIGNOFF PASS with 31 checks passed, frozen, equiv, rtl and
+record among them, and three checks with nothing to judge:
+
+::
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 90 s
+   PASS  frozen       7 of 7 items passed, 94 s
+   PASS  equiv        6 of 6 items passed, 1016 s
+   PASS  drc          3 of 3 items passed, 1514 s
+   PASS  rtl          6 of 6 items passed, 1553 s
+   PASS  mutants      2 of 2 items passed, 1596 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of make signoff passed on the patched database, with the
+figures of signoff-fc17287: lane_report, clock_report (core skew 70.6 ps and
+insertion 332.2 ps at SS), scan_shift (ten chains, 256 bits each),
+reset_xsim (nine control outputs known at 313 cycles, on the new synthesis
+and on the RTL), slvt_share (6.72%), check_floorplan (52.02% at the
+floorplan), views_check (3,240 arcs a corner within 5.0 ps), bank_report,
+scan_links, hold_cells, power_classes and unloaded_cells (32,756 cells, none
+unloaded).
+
+The synthesized netlist, the start's netlist and DEF, the patched netlist
+and DEF, the second round's list, the frozen list and every Liberty, LEF,
+SDC and netlist view are byte for byte those of signoff-fc17287. The
+extracted parasitics differ only in their date line, and the GDS only in the
+date fields of its library and structure records. The mutants check of this
+run, on the bench of c6edf6d, let mutant 11 survive (29 of 30), as in
+signoff-fc17287. Commit 8a50d74 adds the bench case that catches it
+(runs/eco_1_3.rst).
+
+Not run for the release: ``signoff run --release``, ``make model``, whose
+message model does not follow the front end's new rule (Protocol Models,
+Message model), and any timing of the hand-off views at a chip level. ``make bench_faults`` ran on commit 8a50d74 as
+bench_faults-8a50d74.

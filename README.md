@@ -48,7 +48,10 @@ faster flavor in place, which restores the worst setup path at SS to
 release 1.1's. The whole sign-off run signoff-fc17287 (make signoff over
 that build: the views, sign-off and the own checks) ended in SIGNOFF PASS
 with 31 checks passed, frozen, equiv, rtl and record among them, every own
-check passing and nothing pending. The bench case map_change_held_write
+check passing and nothing pending. The clean-checkout run release-c6edf6d
+(make signoff into an empty build folder, 120 minutes) ended in SIGNOFF PASS
+with 31 checks passed and gave byte for byte the netlists, DEF and views of
+signoff-fc17287 (runs/release.rst). The bench case map_change_held_write
 follows the map change with a held lane write, idle_held_write reads IDLE
 through the life of lane writes, and late_allowance resets a lane between a
 taken write header and its data beat. make bench_faults shows each failing
@@ -72,7 +75,7 @@ runs/area_recovery.rst). Releases 1.2 and 1.3 keep all of it. Every sign-off tar
 and signoff/pending is empty. Figures at the SRAM macros rest on their
 typical-only timing and power views and are estimates.
 
-| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 | release 1.2 (3e5f89e), release-3e5f89e | release 1.3 (c6edf6d), signoff-fc17287 |
+| target | specification or job | release 1.0 (9ac8b40), signoff-7cb1493 | release 1.1 (dffe2a4), signoff-f1b6149 and release-dffe2a4 | release 1.2 (3e5f89e), release-3e5f89e | release 1.3 (c6edf6d), signoff-fc17287 and release-c6edf6d |
 |---|---|---|---|---|---|
 | setup, transmit outputs | positive at SS, TT and FF; not thinner than 1.0 | +2.8 ps at SS | +9.4 ps at SS (tx0_data[0]) | +9.4 ps at SS (tx0_data[0]) | +9.4 ps at SS (tx0_data[0]) |
 | setup, register paths | 943 ps at SS, 0.63 V, 100 C, 5% OCV | +25.8 ps | +35.1 ps (g_bank[3] wd_in) | +42.1 ps (g_bank[0] wd_in) | +35.5 ps (g_source[0] reorder status clock gate) |
