@@ -114,12 +114,13 @@ Runs
 Every run also prints its reply counts, how often pause rose and how often the
 sender used both allowed beats, and how soon pause rose after a lane reset.
 
-The figures below come from the bench check of run record-1abafd5, the
-whole sign-off run on the bench of release 1.2 (commit 1abafd5). Every run
-passed. Its simulation times were taken while the other checks of the run
-shared the machine. Against run bench-c0fc0d2 of release 1.0, only
-protocol_cases changed (4,255 cycles and 1,195 replies there), because it
-now also runs the local counter clear case of release 1.2 from 0.
+The figures below come from the bench check of run ci-1432f5e, CI on a
+clean clone of commit 1432f5e, whose RTL and bench are those of commit
+8a50d74. Every run passed. Its simulation times were taken while layout runs
+shared the machine. Against run record-1abafd5 of release 1.2, only
+protocol_cases changed (4,618 cycles and 1,203 replies there), because it
+now also runs the second series of late_allowance, the map change and the
+IDLE sweep.
 
 .. list-table::
    :header-rows: 1
@@ -132,42 +133,42 @@ now also runs the local counter clear case of release 1.2 from 0.
    * - workload
      - 7,242
      - 20,076
-     - 0.191 s
+     - 0.213 s
      - 2,869 accesses per 1,000 cycles
    * - one_bank
      - 7,765
      - 7,548
-     - 0.185 s
+     - 0.190 s
      - 22 (local), 42 (lane)
    * - idle
      - 5,295
      - 120
-     - 0.129 s
+     - 0.092 s
      - 6
    * - errors
      - 1,886
      - 1,077
-     - 0.055 s
+     - 0.043 s
      -
    * - registers
      - 3,179
      - 897
-     - 0.073 s
+     - 0.066 s
      -
    * - shard_fill
      - 2,681
      - 4,224
-     - 0.079 s
+     - 0.072 s
      -
    * - ppm_fast
      - 20,333
      - 33,313
-     - 0.313 s
+     - 0.401 s
      -
    * - ppm_slow
      - 20,329
      - 33,327
-     - 0.277 s
+     - 0.337 s
      -
    * - reset_core
      - 4,894
@@ -177,20 +178,20 @@ now also runs the local counter clear case of release 1.2 from 0.
    * - reset_lane0
      - 4,757
      - 7,214
-     - 0.121 s
+     - 0.134 s
      -
    * - reset_lane1
      - 4,833
      - 7,362
-     - 0.135 s
+     - 0.073 s
      -
    * - protocol_cases
-     - 4,618
-     - 1,203
-     - 0.100 s
+     - 8,499
+     - 3,340
+     - 0.190 s
      -
 
-The twelve runs took 1.75 s of simulation together in run record-1abafd5,
+The twelve runs took 1.91 s of simulation together in run ci-1432f5e,
 and 1.07 s in run bench-c0fc0d2, whose bench check alone took 183 s, nearly
 all of it to build the bench.
 

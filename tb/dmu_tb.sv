@@ -1492,10 +1492,7 @@ module dmu_tb;
     for (int i = 0; i < 40; i++) begin
       for (int s = 0; s < SOURCES; s++) begin
         r = make_request(s, chance(50) ? OP_READ : OP_WRITE, pick_address(PICK_SHARD), 0);
-        if (s == LOCAL)
-          local_queue.push(r);
-        else
-          push_lane(s, r);
+        send_request(s, r);
         drain(200);
         wait_cycles($urandom_range(0, 5));
       end
@@ -1549,10 +1546,7 @@ module dmu_tb;
         r = make_request(i % SOURCES, OP_WRITE, addresses[i], 0);
         if (r.code != CODE_WRITE_ACK)
           fail("shard address not accepted by the model");
-        if (i % SOURCES == LOCAL)
-          local_queue.push(r);
-        else
-          push_lane(i % SOURCES, r);
+        send_request(i % SOURCES, r);
       end
       drain(8000);
 
@@ -1561,19 +1555,13 @@ module dmu_tb;
       foreach (addresses[i]) begin
         source = $urandom_range(SOURCES - 1);
         r = make_request(source, OP_READ, addresses[i], 0);
-        if (source == LOCAL)
-          local_queue.push(r);
-        else
-          push_lane(source, r);
+        send_request(source, r);
         if (i % 16 == 0) begin
           r = make_request(source, chance(50) ? OP_READ : OP_WRITE,
                            (model.shard_bits != 0 && chance(50)) ? shard_miss_address() : window_miss_address(), 0);
           if (r.code == CODE_READ_DATA || r.code == CODE_WRITE_ACK)
             fail("miss address accepted by the model");
-          if (source == LOCAL)
-            local_queue.push(r);
-          else
-            push_lane(source, r);
+          send_request(source, r);
         end
       end
       drain(8000);
@@ -2070,6 +2058,25 @@ module dmu_tb;
   // up to the first edge of the allowance, and whose data beat takes the last
   // edge of the allowance. read A goes 8 cycles before the reset and read Q at
   // the first edge at which pause is low again.
+  task automatic send_request(int source, request_t r);
+    if (source == LOCAL)
+      local_queue.push(r);
+    else
+      push_lane(source, r);
+  endtask
+
+  // the lane quiet, and its pause seen low
+  task automatic wait_pause_low(int lane);
+    int waited;
+    wait_until_lane_quiet(lane);
+    waited = 0;
+    while (!(pause_known[lane] && !pause_seen[lane]) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(4);
+  endtask
+
   task automatic split_write(int lane, int offset, output bit header_at_edge, output bit data_at_edge);
     bit [39:0] addresses[$];
     bit [31:0] framing_before;
@@ -2081,13 +2088,7 @@ module dmu_tb;
     int waited;
     string problem;
     distinct_addresses(3, PICK_SHARD, addresses);
-    wait_until_lane_quiet(lane);
-    waited = 0;
-    while (!(pause_known[lane] && !pause_seen[lane]) && waited < 200) begin
-      wait_cycles(1);
-      waited++;
-    end
-    wait_cycles(4);
+    wait_pause_low(lane);
     reg_read(REG_FRAMING_ERRORS + 12'(4 * lane), framing_before);
     errors_before = errors;
     markers_before = markers[lane];
@@ -2167,13 +2168,7 @@ module dmu_tb;
     real reset_time;
     int waited;
     string problem;
-    wait_until_lane_quiet(lane);
-    waited = 0;
-    while (!(pause_known[lane] && !pause_seen[lane]) && waited < 200) begin
-      wait_cycles(1);
-      waited++;
-    end
-    wait_cycles(4);
+    wait_pause_low(lane);
     reg_read(REG_FRAMING_ERRORS + 12'(4 * lane), framing_before);
     errors_before = errors;
     markers_before = markers[lane];
@@ -2513,10 +2508,7 @@ module dmu_tb;
     foreach (addresses[i]) begin
       source = $urandom_range(SOURCES - 1);
       r = make_request(source, OP_READ, addresses[i], 0);
-      if (source == LOCAL)
-        local_queue.push(r);
-      else
-        push_lane(source, r);
+      send_request(source, r);
     end
     drain(8000);
     if (errors != errors_before)
