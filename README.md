@@ -51,7 +51,8 @@ with 31 checks passed, frozen, equiv, rtl and record among them, every own
 check passing and nothing pending. The clean-checkout run release-c6edf6d
 (make signoff into an empty build folder, 120 minutes) ended in SIGNOFF PASS
 with 31 checks passed and gave byte for byte the netlists, DEF and views of
-signoff-fc17287 (runs/release.rst). The bench case map_change_held_write
+signoff-fc17287, the GDS and SPEF apart from their date records
+(runs/release.rst). The bench case map_change_held_write
 follows the map change with a held lane write, idle_held_write reads IDLE
 through the life of lane writes, and late_allowance resets a lane between a
 taken write header and its data beat. make bench_faults shows each failing
