@@ -264,12 +264,12 @@ lost with its reset at or after the first edge that let one through. The
 message is ``late_allowance: lane 0 write split by a reset, reset ... cycles
 after the data beat reached the pins`` with what went wrong.
 
-In run bench-f85cc25, on commit f85cc25 with the second series in the
-working tree, the writes were acknowledged from the third edge on, and the 3
-resets behind the second edge came between the header and the data beat.
-The protocol_cases run took 7,641 cycles and 3,316 replies. Run alone as
-``+test=late_allowance`` on the same commit, the case took 2,540 cycles and
-112 replies, against 844 cycles and 22 replies without the second series.
+In run bench_faults-8a50d74 (``make bench_faults`` on commit 8a50d74) the
+writes of the second series were acknowledged from the third edge on, and
+the 3 resets behind the second edge came between the header and the data
+beat. Run alone as ``+test=late_allowance`` there, the case took 2,540
+cycles and 112 replies, against 844 cycles and 22 replies without the second
+series.
 
 Marker timing during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,11 +389,14 @@ defines and x settings that signoff uses, on a copy of the RTL under
 patch from ``tests/cases/`` applied. Each case must pass on the unchanged copy.
 On its faulty copy it must end in BENCH FAIL with its own message. The target
 fails when Verilator is missing, a patch does not apply, a build fails, or a
-run crashes or passes the 300 s limit. The results below are from ``make
-bench_faults`` on commit e00eca6, which took 12 minutes, nearly all of it in
-the four builds. The late_allowance row is from ``make
-bench_fault_late_allowance`` on commit f85cc25, with the second series of the
-case in the working tree.
+run crashes or passes the 300 s limit. The rows of bypass_overtake and
+marker_in_reset are from ``make bench_faults`` on commit e00eca6, which took
+12 minutes, nearly all of it in the four builds. The late_allowance row and
+the results of the map change and IDLE cases are from run
+bench_faults-8a50d74, ``make bench_faults`` on commit 8a50d74. It built the
+bench nine times, unchanged and once for each of the eight cases, and took
+82 minutes while layout runs shared the machine. Every case passed on the
+unchanged copy and failed on its faulty copy with its own message.
 
 .. list-table::
    :header-rows: 1
@@ -428,21 +431,19 @@ case in the working tree.
 The three counter cases have patches that take their behaviour back to
 release 1.1 (clear_event_local.patch and clear_event_lane.patch for the clear,
 drops_saturate.patch for the wrap). Their results are in Release 1.2 bench
-cases, Faulty copies.
+cases, Faulty copies, and run bench_faults-8a50d74 gave the same messages.
 
 The map change case has map_change_held_write.patch, which lets the front end
 take a write header with no beat behind it. The held write is then inside the
-unit while its data beat is held back, and IDLE stays 0. Run alone as ``make
-bench_fault_map_change_held_write``, the case read 0x0000000C in all 100 reads
-of STATUS. The seed write that followed was ignored and set CONFIG_IGNORED,
+unit while its data beat is held back, and IDLE stays 0. In run
+bench_faults-8a50d74 the case read 0x0000000C in all 100 reads of STATUS. The seed write that followed was ignored and set CONFIG_IGNORED,
 which the case reports as its second message.
 
 The IDLE case has idle_held_write.patch, which leaves the front ends' busy
 term out of the idle status. The cycle in which a taken write header waits
-for its data beat then counts as idle. Run alone as ``make
-bench_fault_idle_held_write``, the case read IDLE at 0 in 4 of the 12 reads
-on each lane, those taken from 3 edges before the launch edge to the launch
-edge itself, and reported both lanes.
+for its data beat then counts as idle. In run bench_faults-8a50d74 the case
+read IDLE at 0 in 4 of the 12 reads on each lane, those taken from 3 edges
+before the launch edge to the launch edge itself, and reported both lanes.
 
 Note that the sender's allowance beats reach the pins while the write side is
 in reset. This follows from the 8-cycle minimum reset and from pause rising

@@ -63,3 +63,5 @@ signoff-fc17287,2026-12-25,signoff,9.4,0.0,7.7,0,0,5344.0,33185
 views_sdc_test-fc17287,2026-12-25,check,,,,,,,
 release-c6edf6d,2026-12-25,signoff,9.4,0.0,7.7,0,0,5344.0,33185
 ci-1432f5e,2026-12-25,function,,,,,,,
+bench_faults-8a50d74,2026-12-25,function,,,,,,,
+ci-db2f1b0,2026-12-25,function,,,,,,,
